@@ -2,10 +2,143 @@ Conduit-PDU specification
 =========================
 
 Conduit-PDU is the instruction predecode and spill unit of one x86 core. It takes 64-byte lines from the L2, finds the
-instruction boundaries and branches of each line in 64-bit mode, stores the bytes with four mark bits per byte and serves
-them to instruction fetch with branch selectors. When the L2 evicts a line, the unit packs its marks into the line's
-check bits, so that the next fill of that line skips predecode. The block is built in ASAP7 for a core clock of
+instruction boundaries and branches of each line in 64-bit mode, stores the bytes with four mark bits per byte and
+serves them to instruction fetch with branch selectors. When the L2 evicts a line, the unit packs its marks into the
+line's check bits, so that the next fill of that line skips predecode. The block is built in ASAP7 for a core clock of
 1.06 GHz (943.4 ps) at the SS corner (0.63 V, 100 C) with 5% OCV.
+
+A line is predecoded in eight identical byte slices. Slice k holds bytes 8k to 8k+7 of every line, decodes an
+instruction length at each of its byte positions with 14 bytes of lookahead from the next two slices, and keeps its
+bytes and marks in two single-ported SRAM macros. The top level resolves the true instruction boundaries across the
+eight slices, schedules the array, forwards a line that is still being written, builds the branch selectors for each
+fetch response and packs the marks of evicted lines. Throughput is one line predecoded per cycle, and a fetch of a line
+can see its new marks 10 cycles after the fill was accepted.
+
+Levels and sizes
+----------------
+
+========== ============= ========================================== ============== ===============
+level      module        instances                                  cell estimate  cell ceiling
+========== ============= ========================================== ============== ===============
+top        conduit_pdu   1                                          12,000         24,000
+partition  pdu_slice     8 (u_slice0 to u_slice7), identical        22,000 each    44,000
+========== ============= ========================================== ============== ===============
+
+The design has about 188,000 placed cells and 16 macros. Each slice holds one fakeram_256x64 for its instruction bytes
+(u_bytes) and one fakeram7_256x32 for its marks (u_marks), each behind a wrapper (pdu_sram_bytes, pdu_sram_marks) with
+the macro instance u_sram. The slice is hardened once and placed eight times with no parameter override, and its
+instances differ only in the slice_index tie. The floorplan and its derivation are in the floorplan document.
+
+The simulation models of both macros replace the addressed word on a write, return the old word on a read and hold
+their output while the chip enable is low. The kit's own models OR a write into the old word, which would fail every
+refill and every March element on good macros, so they are never used in simulation.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ================== ======== ================================================================
+clock        port         func, capture,     shift    contents
+                          mbist
+============ ============ ================== ======== ================================================================
+clk          clk          943.4 ps           10 ns    slices, fill, fetch, arbiter, spill, BIST controller
+apb_pclk     apb_pclk     10 ns              10 ns    APB registers
+jtag_tck     jtag_tck     20 ns              10 ns    TAP controller and its data registers
+============ ============ ================== ======== ================================================================
+
+The three clocks are asynchronous to each other in func, capture and mbist. In shift all three run from one 100 MHz
+edge and are timed together, so that the chain crossings between domains are timed through their lockup latches.
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every mode.
+
+Signals cross between the domains only at these points:
+
+=============================== =========== ========== =====================================================================
+signal                          from        to         crossing
+=============================== =========== ========== =====================================================================
+PACK_EN                         apb_pclk    clk        pdu_sync, two flops, reset value 1
+STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
+start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
+busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
+fail, macro, address, element,  clk         jtag_tck   held stable from done to the next start, captured only when the
+background                                             synchronized done is 1
+=============================== =========== ========== =====================================================================
+
+Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync. The synchronizer asserts its
+output as soon as the input falls and releases it after two rising edges of its clock. While test_mode is 1 its output
+follows the reset port directly. All other flops of a domain reset synchronously from that output, except the TAP
+controller state and the instruction register, which reset asynchronously from the TCK-domain output. Data registers
+that need no reset have none. The reset synchronizer flops are the only flops that are not on a scan chain.
+
+One edge of a domain's clock with its synchronizer output low clears every flop of the domain that has a reset, because
+every valid bit and handshake register resets directly. The minimum lengths below add margin to that edge, and the
+bench applies the resets at exactly these lengths.
+
+=========== ========= ======================= ==========================================================================
+reset       domain    minimum length          a reset of this domain alone
+=========== ========= ======================= ==========================================================================
+rst_n       clk       16 clk cycles           Clears the fill, fetch and eviction pipelines, the arbiter, the
+                                              starvation counter, the spill FIFO and spill output register, the valid
+                                              table, the BIST controller with its status, and FILL_CHECK_ERROR. Every
+                                              ready and valid output of the L2 and fetch ports is low. Evictions
+                                              accepted before the reset and not yet transferred are dropped, and fetch
+                                              responses not yet given are never given. The macros keep their contents,
+                                              but no index is valid afterwards. APB registers and the TAP keep their
+                                              state, and the core takes PACK_EN again through its synchronizer.
+apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 and SCRATCH to 0 and clears the STATUS synchronizers.
+                                              apb_pready is low, so no transfer completes. The core keeps running and
+                                              receives PACK_EN = 1 through its synchronizer. FILL_CHECK_ERROR and the
+                                              BIST status are kept and show again in STATUS after the reset.
+jtag_trst_n jtag_tck  2 jtag_tck periods      Puts the TAP controller in Test-Logic-Reset and the instruction register
+                      (40 ns), no TCK edge    at IDCODE asynchronously, with no TCK edge. The start level is low from
+                      needed                  the assertion. A BIST run in progress runs to its end, and the core keeps
+                                              running.
+=========== ========= ======================= ==========================================================================
+
+After a synchronizer releases, the ready outputs of its domain are high after the next edge. For the core, if R1 and
+R2 are the first two rising edges of clk after rst_n rises, the readies load 1 at R3 and the first transfer on the fill,
+eviction or fetch port can be accepted at R4. For APB, apb_pready is high from the first apb_pclk edge after the
+synchronizer releases.
+
+The start level leaves the TAP through an AND with the TCK-domain reset synchronizer output. That output is low from the
+assertion of jtag_trst_n and stays low until two TCK edges after its release, and the start register is reset at the
+first of those edges, so a power-up state of the start register can never start BIST.
+
+=========== =========== ======== =====================================================================
+mode        test_mode   scan_en  purpose
+=========== =========== ======== =====================================================================
+func        0           0        normal operation
+shift       1           1        scan load and unload at 100 MHz on all clocks
+capture     1           0        launch and capture at functional speed
+mbist       0           0        March test of all 16 macros at core speed, BIST multiplexers selected
+=========== =========== ======== =====================================================================
+
+Fill pipeline
+-------------
+
+A fill is accepted at edge A0 (l2_fill_valid and l2_fill_ready both high) and moves one stage per edge with no stall.
+The A0 registers load on every edge with no clock gate, because a gate enable would have to arrive about 120 ps before
+the 302 ps that the fill port leaves, and the accepted bit is one flop beside them. Every stage from A1 on is
+clock-gated by its own valid bit through pdu_clock_gate.
+
+====== =============== ======================================================================================
+edge   where           work
+====== =============== ======================================================================================
+A0     top             capture l2_fill_data, l2_fill_check, l2_fill_index and l2_fill_start, set the index's
+                       valid bit
+A1     slice           capture the slice's 8 bytes and the start offset. Top: classify the line from its check
+                       bits (packed, ordinary or check error)
+A2     slice           capture the 14 lookahead bytes from slices k+1 and k+2, classify each of the 22 bytes
+A3, A4 slice           length decode at each of the 8 byte positions: length, opcode offset, branch class
+A5     slice           walk table for the 8 entry offsets, with the start offset applied, and bound_exit
+A6     top, slice      top: boundary resolution across the eight walk tables into bound_entry, and the unpacked
+                       marks of a packed line. Slice: crossing records and own-mark rows into the A6 registers
+A7     slice           final 32 mark bits, and the write register WR loads (WR_prev takes WR's old value)
+A8     every macro     array write
+A9     top             response register of a fetch accepted at A6 (forwarded from WR)
+====== =============== ======================================================================================
+
+Lookahead. Slice k gives la_out[63:0] = its own A1 bytes and la_out[111:64] = la_in[47:0], a combinational relay.
+Its la_in[8j+7:8j] is line byte 8k+8+j for j = 0 to 13. The top ties la_in of slice 7 to 0, so bytes past line byte 63
+read 00h.
 
 Length decoding
 ---------------
@@ -30,8 +163,8 @@ Prefixes
 ~~~~~~~~
 
 The prefix count n is the number of leading bytes of b0..b14 that are prefix bytes, in any number and order, repeats
-included. The prefix bytes are the legacy prefixes F0, F2, F3, 2E, 36, 3E, 26, 64, 65, 66, 67 and the REX bytes 40 to 4F.
-Three flags are taken from them:
+included. The prefix bytes are the legacy prefixes F0, F2, F3, 2E, 36, 3E, 26, 64, 65, 66, 67 and the REX bytes 40 to
+4F. Three flags are taken from them:
 
 - OSZ is set when any of the n bytes is 66.
 - ASZ is set when any of the n bytes is 67.
@@ -250,3 +383,468 @@ F3 0F 1E FA                                 4   2   0   ENDBR64
 66 (15 times)                               15  14  0   prefixes only
 66 (11 times), FF 14 25 00 00 00 00         15  11  0   raw length 18, capped
 =========================================== === === === ==========================================
+
+Walk tables
+-----------
+
+At A5 each slice turns its 8 decoded lengths into a walk table with one row per entry offset e = 0 to 7. The walk from
+e visits the positions e, e+L(e), and so on, until the position is 8 or more. Each row holds three results:
+
+- the exit x = final position - 8 (0 to 14), which is the entry offset of the next slice,
+- the crossing record of the instruction that starts in the slice and ends at a position of 8 or more, if there is one,
+- the 32 own mark bits of the slice's bytes from that walk: an opcode mark at start+o and an end mark with the class at
+  start+L-1, wherever these fall below 8.
+
+A crossing record has 13 bits, {valid[12], class[11:10], end_pos[9:5], opcode_pos[4:0]}. end_pos (8 to 21) and
+opcode_pos (0 to 21) count from byte 0 of the slice that holds the record. The exits form bound_exit[4e+3:4e], taken
+from the A5 register.
+
+At A6 the slice copies its records and own-mark rows into A6 registers. It drives its records on carry_out[103:0]
+(entry e at [13e+12:13e]) and relays the records of slice k-1 on carry_out[207:104]. So carry_in[103:0] holds the
+records of slice k-1 and carry_in[207:104] those of slice k-2. The top ties carry_in of slice 0 to 0.
+
+Start offset
+------------
+
+The fill port carries l2_fill_start[5:0], a byte of the line at which an instruction is known to start, or 0 when no
+such byte is known. An example is the byte after the end of an instruction that crosses in from the previous line, known
+from that line's marks. Without it, resolution assumes an instruction starts at byte 0, and when an instruction crosses
+in from the previous line, the bytes it covers are decoded as instructions of their own. The boundaries found that way
+are wrong after the first true boundary, often for several instructions, until the false walk happens to meet a true
+start. Resolution therefore starts at the given byte, and the marks of every byte below it are zero.
+
+The offset s is applied in each slice's A5 walk table. A6 is unchanged and always starts slice 0 at entry 0.
+
+=============== ==============================================================================================
+slice k         walk table rows
+=============== ==============================================================================================
+s/8 > k         every exit is s%8, every crossing record is invalid, every own-mark row is zero
+s/8 = k         every row e holds the walk from s%8 (its exit, record and own marks), whatever e is
+s/8 < k         the normal rows
+=============== ==============================================================================================
+
+A packed line takes its marks from its check bits, and its start offset is ignored.
+
+Boundary resolution
+-------------------
+
+The entry offset of slice 0 is 0. The entry of slice k+1 is T_k(entry_k), where T_k(e) is row e of bound_exit for
+e < 8 and e - 8 for e of 8 or more (an instruction from an earlier slice covers the whole of slice k). Entries range
+over 0 to 14.
+
+A serial chain through seven tables is about 16 multiplexer levels, which is about 140 ps too slow at the slow corner in
+LVT cells. The top therefore composes the tables in log depth. While the entry of slice 2 is found as T1(T0(0)), the
+composed tables T3∘T2, T5∘T4 and T6∘T5∘T4 are formed alongside, and then:
+
+======== ===========================
+slice    entry
+======== ===========================
+0        0
+1        T0(0)
+2        T1(entry 1)
+3        T2(entry 2)
+4        (T3∘T2)(entry 2)
+5        T4(entry 4)
+6        (T5∘T4)(entry 4)
+7        (T6∘T5∘T4)(entry 4)
+======== ===========================
+
+Every entry is found within three selects, about 12 multiplexer levels, and SLVT cells are used on this path where it
+needs them. The result is registered at A6 into bound_entry of each slice: bound_entry[3:0] is the entry of slice k,
+[7:4] that of slice k-1 and [11:8] that of slice k-2, and 0 where that slice does not exist.
+
+At A7 a slice forms its marks as the OR of three parts:
+
+- the own-mark row selected by its own entry, or zero if the entry is 8 or more,
+- the marks placed by the record of slice k-1 selected by entry k-1: record positions 8 to 15 are own bytes 0 to 7,
+- the marks placed by the record of slice k-2 selected by entry k-2: record positions 16 to 21 are own bytes 0 to 5.
+
+A record places the end mark and class at end_pos and the opcode mark at opcode_pos, wherever these fall in the slice.
+A record selected by an entry of 8 or more is taken as invalid. When unpack_sel is 1, the slice takes unpack_marks
+instead. The write register WR (64 data bits and 32 mark bits) loads at A7, and WR_prev takes WR's old value whenever
+WR loads.
+
+Marks and selectors
+-------------------
+
+Line byte b (0 to 63) is data[8b+7:8b], and its marks are nibble b, marks[4b+3:4b]:
+
+====== ==============================================================================================
+bit    meaning
+====== ==============================================================================================
+0      end: the byte is the last byte of an instruction (the next byte starts one)
+1      opcode: the byte is the opcode byte of an instruction
+3:2    branch class of the instruction that ends here (0 none, 1 conditional direct, 2 unconditional direct
+       jump or call, 3 indirect or return), nonzero only with bit 0
+====== ==============================================================================================
+
+Slice k holds bytes 8k to 8k+7 and mark nibbles 8k to 8k+7. An instruction that runs past byte 63 has no end mark in
+the line, and its marks stop at byte 63.
+
+A branch is a byte with end = 1 and class nonzero. The selectors fetch_rsp_sel[2i+1:2i] cover the 32 pairs of bytes 2i
+and 2i+1. For pair i, let c_i be the number of branches at byte positions below 2i. Then sel_i = c_i + 1 when c_i < 3
+and some branch lies at position 2i or above, and sel_i = 0 otherwise. A selector of 1 to 3 names which of the line's
+first three branches is the next one for a fetch that enters at byte 2i, and 0 means none, or a fourth or later branch.
+The selectors are built by the top from the marks of every fetch response, in the fetch path.
+
+A fetch that enters at the odd byte 2i+1 must not use sel_i directly, because a branch that ends at byte 2i lies behind
+the entry and sel_i would name it. The core finds the next branch for an entry at byte 2i+1 as follows:
+
+======================================= ============================================================================
+case                                    next branch
+======================================= ============================================================================
+byte 2i+1 ends a branch, byte 2i ends   sel_i + 1 when sel_i is 1 or 2, and 0 when sel_i is 0 or 3
+a branch too
+byte 2i+1 ends a branch, byte 2i does   sel_i
+not
+byte 2i+1 ends no branch                sel_(i+1), or none for pair 31
+======================================= ============================================================================
+
+When byte 2i ends a branch, that branch is counted by sel_i, so sel_i is nonzero exactly when it is among the first
+three, and the branch at byte 2i+1 is the next number.
+
+Example. A line has branches ending at bytes 4, 5, 20 and 40. Then sel_0 to sel_2 = 1, sel_3 to sel_10 = 3 and
+sel_11 to sel_31 = 0. An entry at byte 5 finds that bytes 4 and 5 both end branches and takes sel_2 + 1 = 2, the branch
+at byte 5. Using sel_2 = 1 directly would name the branch at byte 4, which is behind the entry. An entry at byte 7 ends
+no branch there and takes sel_4 = 3.
+
+Line codes
+----------
+
+Every 64-bit word w of a line (data[64w+63:64w]) has its own check byte check[8w+7:8w]. A line arrives in one of two
+formats, ordinary or packed, and the two formats never share a codeword.
+
+Ordinary words carry a Hsiao (72,64) SECDED code. The data column h_i of bit i (an 8-bit value) is, for i = 0 to 55,
+the weight-3 byte values in increasing numeric order (07h, 0Bh, 0Dh, 0Eh, 13h, and so on), and for i = 56 to 63 the
+first eight weight-5 values in increasing order (1Fh, 2Fh, 37h, 3Bh, 3Dh, 3Eh, 4Fh, 57h). Check bit j is the XOR of
+data bit i over every i whose h_i has bit j set. The L2 must use exactly this matrix. As row masks over the 64 data
+bits (check bit j = parity of data AND mask j):
+
+====== ======================== ========
+check  mask                     weight
+====== ======================== ========
+0      0xDF04225844B12CB7       28
+1      0xEF0844A88952555B       28
+2      0xF710893112649A6D       28
+3      0x7B2111C22388E38E       27
+4      0xBD421E043C0F03F0       27
+5      0x3E83E007C00FFC00       26
+6      0xC0FC0007FFF00000       23
+7      0x00FFFFF800000000       21
+====== ======================== ========
+
+An exhaustive check over these masks gives 72 distinct nonzero syndromes of odd weight for the 72 single-bit errors and
+a nonzero syndrome of even weight, equal to no single-bit syndrome, for each of the 2,556 double-bit errors. As
+examples, data 0x0123456789ABCDEF has check byte 42h and all-ones data has D8h. Because every data column has odd
+weight, every ordinary codeword has even parity over its 72 bits.
+
+A packed word has odd parity over its 72 bits. Its check byte is {P[7w+6:7w], p_w}, where P[55:0] is the payload
+spread over the seven upper bits of the eight check bytes and p_w (bit 0) makes the word's parity odd. The payload
+holds a tag and four records:
+
+============= ===================================================================================
+payload bits  field
+============= ===================================================================================
+P[3:0]        tag, 4'b1010
+P[16:4]       record R0
+P[29:17]      record R1
+P[42:30]      record R2
+P[55:43]      record R3
+============= ===================================================================================
+
+Record R_i is P[4+13i+12:4+13i] = {end[12:7], dist[6:3], class[2:1], valid[0]}, with end the byte of an end mark (0 to
+63), dist the distance back to its opcode byte (0 to 15) and class its branch class. Unpacking starts from zero marks,
+and each valid record sets the end mark and class at byte end and the opcode mark at byte end - dist when end >= dist.
+
+Packing takes the records from the first four end marks of the stored line in ascending byte order. Each record holds
+the end byte, the class at that byte, and dist = end - (the highest opcode mark position at or below end), or 0 if there
+is no such mark or the distance is over 15. Unused records are 0. The line fits when unpacking its records gives exactly
+the stored marks. A line that fits, with CTRL.PACK_EN = 1, spills with packed check bytes. Any other line spills with
+Hsiao check bytes over its data. PACK_EN is sampled at pack stage 2 of each eviction. An eviction of an index that no
+fill has written since reset or since a BIST run spills zero data with zero check bits.
+
+Why the formats are disjoint. An ordinary codeword always has even parity, so no correct ordinary word looks packed. One
+bit error in an ordinary word makes that word odd, but a line is taken as packed only when all eight words are odd and
+the tag matches, which needs errors in all eight words. One bit error in a packed word makes that word even, so the line
+is no longer taken as packed, and per-word parity keeps single-bit error detection for packed words.
+
+The L2 must classify a line by the parity of its eight words before it applies SECDED:
+
+=============================================== ===============================================================
+line                                            what the L2 does
+=============================================== ===============================================================
+all eight words odd, tag 1010                   intact packed line: sent to the fill port unchanged, never
+                                                corrected
+exactly seven words odd                         damaged packed line (one bit error): refetched from the next
+                                                level, never corrected
+all eight words odd, tag wrong                  uncorrectable: refetched from the next level
+zero to six words odd                           ordinary line: SECDED correction and detection on each word
+=============================================== ===============================================================
+
+A SECDED corrector given a packed word would see its odd parity as a single-bit error and alter the data, which is why
+the classification comes first and only ordinary lines are corrected.
+
+The block classifies every fill at A1 from its check bits. It does not correct data and does not check syndromes.
+
+=============================================== ===============================================================
+fill                                            what the block does
+=============================================== ===============================================================
+all eight words odd, tag 1010                   packed: unpacked at A6, unpack_sel = 1
+all eight words even                            ordinary: predecoded
+any other (mixed parity, or all odd with a      predecoded as ordinary, and the sticky status bit
+wrong tag)                                      FILL_CHECK_ERROR is set
+=============================================== ===============================================================
+
+FILL_CHECK_ERROR is in the core domain, shows as STATUS bit 3 and is cleared only by a core reset. The check bits of a
+fill are not stored. A spill carries check bits computed again from the stored bytes and marks.
+
+Array slots and ordering
+------------------------
+
+The 16 macros are single-ported and accessed in lockstep, one line-wide access per edge. The top's arbiter owns the
+schedule and drives array_ce, array_we, array_addr and array_fwd to every slice. The array registers for the access at
+edge S (slot S) are loaded at edge S-1, and the macros act at edge S.
+
+Slot ownership. Every edge E owns slot E+8. A fill accepted at E writes in slot E+8 (its A8). An eviction accepted at
+E reads in slot E+8. A slot whose edge accepted neither is free. Because l2_fill_ready and l2_evict_ready are never
+high on one edge, at most one L2 acceptance owns a slot, and an eviction reads after every older fill to its index and
+before every younger one.
+
+Fetches. A fetch is accepted at edge Q when fetch_valid and fetch_ready are both high. Its fetch_index is compared with
+the indices of the fills accepted at Q-1 to Q-7. A fill accepted at Q itself is not seen, because the read comes first.
+The youngest match decides, at age k = Q minus its acceptance edge:
+
+============================================ ================================================================
+case                                         outcome
+============================================ ================================================================
+youngest match at age 1 to 5                 retry, not counted as a loss (the line is not yet final)
+youngest match at age 6                      served from WR
+youngest match at age 7                      served from WR_prev if another fill was accepted at Q-6,
+                                             otherwise from WR
+no match, slot Q+1 owned by an L2            retry, counted as a loss
+acceptance at Q-7
+no match, slot Q+1 free                      served by an array read in slot Q+1
+============================================ ================================================================
+
+The slice read register RR loads at Q+2, from the macro output after a read in slot Q+1, or from WR or WR_prev as
+array_fwd selects (array_fwd = 1 WR, 2 WR_prev, 0 none). The response register loads at Q+3 and fetch_rsp_valid is high
+for exactly the one cycle after Q+3, with fetch_rsp_retry. A served response loads bytes, marks and selectors. A retry
+leaves them at their previous values. An index that no fill has written since reset or since a BIST run is served with
+zero bytes, marks and selectors and retry = 0. The slot rule comes first, so a fetch of such an index still gets a
+retry when slot Q+1 is taken. Responses come in the order of acceptance.
+
+A fetch or an eviction returns the line of the last fill to its index accepted before it. An eviction reads the line
+and leaves it, and its valid bit, in place.
+
+Starvation. A counter holds the number of consecutive counted losses and is cleared by every served fetch. When the
+8th loss occurs at edge Q, l2_fill_ready and l2_evict_ready are both low at edge Q+2, so slot Q+10 is free.
+fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at Q+9 reads in slot Q+10. The counter then
+restarts at 0. The retry of the 8th loss is on the port in the cycle after Q+3 and the core sees it at Q+4, so a core
+that presents its fetch again by edge Q+9, within 5 edges of seeing the retry, is served in the kept slot. A core that
+reissues later finds the slot gone.
+
+Readies. All three readies are registers. At edge t+1, l2_evict_ready is high if l2_evict_valid was high and not
+accepted at edge t and a credit is free, and otherwise l2_fill_ready is high. An eviction is therefore never accepted on
+two consecutive edges. Both L2 readies are low in core reset, while BIST is active and at the starvation edge.
+fetch_ready is low in core reset, while BIST is active and in the starvation window. The readies never depend on the
+same cycle's valid inputs, because 613 ps in and 613 ps out leave no time for a path from port to port.
+
+Evictions and spill. The block has 4 eviction credits and a 4-entry spill FIFO. A credit is taken when an eviction is
+accepted and returned when its line leaves the FIFO for the spill output register. The ready that loads at the return
+edge already counts that credit as free.
+
+========== =================================================================================
+edge       eviction accepted at E
+========== =================================================================================
+E+8        array read
+E+9        RR
+E+10       pack stage 1 (records and fit)
+E+11       pack stage 2 (check bytes, PACK_EN sampled) and FIFO write
+E+12       earliest load of the spill output register, credit returned
+E+13       earliest transfer (l2_spill_valid and l2_spill_ready at this edge)
+========== =================================================================================
+
+The spill output register loads from the FIFO head when it is empty. After a transfer l2_spill_valid is low for at least
+one cycle, because l2_spill_ready reaches only the valid flop and not the data registers. So at most one spill leaves
+per two cycles. With l2_spill_ready held high, a credit returns 12 edges after its acceptance, so at most 4 evictions
+are accepted in any 13 consecutive edges (at E, E+2, E+4 and E+6, then E+13 at the earliest). That is about 0.31 lines
+per cycle, or about 326 million lines per second at 1.06 GHz. Back-pressure on l2_spill_ready only delays the credits
+and never drops a line.
+
+Valid table. 256 bits, one per index, set when a fill is accepted, and cleared by core reset and while BIST is active.
+
+Latency
+-------
+
+Latency is counted port to port. A fill accepted at edge A0 and a fetch of its index accepted at A6 give a response
+register load at A9, and the core samples the response with the new marks at edge A0 + 10. That is the 10-cycle limit,
+so no stage can be added to the fill or fetch path. Without contention a fetch at A8 or later is served from the array,
+and a fetch at A1 to A5 gets a retry.
+
+Timing budgets
+--------------
+
+================================= ==========================================================================
+path                              budget
+================================= ==========================================================================
+fill port to the A0 registers     943.4 - 613 - 28 = 302 ps before OCV, so the A0 registers stand at the
+                                  south pins and have no clock gate
+fetch port                        943.4 - 425 - 28 = 490 ps
+A6 resolution                     about 12 multiplexer levels after up to 140 um of wire
+power                             about 44 mW in the macros and 70 mW of logic, about 115 mW, an estimate
+                                  for the workload of back-to-back fills with a forwarded fetch every cycle
+================================= ==========================================================================
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on all 16 macros together at core speed, one operation per cycle. Macro m is 2k for
+the bytes macro of slice k and 2k+1 for its marks macro. In the elements, 0 is the background and 1 its inverse.
+
+======== =========== ============ ==========
+element  order       operations   commands
+======== =========== ============ ==========
+M0       up          w0           256
+M1       up          r0, w1       512
+M2       up          r1, w0       512
+M3       down        r0, w1       512
+M4       down        r1, w0       512
+M5       up          r0           256
+======== =========== ============ ==========
+
+Up runs addresses 0 to 255 and down 255 to 0. Backgrounds 0 to 6 run in order, and the whole March is repeated for each.
+Bit i of background 0 is 0, and bit i of background n (1 to 6) is bit n-1 of i. The 32-bit marks macro uses bits 0 to
+31 of the same pattern.
+
+=========== ======================== ==============================================
+background  64-bit pattern           purpose
+=========== ======================== ==============================================
+0           0x0000000000000000       solid, faults between words
+1           0xAAAAAAAAAAAAAAAA       neighbouring bits opposite
+2           0xCCCCCCCCCCCCCCCC       bits 2 apart
+3           0xF0F0F0F0F0F0F0F0       bits 4 apart
+4           0xFF00FF00FF00FF00       bits 8 apart
+5           0xFFFF0000FFFF0000       bits 16 apart
+6           0xFFFFFFFF00000000       bits 32 apart (the marks macro sees zero)
+=========== ======================== ==============================================
+
+A run is 2,560 commands per background, 17,920 in all, about 16.9 us at 943.4 ps after the drain.
+
+Timing. The controller's command register loads at edge t, the wrapper command register at t+1, the macro acts at t+2,
+the wrapper's compare register (read data against the background pattern, inverted when bist_inv, only when bist_cmp)
+loads at t+3 and drives bist_fail, and the top captures bist_fail at t+4. Done is set and bist_active falls within 8
+edges of the last command.
+
+Start and drain. A start is a rising edge of the TAP's start level, synchronized into clk. The edge detector's
+previous-value flop resets to 1, so a level that is already high when the core leaves reset starts nothing, and a rising
+edge while a run is active is ignored. At the start bist_active rises and the readies go low. The controller waits for
+drain_idle (no fill in A0 to A8, no eviction in flight, the spill FIFO and spill output register empty, no fetch
+response pending), then runs the March. The valid table is cleared while bist_active is high, so no index is valid after
+a run. The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
+
+Result. The run always completes. The first failing compare is recorded: macro (4 bits, the lowest failing macro if
+several fail on one compare), address (8), element (3) and background (3), all of the failing read command. Busy, done,
+fail and the record hold until the next start or a core reset.
+
+Fault list. The reference documents classify the faults that the March must cover. Fault diagnosis and reliability
+design of digital systems, section 1.2, defines the stuck-at faults and the bridging faults, including the feedback
+bridge that turns logic into a storage element. Research on the test and design for testability of mixed-signal chips,
+chapter 2, in its section on the classification of faults and fault models, adds stuck-open faults, which give a node
+a memory of its previous value, and delay faults. In a RAM these become the cell faults below. The elements that
+detect each follow from stepping March C- through two cells with the fault injected, with the aggressor below and
+above the victim.
+
+================================= ===================================================== =========================
+fault                             model                                                 detected in
+================================= ===================================================== =========================
+stuck-at 0                        a cell always reads 0                                 M2 (r1)
+stuck-at 1                        a cell always reads 1                                 M1 (r0)
+transition up                     a cell cannot go from 0 to 1 (stuck-open write        M2 (r1 after M1's w1)
+                                  path, slow pull-up)
+transition down                   a cell cannot go from 1 to 0                          M3 (r0 after M2's w0)
+inversion coupling, up or down    a transition of the aggressor inverts the victim      M1, M2 (aggressor at a
+                                                                                        lower address), M2, M3
+                                                                                        (higher)
+idempotent coupling, four kinds   a transition of the aggressor forces the victim to    M1, M2, M4 or M5
+                                  0 or 1                                                (lower), M2, M3 or M4
+                                                                                        (higher)
+state coupling, four kinds        the victim is forced while the aggressor holds a      M1 or M2 (lower), M1,
+                                  value                                                 M2 or M3 (higher)
+================================= ===================================================== =========================
+
+Coupling between cells of different words is covered with background 0, since the up elements M1 and M2 sensitize the
+aggressors below a victim and the down elements M3 and M4 those above it. Cells of one word are written together, so
+with background 0 two bits of a word always hold equal values. Backgrounds 1 to 6 give every pair of bits in a word
+opposite values in at least one run (bit n-1 of their indices differs). They add the bridging faults between bits of a
+word (a wired AND or OR shows only when the two bits differ) and the state coupling faults inside a word in which the
+victim is forced to the aggressor's own value. Transition-triggered coupling inside a word is not fully covered,
+because the aggressor and victim always change in the same write.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures 4'b0001. Unused codes select BYPASS.
+Shifting is LSB first. jtag_tdo changes on the falling edge of jtag_tck and is 0 outside Shift-IR and Shift-DR.
+
+============= ======== ======== ==================================================================================
+instruction   code     DR bits  DR
+============= ======== ======== ==================================================================================
+IDCODE        4'b0001  32       captures 32'h1C0D0001, selected in Test-Logic-Reset
+BYPASS        4'b1111  1        captures 0, also every code not listed
+MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the start level to the shifted bit
+MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
+============= ======== ======== ==================================================================================
+
+Writing 1 to MBIST_CTRL after 0 starts a run. The start level is reset by jtag_trst_n and in Test-Logic-Reset, so it
+must be written 0 and then 1 again for the next run.
+
+APB registers
+-------------
+
+The APB interface has no wait states and four registers (PDU_ID, CTRL, STATUS, SCRATCH). Their bits, reset values and
+access are in the interface specification.
+
+Scan and test
+-------------
+
+The design has full scan with clock gating behind pdu_clock_gate (ICGx1_ASAP7_75t_R), whose test enable is scan_en.
+There are eight chains. Chain k starts at scan_in[k], passes a top segment, then segment k of every slice in slice
+order, then a second top segment, and ends at scan_out[k]. Each slice has eight segments balanced by placement, and each
+segment ends in a lockup latch at its scan output. The top adds a lockup latch at the end of every segment that feeds a
+slice and at every change of clock domain. The eight chain lengths agree within 5%. The reset synchronizer flops are the
+only flops off the chains. In the RTL the slice's scan_out is tied to 0 and scan_in is unused. The flow inserts and
+stitches the chains.
+
+Length decoder count
+--------------------
+
+The slice is built with 8 length decoders, one per byte position, and LENGTH_DECODERS = 8 is the only value built.
+With 4 decoders each would serve two positions in two cycles. The length results would then be complete one edge later,
+the walk table would move from A5 to A6 and every later stage one edge with it, so the fetch at A6 would see the new
+marks 11 cycles after the fill, over the 10-cycle limit. The fill port would also accept a line only every other cycle,
+which halves the throughput of one line per cycle and breaks the slot schedule in which every acceptance edge owns the
+slot 8 edges later.
+
+Bench runs
+----------
+
+The self-checking testbench pdu_tb compares the ports against the reference model's case files (1024 cases in
+tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
+BENCH FAIL.
+
+============== ====================================================================================================
+run            checks
+============== ====================================================================================================
+workload       back-to-back fills with a forwarded fetch every cycle, prints FIGURE lines_per_cycle (target one line per cycle)
+random         random fills, fetches and evictions against the model, marks, selectors and spill check bits
+ordering       fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev
+starve         fetches of other lines under fills and evictions, the starvation window and the kept slot
+lines          ordinary, packed and check-error lines, FILL_CHECK_ERROR, pack fit and PACK_EN
+refill         a second fill to an index replaces the first (bytes and marks)
+backpressure   l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
+reset_core     rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
+reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for the TAP reset
+reset_all      all three resets together from a random start state
+bist           a run through the TAP on good macros, BIST started with traffic in flight, status by TAP and APB
+apb            every register, reset values, read-only and unmapped addresses, pslverr
+============== ====================================================================================================
