@@ -30,8 +30,8 @@ the macro instance u_sram. The slice is hardened once and placed eight times wit
 instances differ only in the slice_index tie. The floorplan and its derivation are in the floorplan document.
 
 The simulation models of both macros replace the addressed word on a write, return the old word on a read and hold
-their output while the chip enable is low. The kit's own models OR a write into the old word, which would fail every
-refill and every March element on good macros, so they are never used in simulation.
+their output while the chip enable is low. The kit's own models OR a write into the old word, which would fail
+refills and March C- on good macros, so they are never used in simulation.
 
 Clocks, resets and modes
 ------------------------
@@ -66,7 +66,7 @@ Every domain has its own active-low asynchronous reset input and its own pdu_res
 output as soon as the input falls and releases it after two rising edges of its clock. While test_mode is 1 its output
 follows the reset port directly. All other flops of a domain reset synchronously from that output, except the TAP
 controller state and the instruction register, which reset asynchronously from the TCK-domain output. Data registers
-that need no reset have none. The reset synchronizer flops are the only flops that are not on a scan chain.
+that need no reset have none.
 
 One edge of a domain's clock with its synchronizer output low clears every flop of the domain that has a reset, because
 every valid bit and handshake register resets directly. The minimum lengths below add margin to that edge, and the
@@ -761,7 +761,8 @@ stuck-at 0                        a cell always reads 0                         
 stuck-at 1                        a cell always reads 1                                 M1 (r0)
 transition up                     a cell cannot go from 0 to 1 (stuck-open write        M2 (r1 after M1's w1)
                                   path, slow pull-up)
-transition down                   a cell cannot go from 1 to 0                          M3 (r0 after M2's w0)
+transition down                   a cell cannot go from 1 to 0 (stuck-open or slow      M3 (r0 after M2's w0)
+                                  pull-down)
 inversion coupling, up or down    a transition of the aggressor inverts the victim      M1, M2 (aggressor at a
                                                                                         lower address), M2, M3
                                                                                         (higher)
@@ -795,8 +796,8 @@ MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the sta
 MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
 ============= ======== ======== ==================================================================================
 
-Writing 1 to MBIST_CTRL after 0 starts a run. The start level is reset by jtag_trst_n and in Test-Logic-Reset, so it
-must be written 0 and then 1 again for the next run.
+A run starts when the start level rises. The level is reset by jtag_trst_n and in Test-Logic-Reset, so a run is
+started by writing 1 to MBIST_CTRL after a 0 or after a TAP reset.
 
 APB registers
 -------------
@@ -828,7 +829,7 @@ slot 8 edges later.
 Bench runs
 ----------
 
-The self-checking testbench pdu_tb compares the ports against the reference model's case files (1024 cases in
+The self-checking testbench pdu_tb checks the ports against the case files of the reference model (1024 cases in
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
 BENCH FAIL.
 
