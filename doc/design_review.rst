@@ -59,7 +59,7 @@ Plan review
    * - R7
      - serious
      - Power-up with jtag_trst_n low and no TCK: synchronous TAP flops keep a random state and can start BIST.
-     - The TAP controller and instruction register reset asynchronously. The start level is ANDed with the TCK-domain reset and the core's edge detector starts from 1.
+     - The TAP controller and instruction register reset asynchronously. So do the start level and jtag_tdo registers, and the core's edge detector starts from 1.
      - four-state reset simulation with TCK stopped, reset_apb_tap
      - not yet run
    * - R8

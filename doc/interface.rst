@@ -84,7 +84,7 @@ scan_out           out   8      clk               scan chain outputs, chain k at
 ================== ===== ====== ========= ======= ==================================================================
 
 A port with reset "none" has no reset value. It holds an undefined value until its register first loads, and its valid
-bit is low until then. The jtag_tdo register resets at the first falling TCK edge with the TCK-domain reset active.
+bit is low until then. jtag_tdo is 0 from the assertion of jtag_trst_n, with no TCK edge.
 
 Handshakes
 ----------
@@ -160,8 +160,8 @@ Bits [20:2] are captured from the core's status registers only when the synchron
 They are stable from done until the next start or core reset. A run is started by a rising edge of the start level, so
 MBIST_CTRL is written 0 and then 1. jtag_trst_n and Test-Logic-Reset set the start level to 0.
 
-Meeting requests and resets
----------------------------
+Requests on one index or slot, and resets
+-----------------------------------------
 
 The fill F is to index X and accepted at edge E. "Old line" is the line of the last fill to X accepted before E, or
 zero bytes, marks and selectors if there is none since the last core reset or BIST run. A served fetch or eviction

@@ -64,8 +64,9 @@ background                                             synchronized done is 1
 
 Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync. The synchronizer asserts its
 output as soon as the input falls and releases it after two rising edges of its clock. While test_mode is 1 its output
-follows the reset port directly. All other flops of a domain reset synchronously from that output, except the TAP
-controller state and the instruction register, which reset asynchronously from the TCK-domain output. Data registers
+follows the reset port directly. All other flops of a domain reset synchronously from that output, except four registers of
+the TAP (the controller state, the instruction register, the start level and jtag_tdo), which reset asynchronously
+from the TCK-domain output. Data registers
 that need no reset have none.
 
 One edge of a domain's clock with its synchronizer output low clears every flop of the domain that has a reset, because
@@ -98,9 +99,8 @@ R2 are the first two rising edges of clk after rst_n rises, the readies load 1 a
 eviction or fetch port can be accepted at R4. For APB, apb_pready is high from the first apb_pclk edge after the
 synchronizer releases.
 
-The start level leaves the TAP through an AND with the TCK-domain reset synchronizer output. That output is low from the
-assertion of jtag_trst_n and stays low until two TCK edges after its release, and the start register is reset at the
-first of those edges, so a power-up state of the start register can never start BIST.
+The start level and jtag_tdo are 0 from the assertion of jtag_trst_n, with no TCK edge, so a power-up state of the
+TAP can never start BIST and the TAP output is defined with TCK stopped.
 
 =========== =========== ======== =====================================================================
 mode        test_mode   scan_en  purpose
