@@ -1,0 +1,37 @@
+proc write_stage {build_dir stage} {
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc report_stage {build_dir stage} {
+  set report $build_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  report_design_area
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end > $report
+  report_checks -path_delay min -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+proc dict_options {settings} {
+  set options {}
+  dict for {key value} $settings {
+    lappend options -$key $value
+  }
+  return $options
+}
+
+# the router writes its congestion report only when gcells overflow
+proc global_route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}

@@ -1,0 +1,70 @@
+source flow/pdu_slice/setup.tcl
+
+read_db $build_dir/4_place.odb
+read_sdc $flow_sdc
+set_parasitics
+set_cell_limits
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The tree builder would put the SRAMs on a tree of their own, clocked well before the
+# registers that they talk to. Their clock pins come off the clock while the tree is built
+# and go onto the register tree beside them afterwards.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    lappend sram_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# each SRAM clock pin takes the net of its own clock, behind buffers only, whose driver stands nearest
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set tree_nets [list $root_net]
+  set best_net $root_net
+  set best_distance inf
+  for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+    set net [lindex $tree_nets $i]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || ![get_property [get_lib_cells -of_objects [get_cells [$cell getName]]] is_buffer]} {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree_nets [$output getNet]
+          lassign [$cell getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_net [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  $iterm connect $best_net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best_net getName], [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um from its driver"
+}
+
+# port budgets count from the clock arrival, so the constraints are read again behind the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage $build_dir 5_cts
+write_stage $build_dir 5_cts

@@ -1,0 +1,43 @@
+source flow/common/libraries.tcl
+source flow/common/parasitics.tcl
+source flow/common/outputs.tcl
+
+set block pdu_slice
+set build_dir $::env(BLOCK_BUILD)
+set flow_sdc $::env(FLOW_SDC)
+set_thread_count 8
+
+lassign [sram_views {fakeram_256x64 fakeram7_256x32}] macro_lefs macro_views
+read_timing_libraries $macro_views
+
+# floorplan: 1:2 outline, rows and sites as derived in the floorplan document
+set site asap7sc7p5t
+set core_rows 374
+set core_sites 924
+set core_margin 0.54
+set macro_halo 2.0
+set edge_pin_layer M6
+set edge_pin_pitch_tracks 4
+set inner_pin_layers {M5}
+set pin_corner_keepout 2.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set routing_adjustment 0.25
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 10
+set setup_margin 0
+
+# finish
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -1,0 +1,152 @@
+# layout flow of both levels: floorplan, grid, placement, clock tree, routing, finish, views
+
+# the router's command comes from tools/tools.mk once that defines it
+PNR ?= laypnr
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+BUILD ?= build
+FLOW_SCAN ?= 1
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_STAGES := floorplan pdn place cts route finish
+FLOW_BLOCKS := pdu_slice conduit_pdu
+
+stage_number.floorplan := 2
+stage_number.pdn := 3
+stage_number.place := 4
+stage_number.cts := 5
+stage_number.route := 6
+stage_number.finish := 7
+stage_number.eco := 8
+
+# the top places the slice from the views of this slice stage
+SLICE_VIEW_STAGE ?= 7_finish
+SLICE_VIEWS := $(BUILD)/pdu_slice/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_slow.lib $(SLICE_VIEWS)/pdu_slice_fast.lib
+
+block_inputs.pdu_slice :=
+block_inputs.conduit_pdu := $(SLICE_VIEW_FILES)
+
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+block_lefs.pdu_slice := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+block_lefs.conduit_pdu := $(CELL_LEFS) $(SLICE_VIEWS)/pdu_slice.lef
+block_gds.pdu_slice := $(CELL_GDS)
+block_gds.conduit_pdu := $(CELL_GDS) $(BUILD)/pdu_slice/pdu_slice.gds
+
+.PHONY: flow flow-ci flow-views flow-gds flow-pictures flow-check FORCE
+
+flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/7_finish.odb)
+flow-ci: $(BUILD)/pdu_slice/4_place.odb flow-check
+flow-views: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+flow-gds: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(block).gds)
+flow-pictures: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/layout.png)
+flow-check: $(BUILD)/pdu_slice/reports/check_floorplan.rpt
+
+# A stage reruns when the content of its inputs changes: each stamp holds their hashes
+# and is rewritten only when these differ, so a touched but equal file starts nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "scan $(FLOW_SCAN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(dir $@)logs
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=$(FLOW_SDC.$(1)) \
+	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
+	$(PNR) -exit flow/$(1)/$(2).tcl > $(dir $@)logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(dir $@)logs/$(2).log; exit 1; }; \
+	echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(dir $@)logs/runtimes.txt
+endef
+
+# $(1) block, $(2) stage, $(3) database or netlist that the stage reads
+define flow_stage
+$(BUILD)/$(1)/stamps/$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) \
+    $(3) $(block_inputs.$(1)) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/$(stage_number.$(2))_$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha256
+	$$(call run_stage,$(1),$(2))
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(stage_number.$(2))_$(2).odb
+endef
+
+define flow_block
+FLOW_SDC.$(1) ?= constraints/$(1)/func.sdc
+$(call flow_stage,$(1),floorplan,$(BUILD)/$(1)/synth/synth.v)
+$(call flow_stage,$(1),pdn,$(BUILD)/$(1)/2_floorplan.odb)
+$(call flow_stage,$(1),place,$(BUILD)/$(1)/3_pdn.odb)
+$(call flow_stage,$(1),cts,$(BUILD)/$(1)/4_place.odb)
+$(call flow_stage,$(1),route,$(BUILD)/$(1)/5_cts.odb)
+$(call flow_stage,$(1),finish,$(BUILD)/$(1)/6_route.odb)
+$(call flow_stage,$(1),eco,$(BUILD)/$(1)/7_finish.odb)
+
+$(BUILD)/$(1)/6_route.def $(BUILD)/$(1)/7_finish.def $(BUILD)/$(1)/7_finish.v \
+$(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/7_finish.sdc: $(BUILD)/$(1)/7_finish.odb
+
+# timing views, one corner to a session, and the abstract with the slow one
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha256
+	@mkdir -p $$(@D)
+	VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb \
+	VIEW_PARASITICS=$$(if $$(filter 6_% 7_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
+	BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
+	$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 30 $$(@D)/views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+
+$(BUILD)/$(1)/stamps/views.sha256: flow/common/views.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) \
+    $$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb $(block_inputs.$(1)) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "views $$(VIEW_STAGE.$(1))"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+# GDS: the DEF streamed by KLayout with the platform's layer map; LEF paths in the
+# technology file count from the DEF's folder, or the vias are lost
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_finish.odb $(block_gds.$(1)) $(block_lefs.$(1))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/$(1).lyt --lef-files $(abspath $(block_lefs.$(1))) --reference-dir $(BUILD)/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/7_finish.def \
+	  -rd in_files="$(abspath $(block_gds.$(1)))" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+# hand-off views
+.PHONY: $(1)-handoff
+$(1)-handoff: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib
+	@mkdir -p $(BUILD)/$(1)/handoff
+	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
+	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/7_finish.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(BUILD)/$(1)/7_finish.sdc $(BUILD)/$(1)/handoff/$(1).sdc
+
+# a picture of the layout, drawn by OpenROAD from the DEF
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layout_picture.tcl $(block_lefs.$(1))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).def PICTURE_LEFS="$(block_lefs.$(1))" \
+	PICTURE_PNG=$$@ $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
+
+VIEW_STAGE.pdu_slice ?= $(SLICE_VIEW_STAGE)
+VIEW_STAGE.conduit_pdu ?= 7_finish
+PICTURE_STAGE.pdu_slice ?= 7_finish
+PICTURE_STAGE.conduit_pdu ?= 7_finish
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
+
+# floorplan and scan targets on the placed slice
+$(BUILD)/pdu_slice/reports/check_floorplan.rpt: $(BUILD)/pdu_slice/4_place.odb scripts/check_floorplan.tcl flow/pdu_slice/setup.tcl
+	@mkdir -p $(@D)
+	CHECK_BLOCK=pdu_slice CHECK_DB=$< BLOCK_BUILD=$(BUILD)/pdu_slice FLOW_SDC=$(FLOW_SDC.pdu_slice) \
+	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) $(PNR) -exit scripts/check_floorplan.tcl > $@.log 2>&1 \
+	  || { tail -n 30 $@.log; exit 1; }
+	mv $@.log $@
+
+FORCE:
