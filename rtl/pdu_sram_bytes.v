@@ -1,0 +1,92 @@
+module pdu_sram_bytes (
+  input         clk,
+  input         rst_n,
+  input         array_ce,
+  input         array_we,
+  input  [7:0]  array_addr,
+  input  [63:0] write_data,
+  output [63:0] read_data,
+  input         bist_mode,
+  input         bist_ce,
+  input         bist_we,
+  input  [7:0]  bist_addr,
+  input  [2:0]  bist_bg,
+  input         bist_inv,
+  input         bist_cmp,
+  output        bist_fail
+);
+
+  genvar i;
+
+  // bist command register
+  reg       command_valid;
+  reg       command_write;
+  reg [7:0] command_address;
+  reg [2:0] command_background;
+  reg       command_invert;
+  reg       command_compare;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end
+    else begin
+      command_valid <= bist_ce;
+    end
+  end
+
+  always @(posedge clk) begin
+    command_write      <= bist_we;
+    command_address    <= bist_addr;
+    command_background <= bist_bg;
+    command_invert     <= bist_inv;
+    command_compare    <= bist_cmp;
+  end
+
+  // background patterns
+  wire [63:0] write_pattern;
+  wire [63:0] expected_pattern;
+  reg  [2:0]  expected_background;
+  reg         expected_invert;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : pattern
+      // bit n of the column is background n at this data bit
+      localparam [7:0] COLUMN = i << 1;
+      assign write_pattern[i]    = command_invert ^ COLUMN[command_background];
+      assign expected_pattern[i] = expected_invert ^ COLUMN[expected_background];
+    end
+  endgenerate
+
+  // macro pins
+  wire        macro_ce    = bist_mode ? command_valid : array_ce;
+  wire        macro_we    = bist_mode ? command_write : array_we;
+  wire [7:0]  macro_addr  = bist_mode ? command_address : array_addr;
+  wire [63:0] macro_write = bist_mode ? write_pattern : write_data;
+  wire [63:0] macro_read;
+
+  fakeram_256x64 u_sram (
+    .rd_out  (macro_read),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_write),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  assign read_data = macro_read;
+
+  // compare one edge after the macro read
+  reg compare_pending;
+  reg fail;
+
+  always @(posedge clk) begin
+    compare_pending     <= command_valid & command_compare;
+    expected_background <= command_background;
+    expected_invert     <= command_invert;
+    fail                <= compare_pending & (macro_read != expected_pattern);
+  end
+
+  assign bist_fail = fail;
+
+endmodule
