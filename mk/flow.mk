@@ -26,6 +26,9 @@ SLICE_VIEW_STAGE ?= 7_finish
 SLICE_VIEWS := $(BUILD)/pdu_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_slow.lib $(SLICE_VIEWS)/pdu_slice_fast.lib
 
+FLOW_SDC.pdu_slice ?= constraints/pdu_slice/func.sdc
+FLOW_SDC.conduit_pdu ?= constraints/conduit_pdu/func.sdc
+
 block_inputs.pdu_slice :=
 block_inputs.conduit_pdu := $(SLICE_VIEW_FILES)
 
@@ -79,7 +82,6 @@ $(1)-$(2): $(BUILD)/$(1)/$(stage_number.$(2))_$(2).odb
 endef
 
 define flow_block
-FLOW_SDC.$(1) ?= constraints/$(1)/func.sdc
 $(call flow_stage,$(1),floorplan,$(BUILD)/$(1)/synth/synth.v)
 $(call flow_stage,$(1),pdn,$(BUILD)/$(1)/2_floorplan.odb)
 $(call flow_stage,$(1),place,$(BUILD)/$(1)/3_pdn.odb)
@@ -94,7 +96,7 @@ $(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/7_finish.sdc: $(BUILD)/$(1)/7_finish.o
 # timing views, one corner to a session, and the abstract with the slow one
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha256
 	@mkdir -p $$(@D)
-	VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb \
+	@VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb \
 	VIEW_PARASITICS=$$(if $$(filter 6_% 7_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
 	BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
 	$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 30 $$(@D)/views_$$*.log; exit 1; }

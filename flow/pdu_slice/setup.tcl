@@ -36,7 +36,7 @@ set routing_adjustment 0.25
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 10
+set hold_margin 25
 set setup_margin 0
 
 # finish

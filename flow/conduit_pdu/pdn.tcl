@@ -1,0 +1,43 @@
+source flow/conduit_pdu/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and the M5/M6 mesh feed the top's own cells in the strips and channels; M7 runs over the
+# whole die and takes the slices' M6 pins, M8 and M9 carry the current from the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap_m5]
+add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap_m6]
+add_pdn_stripe -grid core -layer M7 {*}[dict_options $strap_m7]
+add_pdn_stripe -grid core -layer M8 {*}[dict_options $strap_m8]
+add_pdn_stripe -grid core -layer M9 {*}[dict_options $strap_m9]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays break the cut spacing of V6 and V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# the slices bring their supply on M6 straps, which the M7 straps cross
+set slice_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend slice_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name slices -macro -cells [lsort -unique $slice_masters] -voltage_domains CORE -halo $slice_halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage $build_dir 3_pdn

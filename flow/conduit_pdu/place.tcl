@@ -1,0 +1,27 @@
+source flow/conduit_pdu/setup.tcl
+
+read_db $build_dir/3_pdn.odb
+read_sdc $flow_sdc
+set_parasitics
+set_cell_limits
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+global_placement -timing_driven -density $place_density
+
+# chains are ordered by where the first placement put the flops
+if {$::env(SCAN) == 1} {
+  source flow/common/scan_stitch.tcl
+  global_placement -timing_driven -incremental -density $place_density
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage $build_dir 4_place
+write_stage $build_dir 4_place

@@ -1,0 +1,54 @@
+source flow/common/libraries.tcl
+source flow/common/parasitics.tcl
+source flow/common/outputs.tcl
+
+set block conduit_pdu
+set build_dir $::env(BLOCK_BUILD)
+set flow_sdc $::env(FLOW_SDC)
+set slice_views $::env(SLICE_VIEWS)
+set_thread_count 8
+
+set macro_lefs [list $slice_views/pdu_slice.lef]
+set macro_views [dict create slow $slice_views/pdu_slice_slow.lib fast $slice_views/pdu_slice_fast.lib]
+read_timing_libraries $macro_views
+
+# floorplan: widths of the strips, channels and margins around the eight slices
+set site asap7sc7p5t
+set core_margin 1.08
+set west_end 10.0
+set east_margin 8.0
+set south_strip 18.0
+set north_strip 16.0
+set middle_channel 12.0
+set vertical_channel 10.0
+set slice_halo 1.08
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# power grid: rails, M5/M6 mesh for the top's own cells, M7 over everything,
+# M8 and M9 under the bumps (each rail on a 50 um grid, the two 25 um apart)
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 4.456 pitch 10.0 offset 2.5}
+set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 24.2}
+set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 24.2}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set routing_adjustment 0.25
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 25
+set setup_margin 0
+
+# finish
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
