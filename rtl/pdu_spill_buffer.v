@@ -1,0 +1,123 @@
+module pdu_spill_buffer (
+    input clk,
+    input rst_n,
+    input scan_en,
+    input data_load,
+    input [511:0] data,
+    input push,
+    input [7:0] push_index,
+    input push_zero,
+    input [63:0] push_check,
+    input l2_spill_ready,
+    output reg l2_spill_valid,
+    output reg [511:0] l2_spill_data,
+    output reg [63:0] l2_spill_check,
+    output reg [7:0] l2_spill_index,
+    output credit_return,
+    output idle
+);
+
+    reg [1:0] write_pointer;
+    reg [1:0] read_pointer;
+    reg [2:0] count;
+
+    wire load = ~l2_spill_valid & (count != 3'd0);
+
+    // fifo entries; credits keep the entry at the write pointer free from
+    // the data load one edge before the push
+    wire [2303:0] entry_line;
+    wire [3:0] entry_zero;
+    wire [31:0] entry_index;
+
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_entry
+            wire data_clk;
+            wire entry_clk;
+            reg [511:0] line_data;
+            reg [63:0] line_check;
+            reg [7:0] index;
+            reg zero;
+
+            pdu_clock_gate u_data_gate (
+                .clk(clk),
+                .enable(data_load & (write_pointer == n)),
+                .test_enable(scan_en),
+                .gated_clk(data_clk)
+            );
+
+            pdu_clock_gate u_gate (
+                .clk(clk),
+                .enable(push & (write_pointer == n)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge data_clk) begin
+                line_data <= data;
+            end
+
+            always @(posedge entry_clk) begin
+                line_check <= push_check;
+                index <= push_index;
+                zero <= push_zero;
+            end
+
+            assign entry_line[576*n+575:576*n] = {line_check, line_data};
+            assign entry_index[8*n+7:8*n] = index;
+            assign entry_zero[n] = zero;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            count <= 3'd0;
+        end
+        else begin
+            if (push)
+                write_pointer <= write_pointer + 2'd1;
+            if (load)
+                read_pointer <= read_pointer + 2'd1;
+            count <= count + {2'b00, push} - {2'b00, load};
+        end
+    end
+
+    // head select; a line of an unwritten index leaves as zeros
+    wire [3:0] head = 4'b0001 << read_pointer;
+    wire [3:0] head_line = head & ~entry_zero;
+
+    wire [575:0] head_data = (entry_line[575:0] & {576{head_line[0]}}) | (entry_line[1151:576] & {576{head_line[1]}}) | (entry_line[1727:1152] & {576{head_line[2]}}) | (entry_line[2303:1728] & {576{head_line[3]}});
+    wire [7:0] head_index = (entry_index[7:0] & {8{head[0]}}) | (entry_index[15:8] & {8{head[1]}}) | (entry_index[23:16] & {8{head[2]}}) | (entry_index[31:24] & {8{head[3]}});
+
+    // spill output register
+    wire output_clk;
+
+    pdu_clock_gate u_output_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        l2_spill_data <= head_data[511:0];
+        l2_spill_check <= head_data[575:512];
+        l2_spill_index <= head_index;
+    end
+
+    // ready reaches only this flop
+    always @(posedge clk) begin
+        if (!rst_n)
+            l2_spill_valid <= 1'b0;
+        else if (l2_spill_valid)
+            l2_spill_valid <= ~l2_spill_ready;
+        else
+            l2_spill_valid <= load;
+    end
+
+    assign credit_return = load;
+    assign idle = ~l2_spill_valid & (count == 3'd0);
+
+endmodule
