@@ -1,6 +1,7 @@
 module pdu_byte_class (
   input  [7:0] byte_value,
-  input  [2:0] sib_base,
+  input  [1:0] next_reg_upper,
+  input  [2:0] next_base,
   output       prefix,
   output       operand_size,
   output       address_size,
@@ -12,21 +13,16 @@ module pdu_byte_class (
   output       vex_three,
   output       evex,
   output       one_modrm,
-  output [2:0] one_immediate,
+  output [2:0] one_base,
   output [1:0] one_kind,
-  output       one_group_imm8,
-  output       one_group_immz,
-  output reg [1:0] one_class,
-  output       one_indirect,
+  output [1:0] one_class,
   output       two_modrm,
   output       two_mod_ignored,
-  output [2:0] two_immediate,
+  output [2:0] two_base,
   output       two_class,
   output       vex_modrm,
   output       vex_imm8,
-  output reg [2:0] modrm_length,
-  output       group_low_reg,
-  output       indirect_reg
+  output [2:0] modrm_length
 );
 
   localparam [3:0] CODE_N  = 4'd0;
@@ -50,6 +46,12 @@ module pdu_byte_class (
 
   reg [3:0] one_code;
   reg [3:0] two_code;
+  reg [1:0] fixed_class;
+  reg [2:0] address_length;
+
+  // reg field of the following byte as ModRM
+  wire group_low_reg = next_reg_upper == 2'b00;
+  wire indirect_reg  = next_reg_upper[1] ^ next_reg_upper[0];
 
   // prefixes
   assign rex_w        = byte_value[7:3] == 5'b01001;
@@ -142,33 +144,36 @@ module pdu_byte_class (
     endcase
   end
 
-  // operand codes to ModRM and immediate
+  // operand codes to ModRM and immediate, counting the opcode byte
+  wire group_imm8 = (one_code == CODE_G) & ~byte_value[0] & group_low_reg;
+  wire group_immz = (one_code == CODE_G) & byte_value[0] & group_low_reg;
+
   assign one_modrm = one_code == CODE_M
                    | one_code == CODE_MB
                    | one_code == CODE_MZ
                    | one_code == CODE_G;
 
-  assign one_immediate = one_code == CODE_MB ? 3'd1
-                       : one_code == CODE_B  ? 3'd1
-                       : one_code == CODE_W  ? 3'd2
-                       : one_code == CODE_WB ? 3'd3
-                       : one_code == CODE_D  ? 3'd4
-                       : 3'd0;
+  assign one_base = one_code == CODE_MB ? 3'd2
+                  : one_code == CODE_B  ? 3'd2
+                  : one_code == CODE_W  ? 3'd3
+                  : one_code == CODE_WB ? 3'd4
+                  : one_code == CODE_D  ? 3'd5
+                  : group_imm8          ? 3'd2
+                  : 3'd1;
 
   assign one_kind = one_code == CODE_MZ ? KIND_Z
                   : one_code == CODE_Z  ? KIND_Z
                   : one_code == CODE_V  ? KIND_V
                   : one_code == CODE_A  ? KIND_A
+                  : group_immz          ? KIND_Z
                   : KIND_NONE;
 
-  assign one_group_imm8 = one_code == CODE_G & ~byte_value[0];
-  assign one_group_immz = one_code == CODE_G & byte_value[0];
-
+  // 0F map, counting the escape and opcode bytes
   assign two_modrm       = two_code == CODE_M | two_code == CODE_MB | two_code == CODE_R;
   assign two_mod_ignored = two_code == CODE_R;
-  assign two_immediate   = two_code == CODE_MB ? 3'd1
-                         : two_code == CODE_D  ? 3'd4
-                         : 3'd0;
+  assign two_base        = two_code == CODE_MB ? 3'd3
+                         : two_code == CODE_D  ? 3'd6
+                         : 3'd2;
   assign two_class       = two_code == CODE_D;
 
   // vex and evex 0F map
@@ -182,30 +187,29 @@ module pdu_byte_class (
   // branch classes
   always @(*) begin
     case (byte_value)
-      8'h70, 8'h71, 8'h72, 8'h73, 8'h74, 8'h75, 8'h76, 8'h77: one_class = 2'd1;
-      8'h78, 8'h79, 8'h7A, 8'h7B, 8'h7C, 8'h7D, 8'h7E, 8'h7F: one_class = 2'd1;
-      8'hE0, 8'hE1, 8'hE2, 8'hE3: one_class = 2'd1;
-      8'hE8, 8'hE9, 8'hEB: one_class = 2'd2;
-      8'hC2, 8'hC3, 8'hCA, 8'hCB, 8'hCF: one_class = 2'd3;
-      default: one_class = 2'd0;
+      8'h70, 8'h71, 8'h72, 8'h73, 8'h74, 8'h75, 8'h76, 8'h77: fixed_class = 2'd1;
+      8'h78, 8'h79, 8'h7A, 8'h7B, 8'h7C, 8'h7D, 8'h7E, 8'h7F: fixed_class = 2'd1;
+      8'hE0, 8'hE1, 8'hE2, 8'hE3: fixed_class = 2'd1;
+      8'hE8, 8'hE9, 8'hEB: fixed_class = 2'd2;
+      8'hC2, 8'hC3, 8'hCA, 8'hCB, 8'hCF: fixed_class = 2'd3;
+      default: fixed_class = 2'd0;
     endcase
   end
 
-  assign one_indirect  = byte_value == 8'hFF;
+  assign one_class = (byte_value == 8'hFF) & indirect_reg ? 2'd3 : fixed_class;
 
   // this byte as ModRM, the next as SIB
   always @(*) begin
     case (byte_value[7:6])
-      2'b00: modrm_length = byte_value[2:0] == 3'b100 ? (sib_base == 3'b101 ? 3'd6 : 3'd2)
+      2'b00: address_length = byte_value[2:0] == 3'b100 ? (next_base == 3'b101 ? 3'd6 : 3'd2)
                             : byte_value[2:0] == 3'b101 ? 3'd5
                             : 3'd1;
-      2'b01: modrm_length = byte_value[2:0] == 3'b100 ? 3'd3 : 3'd2;
-      2'b10: modrm_length = byte_value[2:0] == 3'b100 ? 3'd6 : 3'd5;
-      default: modrm_length = 3'd1;
+      2'b01: address_length = byte_value[2:0] == 3'b100 ? 3'd3 : 3'd2;
+      2'b10: address_length = byte_value[2:0] == 3'b100 ? 3'd6 : 3'd5;
+      default: address_length = 3'd1;
     endcase
   end
 
-  assign group_low_reg = byte_value[5:4] == 2'b00;
-  assign indirect_reg  = byte_value[5] ^ byte_value[4];
+  assign modrm_length = address_length;
 
 endmodule

@@ -4,21 +4,16 @@ module pdu_opcode_decoder (
   input         evex,
   input         escape,
   input         one_modrm,
-  input  [2:0]  one_immediate,
+  input  [2:0]  one_base,
   input  [1:0]  one_kind,
-  input         one_group_imm8,
-  input         one_group_immz,
   input  [1:0]  one_class,
-  input         one_indirect,
   input  [4:0]  map_select,
   input         escape_38,
   input         escape_3a,
   input         two_modrm,
   input         two_mod_ignored,
-  input  [2:0]  two_immediate,
+  input  [2:0]  two_base,
   input         two_class,
-  input         group_low_reg,
-  input         indirect_reg,
   input  [2:0]  vex_modrm,
   input  [2:0]  vex_imm8,
   input  [14:0] modrm_length,
@@ -49,10 +44,9 @@ module pdu_opcode_decoder (
   wire evex_3a      = evex & (map_select[1:0] == 2'd3);
 
   // bytes from the first opcode-form byte to the end, less variable immediates
-  wire       group_imm8     = one_group_imm8 & group_low_reg;
-  wire [3:0] one_length     = 4'd1 + (one_modrm ? modrm_after_one : 4'd0) + {1'b0, one_immediate} + {3'd0, group_imm8};
+  wire [3:0] one_length     = {1'b0, one_base} + (one_modrm ? modrm_after_one : 4'd0);
   wire [3:0] two_modrm_size = two_mod_ignored ? 4'd1 : modrm_after_two;
-  wire [3:0] two_length     = 4'd2 + (two_modrm ? two_modrm_size : 4'd0) + {1'b0, two_immediate};
+  wire [3:0] two_length     = {1'b0, two_base} + (two_modrm ? two_modrm_size : 4'd0);
   wire [3:0] three_length   = 4'd3 + modrm_after_three + {3'd0, three_3a};
   wire [3:0] vex_two_length = 4'd3 + (vex_modrm[0] ? modrm_after_three + {3'd0, vex_imm8[0]} : 4'd0);
 
@@ -99,12 +93,10 @@ module pdu_opcode_decoder (
                             : 3'd2;
 
   // only the one-byte map has variable immediates
-  wire group_immz = one_group_immz & group_low_reg;
-  assign immediate_kind = one_byte ? (group_immz ? 2'd1 : one_kind) : 2'd0;
+  assign immediate_kind = one_byte ? one_kind : 2'd0;
 
   // branch class
-  wire indirect = one_indirect & indirect_reg;
-  assign branch_class = one_byte ? (indirect ? 2'd3 : one_class)
+  assign branch_class = one_byte ? one_class
                       : two_byte ? {1'b0, two_class}
                       : 2'd0;
 

@@ -110,7 +110,7 @@ module pdu_slice #(
   end
 
   // classify, with zero bytes past the window
-  wire [218:0] window = {43'd0, window_a2};
+  wire [221:0] window = {46'd0, window_a2};
 
   wire [26:0] prefix;
   wire [26:0] operand_size;
@@ -123,27 +123,23 @@ module pdu_slice #(
   wire [26:0] vex_three;
   wire [26:0] evex;
   wire [26:0] one_modrm;
-  wire [80:0] one_immediate;
+  wire [80:0] one_base;
   wire [53:0] one_kind;
-  wire [26:0] one_group_imm8;
-  wire [26:0] one_group_immz;
   wire [53:0] one_class;
-  wire [26:0] one_indirect;
   wire [26:0] two_modrm;
   wire [26:0] two_mod_ignored;
-  wire [80:0] two_immediate;
+  wire [80:0] two_base;
   wire [26:0] two_class;
   wire [26:0] vex_modrm;
   wire [26:0] vex_imm8;
   wire [80:0] modrm_length;
-  wire [26:0] group_low_reg;
-  wire [26:0] indirect_reg;
 
   generate
     for (j = 0; j < 27; j = j + 1) begin : classify
       pdu_byte_class u_class (
         .byte_value      (window[8*j+7:8*j]),
-        .sib_base        (window[8*j+10:8*j+8]),
+        .next_reg_upper  (window[8*j+13:8*j+12]),
+        .next_base       (window[8*j+10:8*j+8]),
         .prefix          (prefix[j]),
         .operand_size    (operand_size[j]),
         .address_size    (address_size[j]),
@@ -155,21 +151,16 @@ module pdu_slice #(
         .vex_three       (vex_three[j]),
         .evex            (evex[j]),
         .one_modrm       (one_modrm[j]),
-        .one_immediate   (one_immediate[3*j+2:3*j]),
+        .one_base        (one_base[3*j+2:3*j]),
         .one_kind        (one_kind[2*j+1:2*j]),
-        .one_group_imm8  (one_group_imm8[j]),
-        .one_group_immz  (one_group_immz[j]),
         .one_class       (one_class[2*j+1:2*j]),
-        .one_indirect    (one_indirect[j]),
         .two_modrm       (two_modrm[j]),
         .two_mod_ignored (two_mod_ignored[j]),
-        .two_immediate   (two_immediate[3*j+2:3*j]),
+        .two_base        (two_base[3*j+2:3*j]),
         .two_class       (two_class[j]),
         .vex_modrm       (vex_modrm[j]),
         .vex_imm8        (vex_imm8[j]),
-        .modrm_length    (modrm_length[3*j+2:3*j]),
-        .group_low_reg   (group_low_reg[j]),
-        .indirect_reg    (indirect_reg[j])
+        .modrm_length    (modrm_length[3*j+2:3*j])
       );
     end
   endgenerate
@@ -177,13 +168,12 @@ module pdu_slice #(
   // classes of bytes that no decoder reads
   wire unused_class = ^{prefix[26:22], operand_size[26:21], address_size[26:21], rex_w[26:21]}
                     ^ ^{escape[26:22], vex_two[26:22], vex_three[26:22], evex[26:22]}
-                    ^ ^{one_modrm[26:22], one_immediate[80:66], one_kind[53:44], one_class[53:44]}
-                    ^ ^{one_group_imm8[26:22], one_group_immz[26:22], one_indirect[26:22]}
+                    ^ ^{one_modrm[26:22], one_base[80:66], one_kind[53:44], one_class[53:44]}
                     ^ ^{escape_38[26:23], escape_38[0], escape_3a[26:23], escape_3a[0]}
                     ^ ^{two_modrm[26:23], two_modrm[0], two_mod_ignored[26:23], two_mod_ignored[0]}
-                    ^ ^{two_immediate[80:69], two_immediate[2:0], two_class[26:23], two_class[0]}
-                    ^ ^{group_low_reg[26:23], group_low_reg[0], indirect_reg[26:23], indirect_reg[0]}
-                    ^ ^{vex_modrm[26], vex_modrm[1:0], vex_imm8[26], vex_imm8[1:0], modrm_length[2:0]};
+                    ^ ^{two_base[80:69], two_base[2:0], two_class[26:23], two_class[0]}
+                    ^ ^{vex_modrm[26], vex_modrm[1:0], vex_imm8[26], vex_imm8[1:0], modrm_length[2:0]}
+                    ^ window[219];
 
   // opcode form at every window byte, as if the prefixes ended before it
   wire [87:0] form_length;
@@ -199,21 +189,16 @@ module pdu_slice #(
         .evex            (evex[j]),
         .escape          (escape[j]),
         .one_modrm       (one_modrm[j]),
-        .one_immediate   (one_immediate[3*j+2:3*j]),
+        .one_base        (one_base[3*j+2:3*j]),
         .one_kind        (one_kind[2*j+1:2*j]),
-        .one_group_imm8  (one_group_imm8[j]),
-        .one_group_immz  (one_group_immz[j]),
         .one_class       (one_class[2*j+1:2*j]),
-        .one_indirect    (one_indirect[j]),
         .map_select      (window[8*j+12:8*j+8]),
         .escape_38       (escape_38[j+1]),
         .escape_3a       (escape_3a[j+1]),
         .two_modrm       (two_modrm[j+1]),
         .two_mod_ignored (two_mod_ignored[j+1]),
-        .two_immediate   (two_immediate[3*j+5:3*j+3]),
+        .two_base        (two_base[3*j+5:3*j+3]),
         .two_class       (two_class[j+1]),
-        .group_low_reg   (group_low_reg[j+1]),
-        .indirect_reg    (indirect_reg[j+1]),
         .vex_modrm       (vex_modrm[j+4:j+2]),
         .vex_imm8        (vex_imm8[j+4:j+2]),
         .modrm_length    (modrm_length[3*j+17:3*j+3]),
