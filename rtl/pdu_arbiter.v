@@ -11,9 +11,9 @@ module pdu_arbiter (
     input credit_return,
     input pack_busy,
     input spill_idle,
-    output reg l2_fill_ready,
-    output reg l2_evict_ready,
-    output reg fetch_ready,
+    output l2_fill_ready,
+    output l2_evict_ready,
+    output fetch_ready,
     output reg array_ce,
     output reg array_we,
     output reg [7:0] array_addr,
@@ -214,20 +214,30 @@ module pdu_arbiter (
             credits <= credits_next;
     end
 
-    // readies from registered state and the valid pins
+    // readies from registered state and the valid pins; the ready
+    // registers store the complement, so the inverted output of the
+    // library's flops drives each port with no inverter after it
+    reg fill_ready_inverse;
+    reg evict_ready_inverse;
+    reg fetch_ready_inverse;
+
+    assign l2_fill_ready = ~fill_ready_inverse;
+    assign l2_evict_ready = ~evict_ready_inverse;
+    assign fetch_ready = ~fetch_ready_inverse;
+
     wire ports_open = ~bist_active & ~starve;
     wire evict_next = ports_open & l2_evict_valid & ~l2_evict_ready & credit_free;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            l2_fill_ready <= 1'b0;
-            l2_evict_ready <= 1'b0;
-            fetch_ready <= 1'b0;
+            fill_ready_inverse <= 1'b1;
+            evict_ready_inverse <= 1'b1;
+            fetch_ready_inverse <= 1'b1;
         end
         else begin
-            l2_evict_ready <= evict_next;
-            l2_fill_ready <= ports_open & ~evict_next;
-            fetch_ready <= ports_open & (window == 3'd0);
+            evict_ready_inverse <= ~evict_next;
+            fill_ready_inverse <= ~(ports_open & ~evict_next);
+            fetch_ready_inverse <= ~(ports_open & (window == 3'd0));
         end
     end
 

@@ -7,8 +7,8 @@ module pdu_fetch_response (
     input response_zero,
     input [511:0] rd_bytes,
     input [255:0] rd_marks,
-    output reg fetch_rsp_valid,
-    output reg fetch_rsp_retry,
+    output fetch_rsp_valid,
+    output fetch_rsp_retry,
     output [511:0] fetch_rsp_bytes,
     output [255:0] fetch_rsp_marks,
     output [63:0] fetch_rsp_sel
@@ -21,18 +21,26 @@ module pdu_fetch_response (
         .sel(selectors)
     );
 
+    // response registers store the complement, so the inverted output of
+    // the library's flops drives each port with no inverter after it
+    reg valid_inverse;
+    reg retry_inverse;
+
+    assign fetch_rsp_valid = ~valid_inverse;
+    assign fetch_rsp_retry = ~retry_inverse;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            fetch_rsp_valid <= 1'b0;
-            fetch_rsp_retry <= 1'b0;
+            valid_inverse <= 1'b1;
+            retry_inverse <= 1'b1;
         end
         else begin
-            fetch_rsp_valid <= response_valid;
-            fetch_rsp_retry <= response_valid & response_retry;
+            valid_inverse <= ~response_valid;
+            retry_inverse <= ~(response_valid & response_retry);
         end
     end
 
-    // response registers hold on a retry, one clock gate per slice lane
+    // data registers hold on a retry, one clock gate per slice lane
     wire load = response_valid & ~response_retry;
     wire keep = ~response_zero;
 
@@ -40,9 +48,9 @@ module pdu_fetch_response (
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_lane
             wire lane_clk;
-            reg [63:0] bytes;
-            reg [31:0] marks;
-            reg [7:0] sel;
+            reg [63:0] bytes_inverse;
+            reg [31:0] marks_inverse;
+            reg [7:0] sel_inverse;
 
             pdu_clock_gate u_gate (
                 .clk(clk),
@@ -52,14 +60,14 @@ module pdu_fetch_response (
             );
 
             always @(posedge lane_clk) begin
-                bytes <= rd_bytes[64*k+63:64*k] & {64{keep}};
-                marks <= rd_marks[32*k+31:32*k] & {32{keep}};
-                sel <= selectors[8*k+7:8*k] & {8{keep}};
+                bytes_inverse <= ~(rd_bytes[64*k+63:64*k] & {64{keep}});
+                marks_inverse <= ~(rd_marks[32*k+31:32*k] & {32{keep}});
+                sel_inverse <= ~(selectors[8*k+7:8*k] & {8{keep}});
             end
 
-            assign fetch_rsp_bytes[64*k+63:64*k] = bytes;
-            assign fetch_rsp_marks[32*k+31:32*k] = marks;
-            assign fetch_rsp_sel[8*k+7:8*k] = sel;
+            assign fetch_rsp_bytes[64*k+63:64*k] = ~bytes_inverse;
+            assign fetch_rsp_marks[32*k+31:32*k] = ~marks_inverse;
+            assign fetch_rsp_sel[8*k+7:8*k] = ~sel_inverse;
         end
     endgenerate
 

@@ -39,7 +39,6 @@ module pdu_resolve (
         end
     endfunction
 
-    wire [31:0] exit0 = bound_exit[31:0];
     wire [31:0] exit1 = bound_exit[63:32];
     wire [31:0] exit2 = bound_exit[95:64];
     wire [31:0] exit3 = bound_exit[127:96];
@@ -53,7 +52,7 @@ module pdu_resolve (
     wire [63:0] table654 = compose3(exit4, exit5, exit6);
 
     // at most three selects to every entry
-    wire [3:0] entry1 = exit0[3:0];
+    wire [3:0] entry1 = bound_exit[3:0];
     wire [3:0] entry2 = step(exit1, entry1);
     wire [3:0] entry3 = step(exit2, entry2);
     wire [3:0] entry4 = table32[4*entry2 +: 4];
@@ -61,7 +60,8 @@ module pdu_resolve (
     wire [3:0] entry6 = table54[4*entry4 +: 4];
     wire [3:0] entry7 = table654[4*entry4 +: 4];
 
-    // a6 entry registers, one set per slice
+    // a6 entry registers, one set per slice; they store the complement, so
+    // the inverted output of the library's flops drives the slice pins
     wire entry_clk;
 
     pdu_clock_gate u_entry_gate (
@@ -71,32 +71,32 @@ module pdu_resolve (
         .gated_clk(entry_clk)
     );
 
-    reg [3:0] slice1_entry;
-    reg [7:0] slice2_entry;
-    reg [11:0] slice3_entry;
-    reg [11:0] slice4_entry;
-    reg [11:0] slice5_entry;
-    reg [11:0] slice6_entry;
-    reg [11:0] slice7_entry;
+    reg [3:0] slice1_inverse;
+    reg [7:0] slice2_inverse;
+    reg [11:0] slice3_inverse;
+    reg [11:0] slice4_inverse;
+    reg [11:0] slice5_inverse;
+    reg [11:0] slice6_inverse;
+    reg [11:0] slice7_inverse;
 
     always @(posedge entry_clk) begin
-        slice1_entry <= entry1;
-        slice2_entry <= {entry1, entry2};
-        slice3_entry <= {entry1, entry2, entry3};
-        slice4_entry <= {entry2, entry3, entry4};
-        slice5_entry <= {entry3, entry4, entry5};
-        slice6_entry <= {entry4, entry5, entry6};
-        slice7_entry <= {entry5, entry6, entry7};
+        slice1_inverse <= ~entry1;
+        slice2_inverse <= ~{entry1, entry2};
+        slice3_inverse <= ~{entry1, entry2, entry3};
+        slice4_inverse <= ~{entry2, entry3, entry4};
+        slice5_inverse <= ~{entry3, entry4, entry5};
+        slice6_inverse <= ~{entry4, entry5, entry6};
+        slice7_inverse <= ~{entry5, entry6, entry7};
     end
 
     // entry of slice 0 is 0, and so are fields of slices before it
     assign bound_entry[11:0] = 12'h000;
-    assign bound_entry[23:12] = {8'h00, slice1_entry};
-    assign bound_entry[35:24] = {4'h0, slice2_entry};
-    assign bound_entry[47:36] = slice3_entry;
-    assign bound_entry[59:48] = slice4_entry;
-    assign bound_entry[71:60] = slice5_entry;
-    assign bound_entry[83:72] = slice6_entry;
-    assign bound_entry[95:84] = slice7_entry;
+    assign bound_entry[23:12] = {8'h00, ~slice1_inverse};
+    assign bound_entry[35:24] = {4'h0, ~slice2_inverse};
+    assign bound_entry[47:36] = ~slice3_inverse;
+    assign bound_entry[59:48] = ~slice4_inverse;
+    assign bound_entry[71:60] = ~slice5_inverse;
+    assign bound_entry[83:72] = ~slice6_inverse;
+    assign bound_entry[95:84] = ~slice7_inverse;
 
 endmodule

@@ -9,13 +9,26 @@ module pdu_spill_buffer (
     input push_zero,
     input [63:0] push_check,
     input l2_spill_ready,
-    output reg l2_spill_valid,
-    output reg [511:0] l2_spill_data,
-    output reg [63:0] l2_spill_check,
-    output reg [7:0] l2_spill_index,
+    output l2_spill_valid,
+    output [511:0] l2_spill_data,
+    output [63:0] l2_spill_check,
+    output [7:0] l2_spill_index,
     output credit_return,
     output idle
 );
+
+    // spill registers store the complement, so the inverted output of the
+    // library's flops drives each port and the 613 ps output budget holds
+    // no inverter
+    reg spill_valid_inverse;
+    reg [511:0] spill_data_inverse;
+    reg [63:0] spill_check_inverse;
+    reg [7:0] spill_index_inverse;
+
+    assign l2_spill_valid = ~spill_valid_inverse;
+    assign l2_spill_data = ~spill_data_inverse;
+    assign l2_spill_check = ~spill_check_inverse;
+    assign l2_spill_index = ~spill_index_inverse;
 
     reg [1:0] write_pointer;
     reg [1:0] read_pointer;
@@ -102,19 +115,19 @@ module pdu_spill_buffer (
     );
 
     always @(posedge output_clk) begin
-        l2_spill_data <= head_data[511:0];
-        l2_spill_check <= head_data[575:512];
-        l2_spill_index <= head_index;
+        spill_data_inverse <= ~head_data[511:0];
+        spill_check_inverse <= ~head_data[575:512];
+        spill_index_inverse <= ~head_index;
     end
 
     // ready reaches only this flop
     always @(posedge clk) begin
         if (!rst_n)
-            l2_spill_valid <= 1'b0;
+            spill_valid_inverse <= 1'b1;
         else if (l2_spill_valid)
-            l2_spill_valid <= ~l2_spill_ready;
+            spill_valid_inverse <= l2_spill_ready;
         else
-            l2_spill_valid <= load;
+            spill_valid_inverse <= ~load;
     end
 
     assign credit_return = load;

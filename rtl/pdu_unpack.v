@@ -5,7 +5,7 @@ module pdu_unpack (
     input line_packed,
     input [51:0] line_records,
     output reg unpack_sel,
-    output reg [255:0] unpack_marks
+    output [255:0] unpack_marks
 );
 
     // a2 to a5 record delay, loaded only for packed lines
@@ -61,9 +61,15 @@ module pdu_unpack (
         .gated_clk(marks_clk)
     );
 
+    // the register stores the complement, so the inverted output of the
+    // library's flops drives the slice pins with no inverter after it
+    reg [255:0] marks_inverse;
+
     always @(posedge marks_clk) begin
-        unpack_marks <= decoded_marks;
+        marks_inverse <= ~decoded_marks;
     end
+
+    assign unpack_marks = ~marks_inverse;
 
     always @(posedge clk) begin
         if (!rst_n)
