@@ -78,7 +78,7 @@ module pdu_byte_class (
   assign vex_three = byte_value == 8'hC4;
   assign evex      = byte_value == 8'h62;
 
-  // one-byte map; invalid, prefix, escape and vector bytes decode as N
+  // one-byte map, with invalid, prefix, escape and vector bytes as N
   always @(*) begin
     one_code = CODE_N;
     case (byte_value)

@@ -33,9 +33,9 @@ module pdu_length_decoder (
   end
 
   // first non-prefix byte and prefix flags
-  wire [15:0] through    = {run_a3, 1'b1};
+  wire [15:0] through      = {run_a3, 1'b1};
   wire [14:0] start_select = through[14:0] & ~through[15:1];
-  wire        all_prefix = through[15];
+  wire        all_prefix   = through[15];
 
   wire operand_flag = |(through[14:1] & operand_size);
   wire address_flag = |(through[14:1] & address_size);
@@ -91,8 +91,8 @@ module pdu_length_decoder (
   // length cap
   wire [5:0] raw_length  = {2'd0, prefix_count} + {2'd0, selected_length} + {2'd0, variable};
   wire [4:0] raw_opcode  = {1'b0, prefix_count} + {2'd0, selected_opcode};
-  wire       capped      = all_prefix | raw_length > 6'd15;
-  wire       long_opcode = all_prefix | raw_opcode > 5'd14;
+  wire       capped      = all_prefix | (raw_length > 6'd15);
+  wire       long_opcode = all_prefix | (raw_opcode > 5'd14);
 
   // a4 register
   always @(posedge clk_a4) begin

@@ -80,17 +80,17 @@ module pdu_opcode_decoder (
 
   // form select
   assign form_length = one_byte  ? one_length
-                            : two_byte  ? two_length
-                            : vex_two   ? vex_two_length
-                            : vex_three ? vex_three_length
-                            : evex      ? evex_length
-                            : three_length;
+                     : two_byte  ? two_length
+                     : vex_two   ? vex_two_length
+                     : vex_three ? vex_three_length
+                     : evex      ? evex_length
+                     : three_length;
 
   assign opcode_distance = one_byte  ? 3'd0
-                            : two_byte  ? 3'd1
-                            : vex_three ? 3'd3
-                            : evex      ? 3'd4
-                            : 3'd2;
+                         : two_byte  ? 3'd1
+                         : vex_three ? 3'd3
+                         : evex      ? 3'd4
+                         : 3'd2;
 
   // only the one-byte map has variable immediates
   assign immediate_kind = one_byte ? one_kind : 2'd0;
