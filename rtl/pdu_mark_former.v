@@ -18,18 +18,18 @@ module pdu_mark_former (
   genvar e;
   genvar b;
 
-  // a6 copies
-  reg [103:0] record_a6;
+  // a6 copies, records stored as complements for the pins
+  reg [103:0] record_inverse_a6;
   reg [255:0] row_a6;
   reg [63:0]  bytes_a6;
 
   always @(posedge clk_a6) begin
-    record_a6 <= crossing_record;
-    row_a6    <= mark_row;
-    bytes_a6  <= line_bytes;
+    record_inverse_a6 <= ~crossing_record;
+    row_a6            <= mark_row;
+    bytes_a6          <= line_bytes;
   end
 
-  assign carry_out = {carry_in[103:0], record_a6};
+  assign carry_out = {carry_in[103:0], ~record_inverse_a6};
 
   // marks that each candidate record places in this slice
   wire [255:0] near_marks;

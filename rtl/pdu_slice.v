@@ -89,14 +89,19 @@ module pdu_slice #(
   pdu_clock_gate u_gate_a7 (.clk(clk), .enable(a6_valid), .test_enable(scan_en), .gated_clk(clk_a7));
   pdu_clock_gate u_gate_read (.clk(clk), .enable(read_load), .test_enable(scan_en), .gated_clk(clk_read));
 
+  // Registers that drive slice pins store the complement, so that the inverted output of the library's
+  // flops drives the pin without an inverter in the output budget.
+
   // a1 capture
-  reg [63:0] bytes_a1;
+  reg [63:0] bytes_inverse_a1;
   reg [5:0]  start_a1;
 
   always @(posedge clk_a1) begin
-    bytes_a1 <= fill_data;
-    start_a1 <= fill_start;
+    bytes_inverse_a1 <= ~fill_data;
+    start_a1         <= fill_start;
   end
+
+  wire [63:0] bytes_a1 = ~bytes_inverse_a1;
 
   assign la_out = {la_in[47:0], bytes_a1};
 
@@ -374,15 +379,18 @@ module pdu_slice #(
 
   assign read_load = rd_pending | forward_write | forward_previous;
 
-  reg [63:0] read_bytes;
-  reg [31:0] read_marks;
+  wire [63:0] read_bytes = rd_pending ? array_bytes : forward_write ? write_bytes : previous_bytes;
+  wire [31:0] read_marks = rd_pending ? array_marks : forward_write ? write_marks : previous_marks;
+
+  reg [63:0] bytes_inverse_read;
+  reg [31:0] marks_inverse_read;
 
   always @(posedge clk_read) begin
-    read_bytes <= rd_pending ? array_bytes : forward_write ? write_bytes : previous_bytes;
-    read_marks <= rd_pending ? array_marks : forward_write ? write_marks : previous_marks;
+    bytes_inverse_read <= ~read_bytes;
+    marks_inverse_read <= ~read_marks;
   end
 
-  assign rd_bytes = read_bytes;
-  assign rd_marks = read_marks;
+  assign rd_bytes = ~bytes_inverse_read;
+  assign rd_marks = ~marks_inverse_read;
 
 endmodule

@@ -76,17 +76,17 @@ module pdu_sram_marks (
 
   assign read_data = macro_read;
 
-  // compare one edge after the macro read
+  // compare one edge after the macro read, the result stored as its complement for the pin
   reg compare_pending;
-  reg fail;
+  reg pass;
 
   always @(posedge clk) begin
     compare_pending     <= command_valid & command_compare;
     expected_background <= command_background;
     expected_invert     <= command_invert;
-    fail                <= compare_pending & (macro_read != expected_pattern);
+    pass                <= ~compare_pending | (macro_read == expected_pattern);
   end
 
-  assign bist_fail = fail;
+  assign bist_fail = ~pass;
 
 endmodule

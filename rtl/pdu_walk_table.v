@@ -109,18 +109,18 @@ module pdu_walk_table (
         end
       end
 
-      // a5 register
-      reg [3:0]  exit_a5;
+      // a5 register, exits stored as complements for the pins
+      reg [3:0]  exit_inverse_a5;
       reg [12:0] record_a5;
       reg [31:0] marks_a5;
 
       always @(posedge clk_a5) begin
-        exit_a5   <= skipped ? {1'b0, start[2:0]} : exit_sum;
-        record_a5 <= skipped ? 13'd0 : record_sum;
-        marks_a5  <= skipped ? 32'd0 : marks_sum;
+        exit_inverse_a5 <= ~(skipped ? {1'b0, start[2:0]} : exit_sum);
+        record_a5       <= skipped ? 13'd0 : record_sum;
+        marks_a5        <= skipped ? 32'd0 : marks_sum;
       end
 
-      assign exit_offset[4*t+3:4*t]        = exit_a5;
+      assign exit_offset[4*t+3:4*t]        = ~exit_inverse_a5;
       assign crossing_record[13*t+12:13*t] = record_a5;
       assign mark_row[32*t+31:32*t]        = marks_a5;
     end
