@@ -221,6 +221,7 @@ module conduit_pdu (
     pdu_arbiter u_arbiter (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .bist_active(bist_active),
         .fill_accepted(fill_accepted),
         .fill_index(fill_index),

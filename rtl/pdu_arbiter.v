@@ -1,6 +1,7 @@
 module pdu_arbiter (
     input clk,
     input rst_n,
+    input scan_en,
     input bist_active,
     input fill_accepted,
     input [7:0] fill_index,
@@ -45,15 +46,33 @@ module pdu_arbiter (
             evict_accepted <= l2_evict_valid & l2_evict_ready;
     end
 
-    // valid table, set one edge after fill acceptance
-    reg [255:0] line_written;
+    // valid table, set one edge after fill acceptance, in 16 gated groups
+    wire [255:0] line_written;
+    wire table_clear = ~rst_n | bist_active;
 
-    always @(posedge clk) begin
-        if (!rst_n | bist_active)
-            line_written <= 256'b0;
-        else if (fill_accepted)
-            line_written[fill_index] <= 1'b1;
-    end
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_table
+            wire group_clk;
+            reg [15:0] written;
+
+            pdu_clock_gate u_gate (
+                .clk(clk),
+                .enable(table_clear | (fill_accepted & (fill_index[7:4] == g))),
+                .test_enable(scan_en),
+                .gated_clk(group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                if (table_clear)
+                    written <= 16'b0;
+                else
+                    written[fill_index[3:0]] <= 1'b1;
+            end
+
+            assign line_written[16*g+15:16*g] = written;
+        end
+    endgenerate
 
     // slot ownership, stage n holds the acceptance of n edges before
     reg [6:1] owner_fill;
