@@ -46,9 +46,11 @@ module pdu_arbiter (
             evict_accepted <= l2_evict_valid & l2_evict_ready;
     end
 
-    // valid table, set one edge after fill acceptance, in 16 gated groups
+    // valid table, set one edge after fill acceptance, in 16 gated groups;
+    // a memory test clears it only once drained, because requests accepted
+    // as the readies fall still look up their lines
     wire [255:0] line_written;
-    wire table_clear = ~rst_n | bist_active;
+    wire table_clear = ~rst_n | (bist_active & drain_idle);
 
     genvar g;
     generate
