@@ -22,7 +22,7 @@ stage_number.finish := 7
 stage_number.eco := 8
 
 # the top places the slice from the views of this slice stage
-SLICE_VIEW_STAGE ?= 7_finish
+SLICE_VIEW_STAGE ?= 8_eco
 SLICE_VIEWS := $(BUILD)/pdu_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_slow.lib $(SLICE_VIEWS)/pdu_slice_fast.lib
 
@@ -42,7 +42,7 @@ block_gds.conduit_pdu := $(CELL_GDS) $(BUILD)/pdu_slice/pdu_slice.gds
 
 .PHONY: flow flow-ci flow-views flow-gds flow-pictures flow-check FORCE
 
-flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/7_finish.odb)
+flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/8_eco.odb)
 flow-ci: $(BUILD)/pdu_slice/4_place.odb flow-check
 flow-views: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
 flow-gds: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(block).gds)
@@ -90,14 +90,15 @@ $(call flow_stage,$(1),route,$(BUILD)/$(1)/5_cts.odb)
 $(call flow_stage,$(1),finish,$(BUILD)/$(1)/6_route.odb)
 $(call flow_stage,$(1),eco,$(BUILD)/$(1)/7_finish.odb)
 
-$(BUILD)/$(1)/6_route.def $(BUILD)/$(1)/7_finish.def $(BUILD)/$(1)/7_finish.v \
-$(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/7_finish.sdc: $(BUILD)/$(1)/7_finish.odb
+$(BUILD)/$(1)/7_finish.def $(BUILD)/$(1)/7_finish.v $(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/7_finish.sdc: \
+    $(BUILD)/$(1)/7_finish.odb
+$(BUILD)/$(1)/8_eco.def $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/8_eco.spef $(BUILD)/$(1)/8_eco.sdc: $(BUILD)/$(1)/8_eco.odb
 
 # timing views, one corner to a session, and the abstract with the slow one
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha256
 	@mkdir -p $$(@D)
 	@VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb \
-	VIEW_PARASITICS=$$(if $$(filter 6_% 7_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
+	VIEW_PARASITICS=$$(if $$(filter 6_% 7_% 8_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
 	BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
 	$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 30 $$(@D)/views_$$*.log; exit 1; }
 
@@ -111,10 +112,10 @@ $(BUILD)/$(1)/stamps/views.sha256: flow/common/views.tcl flow/$(1)/setup.tcl $(F
 
 # GDS: the DEF streamed by KLayout with the platform's layer map; LEF paths in the
 # technology file count from the DEF's folder, or the vias are lost
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_finish.odb $(block_gds.$(1)) $(block_lefs.$(1))
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_eco.odb $(block_gds.$(1)) $(block_lefs.$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/$(1).lyt --lef-files $(abspath $(block_lefs.$(1))) --reference-dir $(BUILD)/$(1)
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/7_finish.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_eco.def \
 	  -rd in_files="$(abspath $(block_gds.$(1)))" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
@@ -125,9 +126,9 @@ $(1)-handoff: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/
 	@mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
 	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/handoff/
-	cp $(BUILD)/$(1)/7_finish.v $(BUILD)/$(1)/handoff/$(1).v
-	cp $(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/handoff/$(1).spef
-	cp $(BUILD)/$(1)/7_finish.sdc $(BUILD)/$(1)/handoff/$(1).sdc
+	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/8_eco.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(BUILD)/$(1)/8_eco.sdc $(BUILD)/$(1)/handoff/$(1).sdc
 
 # a picture of the layout, drawn by OpenROAD from the DEF
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layout_picture.tcl $(block_lefs.$(1))
@@ -137,9 +138,9 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layou
 endef
 
 VIEW_STAGE.pdu_slice ?= $(SLICE_VIEW_STAGE)
-VIEW_STAGE.conduit_pdu ?= 7_finish
-PICTURE_STAGE.pdu_slice ?= 7_finish
-PICTURE_STAGE.conduit_pdu ?= 7_finish
+VIEW_STAGE.conduit_pdu ?= 8_eco
+PICTURE_STAGE.pdu_slice ?= 8_eco
+PICTURE_STAGE.conduit_pdu ?= 8_eco
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 

@@ -10,3 +10,13 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
   set_extraction_rules_file $rc_rules
 }
+
+# extracted wires reach the timer through a SPEF file, read for each corner
+proc extract_wires {spef} {
+  global rc_rules corner_process
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  foreach corner [dict keys $corner_process] {
+    read_spef -corner $corner $spef
+  }
+}

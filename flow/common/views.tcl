@@ -5,6 +5,7 @@ set corner_process [dict create $view_corner [dict get {slow SS fast FF} $view_c
 source flow/$::env(VIEW_BLOCK)/setup.tcl
 
 read_db $::env(VIEW_DB)
+file mkdir $build_dir/views
 
 # write_timing_model counts a port's driving cell into every arc, so the views are timed without
 # the constraints' drivers: set_driving_cell is made a no-op for this session
@@ -16,12 +17,11 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 if {$::env(VIEW_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $rc_rules
+  extract_wires $build_dir/views/view_$view_corner.spef
 } else {
   estimate_parasitics -placement
 }
 
-file mkdir $build_dir/views
 write_timing_model -corner $view_corner -library_name ${block}_$view_corner $build_dir/views/${block}_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef

@@ -16,7 +16,6 @@ write_stage $build_dir 7_finish
 write_verilog $build_dir/7_finish.v
 write_sdc $build_dir/7_finish.sdc
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/7_finish.spef
+extract_wires $build_dir/7_finish.spef
 report_stage $build_dir 7_finish
 report_clock_skew

@@ -12,8 +12,8 @@ read_timing_libraries $macro_views
 
 # floorplan: 1:2 outline, rows and sites as derived in the floorplan document
 set site asap7sc7p5t
-set core_rows 374
-set core_sites 924
+set core_rows 358
+set core_sites 885
 set core_margin 0.54
 set macro_halo 2.0
 set edge_pin_layer M6
@@ -37,6 +37,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 25
+set eco_hold_margin 10
 set setup_margin 0
 
 # finish

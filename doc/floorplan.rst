@@ -1,0 +1,216 @@
+Floorplan
+=========
+
+Conduit-PDU is laid out in two levels. The byte slice ``pdu_slice`` is hardened once and placed eight times
+in the square top ``conduit_pdu``. Every width below is derived from the first synthesis of each level and
+from the pin and wire counts of the interface specification. The layout scripts in ``flow/`` take these
+figures from ``flow/pdu_slice/setup.tcl`` and ``flow/conduit_pdu/setup.tcl``, and
+``scripts/check_floorplan.tcl`` holds the placed design to them.
+
+Sizes are in micrometres. The ASAP7 placement site is 0.054 wide and 0.27 high.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The first synthesis of the slice gave 12,664 cells with 2,171 registers and 2,673.3 um2, of which the two
+SRAMs take 1,032.0 um2. The standard cells therefore take 1,641.3 um2, an average of 0.13 um2 a cell
+rather than the kit's 0.10, because a sixth of the cells are flops. Scan replaces each DFFHQNx1 (1.08 wide)
+by an SDFHx1 (1.35 wide), which adds 0.073 um2 a flop, 158 um2 in all. The starting cell area is
+therefore 1,800 um2.
+
+Utilization is counted as cell area over the core that the macros and their halos leave free. At the
+54% start of the specification the cells need 3,333 um2. The macros block 1,280 um2 with their halos
+(section Macros), so the core takes 4,613 um2. A die of 1:2 with a margin of 0.54 (two rows) on every
+side between core and die edge then gives the figures below.
+
+=================  ===========================  =====================
+Item               Value                        Reason
+=================  ===========================  =====================
+Core               885 sites by 358 rows        47.79 by 96.66
+Core margin        0.54 on every side           room for edge pins beyond the grid's straps
+Die                48.87 by 97.74               1:2
+Free core area     3,339 um2                    core less macros and halos
+Start              53.9%                        1,800 um2 of cells
+=================  ===========================  =====================
+
+Macros
+~~~~~~
+
+Both SRAMs stand on the west long edge, flush with the core, and are stacked from the outer (south) end.
+The wider ``fakeram_256x64`` (16.72 by 42.0) is at the outer end and the ``fakeram7_256x32``
+(8.36 by 42.0) above it, so that the logic beside the inner end has the wider part of the slice. Both are
+mirrored (MY), which turns their pins, all on the left edge on M4, to face the logic. Their origins lie on
+the 48 nm pitch of M4, so every pin is on a track.
+
+A halo of 2.0 keeps rows and cells away from the pins on the east side and above the upper macro. The two
+macros are 2.016 apart (42 M4 tracks): abutted, the lowest pins of the upper macro broke M4 spacing to the
+obstruction of the lower one. The halo leaves room for the four or five hold buffers that each SRAM input
+needs. The blocked area is (16.72 + 2) by (42 + 2) for the lower macro and (8.36 + 2) by (42 + 2) for the
+upper one, 1,280 um2 together.
+
+Pins
+~~~~
+
+The slice has 936 signal pins, in three groups.
+
+==========================================  =====  ==========  =====  ==============================
+Pins                                        Count  Edge        Layer  Pitch
+==========================================  =====  ==========  =====  ==============================
+``la_in``, ``carry_out``                    320    east        M6     0.256 (4 tracks), 81.9 in all
+``la_out``, ``carry_in``                    320    west        M6     0.256 (4 tracks), 81.9 in all
+all others (fill, array, bound, unpack,     296    north       M5     at least 0.096 (2 tracks),
+rd, bist, scan, clock, reset)                      (inner)            28.4 of 48.87
+==========================================  =====  ==========  =====  ==============================
+
+Bit j of ``la_in`` and of ``la_out`` stand at the same height, as do bit j of ``carry_out`` and of
+``carry_in``. In the top, slice k+1 lies east of slice k across a vertical channel in the south row, and the
+north row is turned R180, so these wires cross each channel straight on M6. The bits that the slice relays
+(``la_in[j]`` to ``la_out[j+64]``, ``carry_in[j]`` to ``carry_out[j+104]``) are neighbours on the edge, so
+the relays inside the slice are short. The lookahead pins take the 112 places nearest the inner end, where
+the A1 and A2 registers are, and the carry pins follow. The long edges are 97.74 long, so the 81.9 of pins
+leave 2.0 free at the inner corner and 13.8 at the outer end.
+
+M6 is used on both long edges because the macros obstruct M1 to M4 over 84.6 of the west edge. The M6
+straps stop at the core, 0.54 inside the die, so the pins in the margin touch no strap.
+
+The inner edge holds 296 pins on M5, placed for wire length within that edge. They need 592 of the
+1,018 M5 tracks across the slice.
+
+Power grid
+~~~~~~~~~~
+
+The slice routes on M1 to M6 and its grid ends on M6, where its supply pins are.
+
+=====  ===========================  ===================================================
+Layer  Shape                        Note
+=====  ===========================  ===================================================
+M1/M2  0.018 rails on every row
+M5     0.12 pairs every 5.4         offset 1.5 from the core, so that no strap ends half over the SRAM
+                                    supply pins (M4), which the M5 straps join where they cross them
+M6     0.288 pairs every 5.4        supply pins of the slice
+=====  ===========================  ===================================================
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top is square. Its height is two slice rows, the middle channel and the two strips; its width is the
+west end, four slices, three vertical channels and the east margin.
+
+==================  ======  ============================================================================
+Region              Width   Contents
+==================  ======  ============================================================================
+South strip         20.0    L2 pins, A0 fill registers, unpacker, pack stages, Hsiao encoders, spill
+                            buffer and spill output registers
+Middle channel      12.0    clock trunk, arbiter and fill-race compare, boundary resolution, fetch
+                            request registers
+North strip         16.0    fetch pins, selector builder, fetch response registers
+West end            8.0     APB registers, TAP, BIST controller, reset synchronizers, scan, clock and
+                            test pins
+Vertical channels   10.0    neighbour buses between the slices of a row
+East margin         10.0    the bus between slice 3 and slice 4
+==================  ======  ============================================================================
+
+With the slice at 48.87 by 97.74, the height is 20 + 2 x 97.74 + 12 + 16 = 243.48 and the width is
+8 + 4 x 48.87 + 3 x 10 + 10 = 243.48.
+
+The first synthesis of the top gave 21,644 cells and 6,323 registers in 3,316 um2, or about 3,780 um2 with
+scan flops. The strips are sized from where those registers must stand:
+
+- The south strip holds the registers of the spill buffer (2,932), pack stages (703), fill stage (645) and
+  unpacker (469), three quarters of the top's flops, so with its share of the logic about 2,830 um2. At 60%
+  this takes 4,720 um2, 19.5 across the 241.5 of the core, so the strip is 20.
+- The north strip holds the 834 fetch response registers and the selector builder, about 490 um2, which
+  would fit in 4. It is 16, which makes the top square, and the room also takes the repeaters of the read
+  data that climbs over the north row.
+- The middle channel holds the arbiter and resolution (465 flops, about 280 um2) in 2,700 um2, and the
+  clock trunk. Its 12 is the limit of the specification.
+- The west end holds 275 flops of APB, TAP, BIST and synchronizers, about 165 um2, in 8 by 243, and the
+  109 west pins.
+
+Slices
+~~~~~~
+
+The slices form two rows of four in a snake: ``u_slice0`` to ``u_slice3`` west to east in the south row
+(R0), ``u_slice4`` to ``u_slice7`` east to west in the north row (R180). Every inner edge then faces the
+middle channel and every east edge faces the next slice. Column c (0 to 3) holds slices c and 7 - c.
+The rows are cut around the slices with a halo of 1.08.
+
+Channels and east margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A vertical channel carries the 320 straight M6 wires between the paired pins of two slices, 0.256 apart,
+and the repeaters and top cells that stand there. It is 10, the width of the plan.
+
+The east margin carries the bus between slice 3 and slice 4: ``la_in`` of slice 3 from ``la_out`` of
+slice 4 (112 wires) and ``carry_in`` of slice 4 from ``carry_out`` of slice 3 (208 wires), 320 in all.
+A wire runs from its pin on the east edge of slice 3 up the margin, across the end of the middle channel,
+to its pin on the facing edge of slice 4, so all 320 pass the height of the middle channel. The margin's
+vertical layers M3, M5 and M7 have 27.8, 20.8 and 15.6 tracks a micrometre. With the router's 25%
+reserve and the M5 and M7 straps this leaves about 44 tracks a micrometre, and 320 wires at 70% of them
+need 10.4. The margin is 10.
+
+Pins
+~~~~
+
+=========================================================  =====  ========  ================================
+Pins                                                       Count  Edge      Place
+=========================================================  =====  ========  ================================
+``l2_fill_data``, ``l2_fill_check``, ``l2_spill_data``,     1,152  south     under the column of the slice
+``l2_spill_check``                                                          that holds the byte, 288 a
+                                                                            column
+other ``l2_*``                                             36     south     anywhere on the edge
+``fetch_rsp_bytes``, ``fetch_rsp_marks``, ``fetch_rsp_sel``  832    north     under the column of the slice,
+                                                                            208 a column
+other ``fetch_*``                                          12     north     anywhere on the edge
+``clk``                                                    1      west      at the height of the middle
+                                                                            channel
+``apb_*``, ``jtag_*``, ``rst_n``, ``test_mode``,           108    west      anywhere on the edge
+``scan_en``, ``scan_in``, ``scan_out``
+=========================================================  =====  ========  ================================
+
+Byte 8k to 8k + 7 of a line belongs to slice k, and check byte k to the word of slice k, so the A0 and
+spill registers of a slice's bytes stand below its column. A column spans its slice and half of each
+channel beside it, 58.9, for 288 south pins on M5 and M7 at 2 tracks or more (613 places on M5 alone).
+
+Power grid
+~~~~~~~~~~
+
+The top routes signals on M1 to M7 and carries its grid on M8 and M9. The bumps of each rail lie on a
+50 grid and the two rails are 25 apart: VDD at (25 + 50i, 25 + 50j), VSS at (50 + 50i, 50 + 50j).
+
+=====  ===========================  ================================================================
+Layer  Shape                        Note
+=====  ===========================  ================================================================
+M1/M2  0.018 rails                  the top's own rows
+M5     0.12 pairs every 5.4         top cells; cut around the slices
+M6     0.288 pairs every 5.4        top cells; cut around the slices
+M7     0.544 straps every 10        over the whole die; crosses the slices' M6 supply pins
+M8     1.6 straps every 10          VDD at 25 + 10n, VSS 5 further, so a strap of each rail runs
+                                    under every bump row
+M9     1.6 straps every 10          as M8, along the bump columns; supply pins of the top
+=====  ===========================  ================================================================
+
+The vias from M6 to M7 take a cut pitch of 0.34 by 0.08 and those from M8 to M9 one of 0.114, because the
+default arrays break the cut spacing of the kit's rules.
+
+Clock
+-----
+
+The slice tree is built on the slice's clock pin with BUFx12f-class buffers, clock wires estimated on M5
+and a skew bound of 30 ps. The SRAM clock pins are taken off the clock while the tree is built and then
+joined to the leaf net, behind buffers only, whose driver stands nearest, because the tree builder would
+otherwise clock them apart from the registers that write and read them.
+
+The top's clock enters on the west edge at the height of the middle channel. Its trunk is a balanced tree
+of BUFx16f buffers along the middle channel: a root beside the pin, one buffer at the centre of the four
+columns, one at the centre of each half and a tap at each column. Each tap drives the clock pins of the two
+slices of its column and the top's registers nearest to it; the west end joins column 0. The tree builder
+grows the trees below the clock gates first and then those below the taps, so that it counts the time
+behind each gate, and it balances the top's registers against the insertion delay that the slice views
+give.
