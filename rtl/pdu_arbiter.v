@@ -15,6 +15,7 @@ module pdu_arbiter (
     output l2_fill_ready,
     output l2_evict_ready,
     output fetch_ready,
+    output reg fill_ready_copy,
     output reg array_ce,
     output reg array_we,
     output reg [7:0] array_addr,
@@ -32,6 +33,8 @@ module pdu_arbiter (
     integer n;
 
     // eviction port registers
+    reg evict_ready_copy;
+    reg fetch_ready_copy;
     reg evict_accepted;
     reg [7:0] evict_index;
 
@@ -43,7 +46,7 @@ module pdu_arbiter (
         if (!rst_n)
             evict_accepted <= 1'b0;
         else
-            evict_accepted <= l2_evict_valid & l2_evict_ready;
+            evict_accepted <= l2_evict_valid & evict_ready_copy;
     end
 
     // valid table, set one edge after fill acceptance, in 16 gated groups;
@@ -110,7 +113,7 @@ module pdu_arbiter (
     // the write register must not read, as the read would take the
     // read register
     wire slot_owned = owner_fill[6] | owner_evict[6];
-    wire fetch_accepted = fetch_valid & fetch_ready;
+    wire fetch_accepted = fetch_valid & fetch_ready_copy;
     wire age6_hit = owner_fill[5] & (owner_index[5] == fetch_index);
     wire fetch_read = fetch_accepted & ~slot_owned & ~age6_hit;
 
@@ -235,9 +238,10 @@ module pdu_arbiter (
             credits <= credits_next;
     end
 
-    // readies from registered state and the valid pins; the ready
+    // readies from registered state and the valid pins; the port
     // registers store the complement, so the inverted output of the
-    // library's flops drives each port with no inverter after it
+    // library's flops drives each pin with no inverter after it, and a
+    // copy of each takes the loads inside the block
     reg fill_ready_inverse;
     reg evict_ready_inverse;
     reg fetch_ready_inverse;
@@ -247,18 +251,26 @@ module pdu_arbiter (
     assign fetch_ready = ~fetch_ready_inverse;
 
     wire ports_open = ~bist_active & ~starve;
-    wire evict_next = ports_open & l2_evict_valid & ~l2_evict_ready & credit_free;
+    wire evict_next = ports_open & l2_evict_valid & ~evict_ready_copy & credit_free;
+    wire fill_next = ports_open & ~evict_next;
+    wire fetch_next = ports_open & (window == 3'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_ready_inverse <= 1'b1;
             evict_ready_inverse <= 1'b1;
             fetch_ready_inverse <= 1'b1;
+            fill_ready_copy <= 1'b0;
+            evict_ready_copy <= 1'b0;
+            fetch_ready_copy <= 1'b0;
         end
         else begin
             evict_ready_inverse <= ~evict_next;
-            fill_ready_inverse <= ~(ports_open & ~evict_next);
-            fetch_ready_inverse <= ~(ports_open & (window == 3'd0));
+            fill_ready_inverse <= ~fill_next;
+            fetch_ready_inverse <= ~fetch_next;
+            fill_ready_copy <= fill_next;
+            evict_ready_copy <= evict_next;
+            fetch_ready_copy <= fetch_next;
         end
     end
 
@@ -288,7 +300,7 @@ module pdu_arbiter (
     // idle for a memory test start
     wire pipeline_busy = fill_accepted | evict_accepted | (|owner_fill) | (|owner_evict) | array_ce | evict_read | read_valid | pack_busy | ~spill_idle;
     wire fetch_busy = request_valid | response1_valid | response_valid;
-    wire ports_busy = l2_fill_ready | l2_evict_ready | fetch_ready;
+    wire ports_busy = fill_ready_copy | evict_ready_copy | fetch_ready_copy;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -3,7 +3,7 @@ module pdu_fill_stage (
     input rst_n,
     input scan_en,
     input l2_fill_valid,
-    input l2_fill_ready,
+    input fill_ready,
     input [511:0] l2_fill_data,
     input [63:0] l2_fill_check,
     input [7:0] l2_fill_index,
@@ -31,7 +31,7 @@ module pdu_fill_stage (
         if (!rst_n)
             fill_accepted <= 1'b0;
         else
-            fill_accepted <= l2_fill_valid & l2_fill_ready;
+            fill_accepted <= l2_fill_valid & fill_ready;
     end
 
     // word parity over 72 bits

@@ -26,6 +26,9 @@ module pdu_spill_buffer (
     reg [7:0] spill_index_inverse;
 
     assign l2_spill_valid = ~spill_valid_inverse;
+
+    // copy of the valid flop for the loads inside the block
+    reg spill_valid_copy;
     assign l2_spill_data = ~spill_data_inverse;
     assign l2_spill_check = ~spill_check_inverse;
     assign l2_spill_index = ~spill_index_inverse;
@@ -34,7 +37,7 @@ module pdu_spill_buffer (
     reg [1:0] read_pointer;
     reg [2:0] count;
 
-    wire load = ~l2_spill_valid & (count != 3'd0);
+    wire load = ~spill_valid_copy & (count != 3'd0);
 
     // fifo entries; credits keep the entry at the write pointer free from
     // the data load one edge before the push
@@ -120,17 +123,21 @@ module pdu_spill_buffer (
         spill_index_inverse <= ~head_index;
     end
 
-    // ready reaches only this flop
+    // ready reaches only these flops
+    wire spill_valid_next = spill_valid_copy ? ~l2_spill_ready : load;
+
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             spill_valid_inverse <= 1'b1;
-        else if (l2_spill_valid)
-            spill_valid_inverse <= l2_spill_ready;
-        else
-            spill_valid_inverse <= ~load;
+            spill_valid_copy <= 1'b0;
+        end
+        else begin
+            spill_valid_inverse <= ~spill_valid_next;
+            spill_valid_copy <= spill_valid_next;
+        end
     end
 
     assign credit_return = load;
-    assign idle = ~l2_spill_valid & (count == 3'd0);
+    assign idle = ~spill_valid_copy & (count == 3'd0);
 
 endmodule
