@@ -1,0 +1,68 @@
+include = "signoff/conduit_pdu.limits.toml"
+design = "designs/conduit_pdu.json"
+patience = 4
+
+[files]
+synth = "build/conduit_pdu/synth/synth.v"
+def = "build/conduit_pdu/8_eco.def"
+gds = "build/conduit_pdu/conduit_pdu.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "pdu_slice"
+lef = "build/pdu_slice/views/pdu_slice.lef"
+gds = "build/pdu_slice/pdu_slice.gds"
+lib = { slow = "build/pdu_slice/views/pdu_slice_slow.lib", fast = "build/pdu_slice/views/pdu_slice_fast.lib", typical = "build/pdu_slice/views/pdu_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/conduit_pdu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conduit_pdu/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/conduit_pdu/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/conduit_pdu/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and chains are inserted after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches end every top scan segment that feeds a slice and every change of clock domain"
+
+# resets: each pdu_reset_sync asserts asynchronously and releases on its own clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset port reaches only its domain's pdu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset ports drive the domain resets directly, under the tester's control"
+
+# CTRL.PACK_EN into the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.pack_enable_q"]
+reason = "a static configuration level, two flops of pdu_sync"
