@@ -40,7 +40,8 @@ block_lefs.conduit_pdu := $(CELL_LEFS) $(SLICE_VIEWS)/pdu_slice.lef
 block_gds.pdu_slice := $(CELL_GDS)
 block_gds.conduit_pdu := $(CELL_GDS) $(BUILD)/pdu_slice/pdu_slice.gds
 
-.PHONY: flow flow-ci flow-views flow-gds flow-pictures flow-check FORCE
+.SECONDEXPANSION:
+.PHONY: flow flow-ci flow-views flow-gds flow-pictures flow-check flow-check-top FORCE
 
 flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/8_eco.odb)
 flow-ci: $(BUILD)/pdu_slice/4_place.odb flow-check
@@ -48,6 +49,7 @@ flow-views: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/views/$(block)_slow
 flow-gds: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(block).gds)
 flow-pictures: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/layout.png)
 flow-check: $(BUILD)/pdu_slice/reports/check_floorplan.rpt
+flow-check-top: $(BUILD)/conduit_pdu/reports/check_floorplan.rpt
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes
 # and is rewritten only when these differ, so a touched but equal file starts nothing.
@@ -144,10 +146,13 @@ PICTURE_STAGE.conduit_pdu ?= 8_eco
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 
-# floorplan and scan targets on the placed slice
-$(BUILD)/pdu_slice/reports/check_floorplan.rpt: $(BUILD)/pdu_slice/4_place.odb scripts/check_floorplan.tcl flow/pdu_slice/setup.tcl
+# floorplan and scan targets on the placed design; the top reads the slice's segment lengths
+check_inputs.pdu_slice :=
+check_inputs.conduit_pdu := $(BUILD)/pdu_slice/reports/check_floorplan.rpt
+$(BUILD)/%/reports/check_floorplan.rpt: $(BUILD)/%/4_place.odb scripts/check_floorplan.tcl flow/%/setup.tcl \
+    signoff/%.limits.toml $$(check_inputs.$$*)
 	@mkdir -p $(@D)
-	CHECK_BLOCK=pdu_slice CHECK_DB=$< BLOCK_BUILD=$(BUILD)/pdu_slice FLOW_SDC=$(FLOW_SDC.pdu_slice) \
+	CHECK_BLOCK=$* CHECK_DB=$< BLOCK_BUILD=$(BUILD)/$* FLOW_SDC=$(FLOW_SDC.$*) \
 	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) $(PNR) -exit scripts/check_floorplan.tcl > $@.log 2>&1 \
 	  || { tail -n 30 $@.log; exit 1; }
 	mv $@.log $@

@@ -210,7 +210,7 @@ proc scan_links {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend links [list port [$bterm getName] {}]
     }
   }
@@ -245,7 +245,7 @@ for {set k 0} {$k < 8} {incr k} {
   set blocks 0
   set end "open at net [$net getName]"
   while {$net ne "NULL"} {
-    set link [next_link $net 4]
+    set link [next_link $net 16]
     if {$link eq ""} {
       set end "open at net [$net getName]"
       break
@@ -274,6 +274,29 @@ verdict scan_chains [expr {[llength $chain_faults] == 0 && $longest > 0}] \
 if {$block eq "pdu_slice"} {
   verdict chain_balance [expr {$longest > 0 && $spread <= 5.0}] \
     [format "segments of %d to %d flops, %.1f%% apart (5%% at most)" $shortest $longest $spread]
+} else {
+  # a whole chain passes segment k of every slice, whose length the slice's own check reports
+  set slice_report [file dirname $slice_views]/reports/check_floorplan.rpt
+  set segments {}
+  if {[file exists $slice_report]} {
+    set stream [open $slice_report]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^chain (\d): (\d+) flops} $line all k count]} {
+        dict set segments $k $count
+      }
+    }
+    close $stream
+  }
+  if {[dict size $segments] == 8} {
+    set whole [lmap k {0 1 2 3 4 5 6 7} {expr {[lindex $chain_lengths $k] + 8 * [dict get $segments $k]}}]
+    set longest [tcl::mathfunc::max {*}$whole]
+    set shortest [tcl::mathfunc::min {*}$whole]
+    verdict chain_balance [expr {100.0 * ($longest - $shortest) / $longest <= 5.0}] \
+      [format "whole chains of %d to %d flops, %.1f%% apart (5%% at most)" $shortest $longest \
+        [expr {100.0 * ($longest - $shortest) / $longest}]]
+  } else {
+    verdict chain_balance 0 "no segment lengths in $slice_report"
+  }
 }
 
 puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures of the floorplan and scan checks failed"

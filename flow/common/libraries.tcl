@@ -6,7 +6,7 @@ set liberty_dir $platform_dir/lib/NLDM
 if {![info exists corner_process]} {
   set corner_process {slow SS fast FF}
 }
-set threshold_flavors {RVT LVT SLVT}
+set threshold_flavors {LVT SLVT RVT}
 
 proc read_cell_lefs {macro_lefs} {
   global platform_dir threshold_flavors
@@ -58,7 +58,10 @@ proc sram_views {names} {
   return [list $lefs [dict create slow $libs fast $libs]]
 }
 
-# weak and fractional drives crowd pin access; DFFHQx4 has no scan twin
+# Repairs take LVT and SLVT cells, as synthesis does; RVT stays for the instantiated clock gates.
+# Weak and fractional drives crowd pin access, and DFFHQx4 has no scan twin. The HB delay cells
+# are freed again: one of them does the work of two or three hold buffers.
 proc set_cell_limits {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+  set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+  unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 }

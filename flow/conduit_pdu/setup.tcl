@@ -15,9 +15,9 @@ read_timing_libraries $macro_views
 # floorplan: widths of the strips, channels and margins around the eight slices
 set site asap7sc7p5t
 set core_margin 1.08
-set west_end 10.0
-set east_margin 8.0
-set south_strip 18.0
+set west_end 8.0
+set east_margin 10.0
+set south_strip 20.0
 set north_strip 16.0
 set middle_channel 12.0
 set vertical_channel 10.0
@@ -47,7 +47,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 25
+set hold_margin 10
+set eco_hold_margin 5
 set setup_margin 0
 
 # finish

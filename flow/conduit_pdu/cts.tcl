@@ -1,0 +1,98 @@
+source flow/conduit_pdu/setup.tcl
+
+read_db $build_dir/4_place.odb
+read_sdc $flow_sdc
+set_parasitics
+set_cell_limits
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# columns of the floorplan from the slices: column c holds u_slice<c> and u_slice<7-c>
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] all index
+  set box [$inst getBBox]
+  if {$index < 4} {
+    set column_x($index) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set south_top [expr {double([$box yMax]) / $dbu}]
+  } else {
+    set north_bottom [expr {double([$box yMin]) / $dbu}]
+  }
+  set slice_column([$inst getName]) [expr {$index < 4 ? $index : 7 - $index}]
+}
+set trunk_y [expr {($south_top + $north_bottom) / 2}]
+
+# every load of the core clock joins the tap of its column; the west end joins column 0
+set clock_net [get_nets -of_objects [get_ports clk]]
+foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[info exists slice_column([$inst getName])]} {
+    set column $slice_column([$inst getName])
+  } else {
+    lassign [$inst getLocation] x y
+    set column 0
+    for {set c 1} {$c < 4} {incr c} {
+      if {abs($x / double($dbu) - $column_x($c)) < abs($x / double($dbu) - $column_x($column))} {
+        set column $c
+      }
+    }
+  }
+  lappend column_loads($column) [get_full_name $pin]
+}
+
+# The trunk runs along the middle channel as a balanced tree: a root beside the clock pin, one
+# buffer at the centre, one for each half and a tap at each column. The tree builder then grows
+# the tap nets, and balances them against the insertion delay that the slice views give.
+proc trunk_buffer {name loads x y} {
+  global clock_trunk_buffer
+  set buffer [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  return [get_full_name $buffer]
+}
+set tap_nets {}
+for {set c 0} {$c < 4} {incr c} {
+  set tap($c) [trunk_buffer clock_tap$c $column_loads($c) $column_x($c) $trunk_y]
+  lappend tap_nets [get_full_name [get_nets -of_objects [get_pins $tap($c)/Y]]]
+}
+set west_x [expr {($column_x(0) + $column_x(1)) / 2}]
+set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
+set west [trunk_buffer clock_trunk_west [list $tap(0)/A $tap(1)/A] $west_x $trunk_y]
+set east [trunk_buffer clock_trunk_east [list $tap(2)/A $tap(3)/A] $east_x $trunk_y]
+set centre [trunk_buffer clock_trunk_centre [list $west/A $east/A] [expr {($west_x + $east_x) / 2}] $trunk_y]
+set root [trunk_buffer clock_trunk_root [list $centre/A] [expr {$core_margin + 2.0}] $trunk_y]
+set trunk [get_cells [list $root $centre $west $east $tap(0) $tap(1) $tap(2) $tap(3)]]
+detailed_placement
+set_dont_touch $trunk
+
+# Trees below the clock gates first, then below the taps and of the APB and TAP clocks: the
+# tree builder then counts the time behind each gate when it balances the tap trees.
+set gated_nets {}
+foreach gate [get_cells -filter "is_clock_gate"] {
+  foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+    lappend gated_nets [get_full_name [get_nets -of_objects $output]]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+set clock_nets $tap_nets
+foreach clock {apb_pclk jtag_tck} {
+  lappend clock_nets [get_full_name [get_nets -of_objects [get_ports $clock]]]
+}
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+
+# port budgets count from the clock arrival, so the constraints are read again behind the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage $build_dir 5_cts
+write_stage $build_dir 5_cts
