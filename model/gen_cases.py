@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the fill cases of tests/cases from the reference model."""
 
 import argparse
 import os
