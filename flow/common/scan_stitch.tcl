@@ -1,0 +1,474 @@
+# scan chains by placement, after the first global placement
+namespace eval scan_stitch {
+  variable block [ord::get_db_block]
+  variable db [ord::get_db]
+  variable dbu [$block getDbUnitsPerMicron]
+  variable chains 8
+  variable latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+  variable buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+  variable enable_fanout 24
+  variable column_width [expr {10 * $dbu}]
+  variable latches 0
+  variable nets 0
+
+  # clock root, inversion and the nearest net of the root's own sense, for each clock net
+  variable clock_info
+  array set clock_info {}
+
+  proc driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc clock_of {net} {
+    variable clock_info
+    set key [$net getName]
+    if {[info exists clock_info($key)]} {
+      return $clock_info($key)
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set clock_info($key) [list [$bterm getName] 0 $net]
+        return $clock_info($key)
+      }
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      error "scan: clock net $key has no driver"
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lassign [clock_of [[$inst findITerm CLK] getNet]] root inverted upright
+      set clock_info($key) [list $root $inverted [expr {$inverted ? $upright : $net}]]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lassign [clock_of [[$inst findITerm A] getNet]] root inverted upright
+      set inverted [expr {!$inverted}]
+      set clock_info($key) [list $root $inverted [expr {$inverted ? $upright : $net}]]
+    } elseif {[string match BUF* $master]} {
+      lassign [clock_of [[$inst findITerm A] getNet]] root inverted upright
+      set clock_info($key) [list $root $inverted [expr {$inverted ? $upright : $net}]]
+    } else {
+      error "scan: clock net $key is driven by [$inst getName] ($master)"
+    }
+    return $clock_info($key)
+  }
+
+  proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  proc bterm_center {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  proc new_net {prefix} {
+    variable block
+    variable nets
+    incr nets
+    odb::dbNet_create $block ${prefix}_$nets
+  }
+
+  # the net that an element's scan output drives, made where the output is open
+  proc output_net {element} {
+    set iterm [dict get $element so]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [new_net scan_out_net]
+      $iterm connect $net
+    }
+    return $net
+  }
+
+  proc place_at {inst location} {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+
+  # lockup latch, open while the domain clock of the element before it is low
+  proc lockup {element location} {
+    variable block
+    variable latch_master
+    variable latches
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
+    incr latches
+    [$latch findITerm D] connect [output_net $element]
+    [$latch findITerm CLK] connect [dict get $element latch_clock]
+    set q [new_net scan_lockup_q]
+    [$latch findITerm Q] connect $q
+    place_at $latch $location
+    return [dict create so [$latch findITerm Q] domain [dict get $element domain] latch 1]
+  }
+
+  # Join a scan input to the output of the element before it. A lockup latch sits before the input when the
+  # domains differ, or when the caller asks for one.
+  proc connect_scan {previous iterm domain {latch 0}} {
+    set location [iterm_center $iterm]
+    if {$latch || [dict get $previous domain] ne $domain} {
+      set previous [lockup $previous $location]
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [output_net $previous]
+    return $previous
+  }
+
+  # scan elements of the block: scan flops, and flops behind a scan mux
+  proc elements {} {
+    variable block
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF(H|L)x} $master -> edge]} {
+        set si [$inst findITerm SI]
+      } elseif {[string match DFFASRHQN* $master]} {
+        set source [driver [[$inst findITerm D] getNet]]
+        if {$source eq "NULL" || ![string match scan_mux_* [[$source getInst] getName]]} {
+          continue
+        }
+        set edge H
+        set si [[$source getInst] findITerm B1]
+      } else {
+        continue
+      }
+      lassign [clock_of [[$inst findITerm CLK] getNet]] root inverted upright
+      set falling [expr {($edge eq "L") != $inverted}]
+      lassign [center $inst] x y
+      lappend found [dict create inst $inst name [$inst getName] si $si so [$inst findITerm QN] \
+        domain $root falling $falling latch_clock $upright x $x y $y latch 0]
+    }
+    return $found
+  }
+
+  # columns west to east, each run alternately up and down
+  proc serpentine {list} {
+    variable column_width
+    set keyed {}
+    foreach element $list {
+      set column [expr {int([dict get $element x] / $column_width)}]
+      set y [dict get $element y]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $element]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  }
+
+  # Falling-edge elements go last in their domain, so that a lockup latch or the rising-edge element after them
+  # takes their value half a cycle later.
+  proc rising_first {list} {
+    set rising {}
+    set falling {}
+    foreach element $list {
+      if {[dict get $element falling]} {
+        lappend falling $element
+      } else {
+        lappend rising $element
+      }
+    }
+    concat $rising $falling
+  }
+
+  # count elements in pieces of sizes that differ by one at most
+  proc cut {list count} {
+    set pieces {}
+    set total [llength $list]
+    set start 0
+    for {set k 0} {$k < $count} {incr k} {
+      set end [expr {($k + 1) * $total / $count}]
+      lappend pieces [lrange $list $start [expr {$end - 1}]]
+      set start $end
+    }
+    return $pieces
+  }
+
+  # Strip of the block, ordered down from the pin edge on its west half and back up on its east half, so that
+  # both ends of a segment lie near its ports.
+  proc u_turn {list pin_y} {
+    set keyed [lmap element $list {list [dict get $element x] $element}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set out [lmap element [lrange $sorted 0 [expr {$half - 1}]] {list [expr {abs([dict get $element y] - $pin_y)}] $element}]
+    set back [lmap element [lrange $sorted $half end] {list [expr {abs([dict get $element y] - $pin_y)}] $element}]
+    concat [lmap entry [lsort -integer -index 0 $out] {lindex $entry 1}] \
+      [lmap entry [lsort -integer -decreasing -index 0 $back] {lindex $entry 1}]
+  }
+
+  proc port_net {name} {
+    variable block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "scan: no port $name"
+    }
+    return [$bterm getNet]
+  }
+
+  # The RTL ties scan outputs low and scan inputs of the slices to constants. Drop a tie cell that loses its loads.
+  proc free_net {net} {
+    variable block
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+  }
+
+  proc drop_unloaded_ties {} {
+    variable block
+    foreach inst [$block getInsts] {
+      if {![string match TIE* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          odb::dbInst_destroy $inst
+        } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+        }
+        break
+      }
+    }
+  }
+
+  # A chain segment from a port or a block pin through its elements. Returns the last element.
+  proc stitch {start list} {
+    foreach element $list {
+      connect_scan $start [dict get $element si] [dict get $element domain]
+      set start $element
+    }
+    return $start
+  }
+
+  # the end of a chain: a buffer drives the port, which the RTL tied low
+  proc finish {last port index} {
+    variable block
+    variable buffer_master
+    set net [port_net $port]
+    free_net $net
+    set location [bterm_center [$block findBTerm $port]]
+    if {[dict get $last domain] ne "clk"} {
+      set last [lockup $last $location]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    [$buffer findITerm A] connect [output_net $last]
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $location
+  }
+
+  # a chain never ends on a synchronizer's first stage: the latest other element goes last
+  proc no_synchronizer_last {list} {
+    if {![string match *sync_first* [dict get [lindex $list end] name]]} {
+      return $list
+    }
+    for {set i [expr {[llength $list] - 2}]} {$i >= 0} {incr i -1} {
+      if {![string match *sync_first* [dict get [lindex $list $i] name]]} {
+        return [concat [lreplace $list $i $i] [list [lindex $list $i]]]
+      }
+    }
+    error "scan: a chain holds only synchronizer first stages"
+  }
+
+  # scan_en as a buffer tree, clustered by place
+  proc cluster {sinks} {
+    variable enable_fanout
+    if {[llength $sinks] <= $enable_fanout} {
+      return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$wide >= $tall ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [cluster [lrange $sorted 0 [expr {$half - 1}]]] [cluster [lrange $sorted $half end]]
+  }
+
+  # Loads of scan_en behind the buffers and inverter pairs that placement may have put in, which are removed
+  proc enable_loads {net inverted removed} {
+    upvar $removed gone
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind] && [$inst getName] ne "scan_en_inverter"} {
+        set out NULL
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            set out [$pin getNet]
+          }
+        }
+        lappend gone $inst $out
+        if {$out ne "NULL"} {
+          set loads [concat $loads [enable_loads $out [expr {$kind eq "INV" ? !$inverted : $inverted}] gone]]
+        }
+      } elseif {$inverted} {
+        error "scan: [$inst getName] takes scan_en inverted"
+      } else {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+
+  proc enable_tree {} {
+    variable block
+    variable buffer_master
+    variable enable_fanout
+    set root [port_net scan_en]
+    set removed {}
+    set loads [enable_loads $root 0 removed]
+    foreach {inst net} $removed {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set sinks {}
+    foreach iterm $loads {
+      if {[$iterm getNet] ne $root} {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $root
+      }
+      lappend sinks [list $iterm {*}[iterm_center $iterm]]
+    }
+    set level 0
+    while {[llength $sinks] > $enable_fanout} {
+      set next {}
+      set index 0
+      foreach group [cluster $sinks] {
+        set x 0
+        set y 0
+        foreach sink $group {
+          set x [expr {$x + [lindex $sink 1]}]
+          set y [expr {$y + [lindex $sink 2]}]
+        }
+        set location [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
+        set net [odb::dbNet_create $block scan_en_${level}_$index]
+        [$buffer findITerm Y] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$buffer findITerm A] connect $root
+        place_at $buffer $location
+        lappend next [list [$buffer findITerm A] {*}$location]
+        incr index
+      }
+      set sinks $next
+      incr level
+    }
+    return $level
+  }
+
+  set all [elements]
+  set lengths {}
+
+  if {[$block findInst u_slice0] eq "NULL"} {
+    # slice: eight strips west to east, one segment each
+    set pin_y 0
+    for {set k 0} {$k < $chains} {incr k} {
+      set pin_y [expr {$pin_y + [lindex [bterm_center [$block findBTerm scan_in\[$k\]]] 1]}]
+    }
+    set pin_y [expr {$pin_y / $chains}]
+    set keyed [lmap element $all {list [dict get $element x] $element}]
+    set by_x [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set k 0
+    foreach strip [cut $by_x $chains] {
+      set segment [rising_first [u_turn $strip $pin_y]]
+      set first [lindex $segment 0]
+      [dict get $first si] connect [port_net scan_in\[$k\]]
+      set last [stitch $first [lrange $segment 1 end]]
+      finish [lockup $last [bterm_center [$block findBTerm scan_out\[$k\]]]] scan_out\[$k\] $k
+      lappend lengths [llength $segment]
+      incr k
+    }
+  } else {
+    # Top: chain k runs from scan_in[k] through a share of the south half and of the APB and TAP domains, a lockup
+    # latch, segment k of every slice in slice order, and a share of the north half to scan_out[k].
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set south {}
+    set north {}
+    set apb {}
+    set tap {}
+    foreach element $all {
+      switch -- [dict get $element domain] {
+        clk {
+          if {[dict get $element y] < $middle} {
+            lappend south $element
+          } else {
+            lappend north $element
+          }
+        }
+        apb_pclk {
+          lappend apb $element
+        }
+        jtag_tck {
+          lappend tap $element
+        }
+        default {
+          error "scan: [dict get $element name] is clocked by [dict get $element domain]"
+        }
+      }
+    }
+    set before [concat [serpentine $apb] [serpentine $south] [rising_first [serpentine $tap]]]
+    set after [serpentine $north]
+    set before_pieces [cut $before $chains]
+    set after_pieces [cut $after $chains]
+    set slices {}
+    for {set s 0} {$s < 8} {incr s} {
+      lappend slices [$block findInst u_slice$s]
+    }
+
+    for {set k 0} {$k < $chains} {incr k} {
+      set head [lindex $before_pieces $k]
+      set first [lindex $head 0]
+      [dict get $first si] connect [port_net scan_in\[$k\]]
+      set last [stitch $first [lrange $head 1 end]]
+
+      # every segment that feeds a slice ends in a lockup latch
+      set latch_needed 1
+      foreach slice $slices {
+        set pin [$slice findITerm scan_in\[$k\]]
+        connect_scan $last $pin clk $latch_needed
+        set latch_needed 0
+        set out [$slice findITerm scan_out\[$k\]]
+        if {[$out getNet] ne "NULL"} {
+          $out disconnect
+        }
+        set last [dict create so $out domain clk latch 0]
+      }
+
+      set tail [no_synchronizer_last [lindex $after_pieces $k]]
+      set last [stitch $last $tail]
+      finish $last scan_out\[$k\] $k
+      lappend lengths [list [llength $head] [llength $tail]]
+    }
+  }
+
+  drop_unloaded_ties
+  set levels [enable_tree]
+  puts "scan: [llength $all] elements in $chains chains, segment lengths $lengths, $latches lockup latches, scan_en tree of $levels levels"
+}
