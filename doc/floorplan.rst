@@ -155,6 +155,12 @@ vertical layers M3, M5 and M7 have 27.8, 20.8 and 15.6 tracks a micrometre. With
 reserve and the M5 and M7 straps this leaves about 44 tracks a micrometre, and 320 wires at 70% of them
 need 10.4. The margin is 10.
 
+Soft placement blockages cover the vertical channels and the east margin. Global placement then puts
+the logic in the strips and the middle channel, while repeaters and hold buffers may still stand in the
+channels. Without them the placer filled the central channel with the logic and repair buffers of the
+paths that gather from all eight slices (pack records, selectors, resolution), and global routing
+overflowed there.
+
 Pins
 ~~~~
 

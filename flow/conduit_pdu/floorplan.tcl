@@ -83,6 +83,18 @@ set_io_pin_constraint -region left:* -pin_names [port_names {apb_* jtag_* rst_n 
   scan_out[*]}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
 
+# The vertical channels and the east margin carry the neighbour buses across; soft blockages
+# keep the placed logic in the strips and the middle channel, and leave the channels to repeaters.
+for {set column 0} {$column < 4} {incr column} {
+  set channel_x0 [expr {$x($column) + $slice_width}]
+  set channel_x1 [expr {$column < 3 ? $x([expr {$column + 1}]) : $die_width - $core_margin}]
+  foreach {y0 y1} [list $south_y [expr {$south_y + $slice_height}] $north_y [expr {$north_y + $slice_height}]] {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($channel_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
