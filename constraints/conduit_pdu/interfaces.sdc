@@ -2,6 +2,18 @@ set clk_period [get_property [get_clocks clk] period]
 set apb_period [get_property [get_clocks apb_pclk] period]
 set jtag_period [get_property [get_clocks jtag_tck] period]
 
+# Slice 0's carry_in and slice 7's la_in are tied to zero, so the halves that these slices relay are zero too. The
+# slice's timing view has no function for its feedthroughs, so the constant is stated at their outputs.
+set relayed_zero {}
+for {set bit 104} {$bit < 208} {incr bit} {
+  lappend relayed_zero "u_slice0/carry_out\[$bit\]"
+}
+for {set bit 64} {$bit < 112} {incr bit} {
+  lappend relayed_zero "u_slice7/la_out\[$bit\]"
+}
+# relays of the tied slice inputs are constant
+set_case_analysis 0 [get_pins $relayed_zero]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
