@@ -65,6 +65,11 @@
  "bench": {
   "top": "pdu_tb",
   "files": [
+   "tb/pdu_apb_master.sv",
+   "tb/pdu_fetch_driver.sv",
+   "tb/pdu_l2_driver.sv",
+   "tb/pdu_scoreboard.sv",
+   "tb/pdu_tap_master.sv",
    "tb/pdu_tb.sv"
   ],
   "inc": [],
@@ -73,14 +78,27 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=ordering",
+   "+test=starve",
+   "+test=lines",
+   "+test=refill",
+   "+test=backpressure",
+   "+test=reset_core",
+   "+test=reset_apb_tap",
+   "+test=reset_all",
+   "+test=bist",
+   "+test=apb"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/pdu_model.py",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "pdu_slice"
  ],
  "platform": "asap7",
  "flow": {

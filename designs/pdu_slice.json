@@ -43,6 +43,11 @@
    "rtl/pdu_pack.v",
    "rtl/pdu_spill_buffer.v",
    "rtl/conduit_pdu.v",
+   "tb/pdu_apb_master.sv",
+   "tb/pdu_fetch_driver.sv",
+   "tb/pdu_l2_driver.sv",
+   "tb/pdu_scoreboard.sv",
+   "tb/pdu_tap_master.sv",
    "tb/pdu_tb.sv"
   ],
   "inc": [],
@@ -52,8 +57,20 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=ordering",
+   "+test=starve",
+   "+test=lines",
+   "+test=refill",
+   "+test=backpressure",
+   "+test=reset_core",
+   "+test=reset_apb_tap",
+   "+test=reset_all",
+   "+test=bist",
+   "+test=apb"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/pdu_model.py",
