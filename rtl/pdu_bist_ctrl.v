@@ -26,18 +26,18 @@ module pdu_bist_ctrl (
     localparam [1:0] RUN = 2'd2;
     localparam [1:0] TAIL = 2'd3;
 
-    localparam [2:0] LAST_ELEMENT = 3'd5;
     localparam [2:0] LAST_BACKGROUND = 3'd6;
 
     reg [1:0] phase;
     reg active;
-    reg mode;
     reg [1:0] drain_count;
     reg start_previous;
 
     reg [2:0] background;
-    reg [2:0] element;
+    reg background_last;
+    reg [5:0] element_hot;
     reg [7:0] address_count;
+    reg address_last;
     reg second_op;
 
     reg command_ce;
@@ -71,7 +71,8 @@ module pdu_bist_ctrl (
     wire run_end;
     wire descending;
     wire op_write;
-    reg op_inverse;
+    wire op_inverse;
+    wire [2:0] element;
     wire stage3_cmp;
     wire stage4_last;
     wire [13:0] stage4_tag;
@@ -106,7 +107,6 @@ module pdu_bist_ctrl (
         if (!rst_n) begin
             phase <= IDLE;
             active <= 1'b0;
-            mode <= 1'b0;
         end else begin
             case (phase)
                 IDLE: begin
@@ -118,7 +118,6 @@ module pdu_bist_ctrl (
                 DRAIN: begin
                     if (drain_count == 2'd3 && drain_idle) begin
                         phase <= RUN;
-                        mode <= 1'b1;
                     end
                 end
                 RUN: begin
@@ -130,7 +129,6 @@ module pdu_bist_ctrl (
                     if (stage4_last) begin
                         phase <= IDLE;
                         active <= 1'b0;
-                        mode <= 1'b0;
                     end
                 end
             endcase
@@ -146,46 +144,46 @@ module pdu_bist_ctrl (
         end
     end
 
-    // march position
-    assign single_op = element == 3'd0 || element == LAST_ELEMENT;
+    // march position, with the end of each count registered to keep the next state shallow
+    assign single_op = element_hot[0] || element_hot[5];
     assign element_last_op = single_op || second_op;
-    assign element_end = element_last_op && address_count == 8'hFF;
-    assign march_end = element_end && element == LAST_ELEMENT;
-    assign run_end = march_end && background == LAST_BACKGROUND;
+    assign element_end = element_last_op && address_last;
+    assign march_end = element_hot[5] && address_last;
+    assign run_end = march_end && background_last;
 
     always @(posedge clk) begin
         if (!rst_n || phase != RUN) begin
             background <= 3'd0;
-            element <= 3'd0;
+            background_last <= 1'b0;
+            element_hot <= 6'b000001;
             address_count <= 8'd0;
+            address_last <= 1'b0;
             second_op <= 1'b0;
         end else begin
             second_op <= ~element_last_op;
             if (element_last_op) begin
                 address_count <= address_count + 8'd1;
+                address_last <= address_count == 8'hFE;
+            end
+            if (element_end) begin
+                element_hot <= {element_hot[4:0], element_hot[5]};
             end
             if (march_end) begin
-                element <= 3'd0;
                 background <= background + 3'd1;
-            end else if (element_end) begin
-                element <= element + 3'd1;
+                background_last <= background == LAST_BACKGROUND - 3'd1;
             end
         end
     end
 
     // operation decode
-    assign descending = element == 3'd3 || element == 3'd4;
-    assign op_write = single_op ? element == 3'd0 : second_op;
+    // second_op is 0 throughout M0 and M5
+    assign descending = element_hot[3] || element_hot[4];
+    assign op_write = element_hot[0] || second_op;
+    assign op_inverse = second_op ? element_hot[1] || element_hot[3] : element_hot[2] || element_hot[4];
 
-    always @(*) begin
-        case (element)
-            3'd1: op_inverse = second_op;
-            3'd2: op_inverse = ~second_op;
-            3'd3: op_inverse = second_op;
-            3'd4: op_inverse = ~second_op;
-            default: op_inverse = 1'b0;
-        endcase
-    end
+    assign element[0] = element_hot[1] || element_hot[3] || element_hot[5];
+    assign element[1] = element_hot[2] || element_hot[3];
+    assign element[2] = element_hot[4] || element_hot[5];
 
     // command register
     always @(posedge clk) begin
@@ -209,7 +207,7 @@ module pdu_bist_ctrl (
         command_element <= element;
     end
 
-    assign bist_mode = mode;
+    assign bist_mode = phase == RUN || phase == TAIL;
     assign bist_ce = command_ce;
     assign bist_we = command_we;
     assign bist_addr = command_addr;
