@@ -10,17 +10,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # and the domains' trees are not balanced to each other, so they have no hold check. Scan crossings stay fully timed.
 set crossing_bound 943.4
 
-# PACK_EN synchronizer
+# the PACK_EN synchronizer from APB
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] -to [get_pins {u_pack_enable_sync.sync_first*/D}]
 # PACK_EN synchronizer, no hold check
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins {u_pack_enable_sync.sync_first*/D}]
 
-# STATUS synchronizers
+# the STATUS synchronizers into APB
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_pins {u_apb_regs.u_status_sync.sync_first*/D}]
 # STATUS synchronizers, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb_regs.u_status_sync.sync_first*/D}]
 
-# BIST start synchronizer
+# the BIST start synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks jtag_tck] -to [get_pins {u_bist_ctrl.u_start_sync.sync_first*/D}]
 # BIST start synchronizer, no hold check
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_pins {u_bist_ctrl.u_start_sync.sync_first*/D}]

@@ -36,13 +36,13 @@ proc output_budget {share ports} {
 #   neighbour buses, one channel of about 60 ps: own bits arrive at 20%, the relayed half leaves by 41% (56% output
 #   delay) after about 200 ps of feedthrough, and arrives at 48%
 #   scan_out comes from a lockup latch that opens on the falling edge (25%), and scan_in takes 75%
-#   slice_index is tied at the top and never switches
+#   slice_index is tied at the top and takes the least budget of any input, 20%
 
 # fill, resolution, unpack and array ports of the middle channel
 input_budget 0.30 [get_ports {fill_valid fill_data[*] fill_start[*]}]
 input_budget 0.30 [get_ports {bound_entry[*] unpack_marks[*] unpack_sel}]
 input_budget 0.30 [get_ports {array_ce array_we array_addr[*] array_fwd[*] bist_mode}]
-input_budget 0 [get_ports {slice_index[*]}]
+input_budget 0.20 [get_ports {slice_index[*]}]
 output_budget 0.84 [get_ports {bound_exit[*] rd_bytes[*] rd_marks[*]}]
 
 # reset and BIST from the west end
