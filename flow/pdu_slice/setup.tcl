@@ -30,7 +30,7 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
-set routing_adjustment 0.25
+set routing_adjustment 0.20
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
