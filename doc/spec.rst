@@ -17,17 +17,24 @@ can see its new marks 10 cycles after the fill was accepted.
 Levels and sizes
 ----------------
 
-========== ============= ========================================== ============== ===============
-level      module        instances                                  cell estimate  cell ceiling
-========== ============= ========================================== ============== ===============
-top        conduit_pdu   1                                          12,000         24,000
-partition  pdu_slice     8 (u_slice0 to u_slice7), identical        22,000 each    44,000
-========== ============= ========================================== ============== ===============
+========== ============= ======================================= ============ =========== ========== ==========
+level      module        instances                               cells        registers   plan       cell
+                                                                                          estimate   ceiling
+========== ============= ======================================= ============ =========== ========== ==========
+top        conduit_pdu   1                                       18,385       5,883       12,000     24,000
+partition  pdu_slice     8 (u_slice0 to u_slice7), identical     12,555 each  2,114 each  22,000     44,000
+========== ============= ======================================= ============ =========== ========== ==========
 
-The design has about 188,000 placed cells and 16 macros. Each slice holds one fakeram_256x64 for its instruction bytes
-(u_bytes) and one fakeram7_256x32 for its marks (u_marks), each behind a wrapper (pdu_sram_bytes, pdu_sram_marks) with
-the macro instance u_sram. The slice is hardened once and placed eight times with no parameter override, and its
-instances differ only in the slice_index tie. The floorplan and its derivation are in the floorplan document.
+The cell and register counts come from the first synthesis of each level with the project's synthesis script (run of
+2026-12-23), and they replace the plan's estimates. The top's count leaves out its eight slice instances. Function was
+neither cut nor padded to reach these figures, and the cell ceilings are unchanged. The slice is 57% of its estimate.
+The top is larger than planned, and most of its logic is the 4-entry spill FIFO, the pack stage with its eight Hsiao
+encoders and the fetch response registers.
+
+The design has about 119,000 cells at synthesis (8 x 12,555 + 18,385) and 16 macros. Each slice holds one
+fakeram_256x64 for its instruction bytes (u_bytes) and one fakeram7_256x32 for its marks (u_marks), each behind a
+wrapper (pdu_sram_bytes, pdu_sram_marks) with the macro instance u_sram. The slice is hardened once and placed eight
+times with no parameter override, and its instances differ only in the slice_index tie. The floorplan and its derivation are in the floorplan document.
 
 The simulation models of both macros replace the addressed word on a write, return the old word on a read and hold
 their output while the chip enable is low. The kit's own models OR a write into the old word, which would fail
