@@ -174,7 +174,10 @@ fetch of X accepted at E (same edge as F)        read first: the old line from a
                                                  retry counted as a loss if slot E+1 is owned by an L2 acceptance
                                                  at E-7
 fetch of X at E+1 to E+5 (F at age 1 to 5)       retry, not counted as a loss
-fetch of X at E+6 (age 6)                        F's line, forwarded from WR
+fetch of X at E+6 (age 6), eviction at E-1       retry counted as a loss, because the eviction (of any index) owns
+                                                 slot E+7 and its read loads RR at E+8, the edge that the forward
+                                                 needs
+fetch of X at E+6 (age 6), no eviction at E-1    F's line, forwarded from WR
 fetch of X at E+7 (age 7)                        F's line, from WR_prev if another fill was accepted at E+1,
                                                  otherwise from WR
 fetch of X at E+8 (age 8)                        F's line from an array read in slot E+9, written at E+8
@@ -184,7 +187,8 @@ fills F at E and G at E+1, both to X             G writes last and the array hol
                                                  retry, at E+7 G from WR, at E+8 G from WR (or WR_prev if a fill
                                                  was accepted at E+2), at E+9 or later G from the array
 fills to X at E and E+3                          the youngest match decides: a fetch at E+1 to E+8 gets a retry,
-                                                 at E+9 the younger line from WR
+                                                 at E+9 the younger line from WR, or a retry counted as a loss if
+                                                 an eviction was accepted at E+2
 fill and eviction on one edge                    cannot occur, the two readies are never high at one edge
 eviction of X at E, fill of X at E+1             the eviction reads in slot E+8 before the fill writes in slot
                                                  E+9, so the spill carries the old line
@@ -195,7 +199,9 @@ eviction of X with older fills to X in flight    the eviction reads after all of
 fill of X after an eviction of X is read         the spill is unchanged, it was read in the eviction's slot
 two evictions of X with no fill between          both spill the same line, an eviction leaves the line valid
 fetch and eviction of X on one edge              both return the same line, each in its own slot or by forwarding
-eviction at E, fetch of any index at E+7         retry counted as a loss, because the eviction owns slot E+8
+eviction at E, fetch of any index at E+7         retry counted as a loss, because the eviction owns slot E+8, even
+                                                 when the fetch's youngest matching fill is at age 6. A match at age
+                                                 1 to 5 gives a retry that is not counted
 fetch of an index never written                  zero bytes, marks and selectors with retry = 0 when its slot is
                                                  free, a retry counted as a loss when it is not
 eviction of an index never written               zero data and zero check bits

@@ -625,11 +625,12 @@ The youngest match decides, at age k = Q minus its acceptance edge:
 case                                         outcome
 ============================================ ================================================================
 youngest match at age 1 to 5                 retry, not counted as a loss (the line is not yet final)
-youngest match at age 6                      served from WR
+youngest match at age 6, eviction at Q-7     retry, counted as a loss, because the eviction owns slot Q+1 and
+                                             its read loads RR at Q+2, the edge that the forward needs
+youngest match at age 6, no eviction at Q-7  served from WR
 youngest match at age 7                      served from WR_prev if another fill was accepted at Q-6,
                                              otherwise from WR
-no match, slot Q+1 owned by an L2            retry, counted as a loss
-acceptance at Q-7
+no match, slot Q+1 owned (acceptance at Q-7) retry, counted as a loss
 no match, slot Q+1 free                      served by an array read in slot Q+1
 ============================================ ================================================================
 
