@@ -497,18 +497,17 @@ The selectors are built by the top from the marks of every fetch response, in th
 A fetch that enters at the odd byte 2i+1 must not use sel_i directly, because a branch that ends at byte 2i lies behind
 the entry and sel_i would name it. The core finds the next branch for an entry at byte 2i+1 as follows:
 
-======================================= ============================================================================
-case                                    next branch
-======================================= ============================================================================
-byte 2i+1 ends a branch, byte 2i ends   sel_i + 1 when sel_i is 1 or 2, and 0 when sel_i is 0 or 3
-a branch too
-byte 2i+1 ends a branch, byte 2i does   sel_i
-not
-byte 2i+1 ends no branch                sel_(i+1), or none for pair 31
-======================================= ============================================================================
+=================================== ============================================================================
+case                                next branch
+=================================== ============================================================================
+bytes 2i and 2i+1 both end branches sel_i + 1 when sel_i is 1 or 2, and 0 when sel_i is 0 or 3
+only byte 2i+1 ends a branch        sel_i
+byte 2i+1 ends no branch            sel_(i+1), or none for pair 31
+=================================== ============================================================================
 
-When byte 2i ends a branch, that branch is counted by sel_i, so sel_i is nonzero exactly when it is among the first
-three, and the branch at byte 2i+1 is the next number.
+When byte 2i ends a branch, sel_i counts it, and the branch at byte 2i+1 takes the next number. That number is past
+the third branch when sel_i is 3, and when sel_i is 0 the branch at byte 2i is already the fourth or later, so the
+answer is 0 in both cases.
 
 Example. A line has branches ending at bytes 4, 5, 20 and 40. Then sel_0 to sel_2 = 1, sel_3 to sel_10 = 3 and
 sel_11 to sel_31 = 0. An entry at byte 5 finds that bytes 4 and 5 both end branches and takes sel_2 + 1 = 2, the branch
