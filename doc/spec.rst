@@ -561,6 +561,7 @@ P[55:43]      record R3
 Record R_i is P[4+13i+12:4+13i] = {end[12:7], dist[6:3], class[2:1], valid[0]}, with end the byte of an end mark (0 to
 63), dist the distance back to its opcode byte (0 to 15) and class its branch class. Unpacking starts from zero marks,
 and each valid record sets the end mark and class at byte end and the opcode mark at byte end - dist when end >= dist.
+Records that name the same byte combine by OR, class bits included.
 
 Packing takes the records from the first four end marks of the stored line in ascending byte order. Each record holds
 the end byte, the class at that byte, and dist = end - (the highest opcode mark position at or below end), or 0 if there
