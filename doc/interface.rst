@@ -207,12 +207,14 @@ fetch of an index never written                  zero bytes, marks and selectors
 eviction of an index never written               zero data and zero check bits
 8th consecutive loss at Q                        both L2 readies low at Q+2, fetch_ready low at Q+2 to Q+8, a fetch
                                                  accepted at Q+9 is served in slot Q+10
-BIST started with traffic, bist_active rises     every ready is low at B+2 and after. Transfers accepted at B+1 or
-at edge B                                        before complete: fills are written, fetches get their responses,
+BIST started in traffic                          bist_active rises at edge B, two edges after the start
+                                                 synchronizer first samples the start level high. Every ready is
+                                                 low at B+2 and after. Transfers accepted at B+1 or before
+                                                 complete: fills are written, fetches get their responses,
                                                  evictions spill. The March starts after the drain. Afterwards no
                                                  index is valid, and fetches get zero lines until refilled
-BIST start while the L2 holds l2_spill_ready     the drain waits until the spills are taken, the readies stay low
-low
+BIST start while l2_spill_ready is held low      the drain waits until the spills are taken, the readies stay low
+second rising start level during a run           ignored, and it starts nothing after the run ends
 rst_n alone in mid-traffic                       with D1 the first clk edge after rst_n falls, every flop with a
                                                  reset clears at D1 and every ready and valid output is low from
                                                  D2. A handshake that the port shows at D1 is dropped with the

@@ -65,8 +65,8 @@ PACK_EN                         apb_pclk    clk        pdu_sync, two flops, rese
 STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
 start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
 busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
-fail, macro, address, element,  clk         jtag_tck   held stable from done to the next start, captured only when the
-background                                             synchronized done is 1
+fail and the failure record     clk         jtag_tck   held stable from done to the next start, captured only when the
+                                                       synchronized done is 1
 =============================== =========== ========== =====================================================================
 
 Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync. The synchronizer asserts its
@@ -598,8 +598,8 @@ fill                                            what the block does
 =============================================== ===============================================================
 all eight words odd, tag 1010                   packed: unpacked at A6, unpack_sel = 1
 all eight words even                            ordinary: predecoded
-any other (mixed parity, or all odd with a      predecoded as ordinary, and the sticky status bit
-wrong tag)                                      FILL_CHECK_ERROR is set
+mixed parity, or all odd with a wrong tag       predecoded as ordinary, and the sticky status bit
+                                                FILL_CHECK_ERROR is set
 =============================================== ===============================================================
 
 FILL_CHECK_ERROR is in the core domain, shows as STATUS bit 3 and is cleared only by a core reset. The check bits of a
