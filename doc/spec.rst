@@ -740,15 +740,33 @@ A run is 2,560 commands per background, 17,920 in all, about 16.9 us at 943.4 ps
 
 Timing. The controller's command register loads at edge t, the wrapper command register at t+1, the macro acts at t+2,
 the wrapper's compare register (read data against the background pattern, inverted when bist_inv, only when bist_cmp)
-loads at t+3 and drives bist_fail, and the top captures bist_fail at t+4. Done is set and bist_active falls within 8
-edges of the last command.
+loads at t+3 and drives bist_fail, and the top captures bist_fail at t+4.
 
 Start and drain. A start is a rising edge of the TAP's start level, synchronized into clk. The edge detector's
-previous-value flop resets to 1, so a level that is already high when the core leaves reset starts nothing, and a rising
-edge while a run is active is ignored. At the start bist_active rises and the readies go low. The controller waits for
-drain_idle (no fill in A0 to A8, no eviction in flight, the spill FIFO and spill output register empty, no fetch
-response pending), then runs the March. The valid table is cleared while bist_active is high, so no index is valid after
-a run. The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
+previous-value flop resets to 1, so a level that is already high when the core leaves reset starts nothing. A rising
+edge during a run is ignored, and it starts nothing after the run either. At the start bist_active rises and the
+readies go low. The controller then waits for drain_idle (no fill in A0 to A8, no eviction in flight, the spill FIFO
+and spill output register empty, no fetch response pending). It ignores drain_idle for the first three edges, to cover
+a transfer accepted as the readies fall, and then samples it on every edge. The valid table is cleared once the drain
+is complete, so the transfers accepted as the readies fall still see their lines, and no index is valid after a run.
+The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
+
+Edge c1 is the first clk edge at which the start synchronizer samples the start level high. With nothing left to
+drain, a run takes these edges:
+
+======== ==================================================================================================
+edge     event
+======== ==================================================================================================
+c3       busy and bist_active rise, and the readies load low at c4
+c7       drain_idle is first sampled and, when it is high, bist_mode rises
+c8       first March command in the controller's command register
+c17927   last of the 17,920 commands, one per edge
+c17931   the top captures the compare result of the last read
+c17932   done is set and the failure record is final, busy, bist_active and bist_mode fall
+======== ==================================================================================================
+
+A run therefore ends at least 17,931 edges after c1. Every edge at which drain_idle is sampled low delays the later
+events by one edge.
 
 Result. The run always completes. The first failing compare is recorded: macro (4 bits, the lowest failing macro if
 several fail on one compare), address (8), element (3) and background (3), all of the failing read command. Busy, done,
