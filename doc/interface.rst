@@ -59,7 +59,7 @@ apb_pwrite         in    1      apb_pclk          write
 apb_paddr          in    12     apb_pclk          byte address, bits 1:0 ignored
 apb_pwdata         in    32     apb_pclk          write data
 apb_prdata         out   32     apb_pclk  0       read data
-apb_pready         out   1      apb_pclk  0       ready, low only while the APB reset is active
+apb_pready         out   1      apb_pclk  0       ready, a register that is low only in the APB reset
 apb_pslverr        out   1      apb_pclk  0       error, for an unmapped address
 ================== ===== ====== ========= ======= ==================================================================
 
@@ -105,7 +105,12 @@ low for at least one cycle. The block never drops an accepted eviction except in
 
 APB. There are no wait states. At the setup phase (psel high, penable low) the block loads apb_prdata and apb_pslverr
 for the addressed register. At the access phase (psel and penable high) with apb_pready high the transfer completes,
-and a write takes effect at that edge. apb_pready is low while the APB reset is active.
+and a write takes effect at that edge.
+
+APB reset. apb_pready is a register, so it falls at the first apb_pclk edge after apb_presetn falls and not at the
+fall itself. An access phase that ends at that edge still sees apb_pready high and completes, and a read returns the
+data loaded at its setup phase, but a write is lost, because CTRL and SCRATCH take their reset values at the same edge.
+No later transfer completes until apb_pready rises after the release.
 
 TAP. Standard IEEE 1149.1 state machine, TMS and TDI sampled on the rising edge of TCK, TDO driven from a register on
 the falling edge. Data and instruction registers shift LSB first.
@@ -222,10 +227,13 @@ rst_n alone in mid-traffic                       with D1 the first clk edge afte
                                                  valid afterwards. APB registers and the TAP are unaffected
 rst_n during a BIST run                          the run is abandoned, the BIST status is cleared, and a start level
                                                  that is still high starts nothing
-apb_presetn alone in mid-traffic                 an APB transfer in progress does not complete, CTRL returns to 1
-                                                 and SCRATCH to 0. The core runs on. An eviction whose pack stage 2
-                                                 falls within three clk edges of the PACK_EN change may take either
-                                                 value (the order is free), and either code is a correct spill
+apb_presetn alone in mid-traffic                 with P0 the first apb_pclk edge after apb_presetn falls, an
+                                                 access phase that ends at P0 completes with apb_pready high but
+                                                 loses its write, and apb_pready is low from the next edge until
+                                                 the release. CTRL returns to 1 and SCRATCH to 0 at P0. The core
+                                                 runs on. An eviction whose pack stage 2 falls within three clk
+                                                 edges of the PACK_EN change may take either value (the order is
+                                                 free), and either code is a correct spill
 jtag_trst_n alone in mid-traffic                 the TAP goes to Test-Logic-Reset with no TCK edge and the start
                                                  level falls. A running BIST continues to its end, and the core and
                                                  APB run on

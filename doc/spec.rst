@@ -92,9 +92,11 @@ rst_n       clk       16 clk cycles           Clears the fill, fetch and evictio
                                               but no index is valid afterwards. APB registers and the TAP keep their
                                               state, and the core takes PACK_EN again through its synchronizer.
 apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 and SCRATCH to 0 and clears the STATUS synchronizers.
-                                              apb_pready is low, so no transfer completes. The core keeps running and
-                                              receives PACK_EN = 1 through its synchronizer. FILL_CHECK_ERROR and the
-                                              BIST status are kept and show again in STATUS after the reset.
+                                              apb_pready falls at the first apb_pclk edge of the reset, so a write
+                                              ending at that edge is lost and no later transfer completes until the
+                                              release. The core keeps running and receives PACK_EN = 1 through its
+                                              synchronizer. FILL_CHECK_ERROR and the BIST status are kept and show
+                                              again in STATUS after the reset.
 jtag_trst_n jtag_tck  2 jtag_tck periods      Puts the TAP controller in Test-Logic-Reset and the instruction register
                       (40 ns), no TCK edge    at IDCODE asynchronously, with no TCK edge. The start level is low from
                       needed                  the assertion. A BIST run in progress runs to its end, and the core keeps
