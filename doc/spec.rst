@@ -69,12 +69,11 @@ fail and the failure record     clk         jtag_tck   held stable from done to 
                                                        synchronized done is 1
 =============================== =========== ========== =====================================================================
 
-Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync. The synchronizer asserts its
-output as soon as the input falls and releases it after two rising edges of its clock. While test_mode is 1 its output
-follows the reset port directly. All other flops of a domain reset synchronously from that output, except four registers of
-the TAP (the controller state, the instruction register, the start level and jtag_tdo), which reset asynchronously
-from the TCK-domain output. Data registers
-that need no reset have none.
+Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync, whose two flops assert its
+output as soon as the input falls and release it after two rising edges of its clock. While test_mode is 1 its output
+follows the reset port directly. All other flops of a domain reset synchronously from that output, except 10 flops of
+the TAP, which reset asynchronously from the TCK-domain output: the controller state (4), the instruction register
+(4), the start level and jtag_tdo. Data registers that need no reset have none.
 
 One edge of a domain's clock with its synchronizer output low clears every flop of the domain that has a reset, because
 every valid bit and handshake register resets directly. The minimum lengths below add margin to that edge, and the
@@ -840,9 +839,13 @@ The design has full scan with clock gating behind pdu_clock_gate (ICGx1_ASAP7_75
 There are eight chains. Chain k starts at scan_in[k], passes a top segment, then segment k of every slice in slice
 order, then a second top segment, and ends at scan_out[k]. Each slice has eight segments balanced by placement, and each
 segment ends in a lockup latch at its scan output. The top adds a lockup latch at the end of every segment that feeds a
-slice and at every change of clock domain. The eight chain lengths agree within 5%. The reset synchronizer flops are the
-only flops off the chains. In the RTL the slice's scan_out is tied to 0 and scan_in is unused. The flow inserts and
-stitches the chains.
+slice and at every change of clock domain. The eight chain lengths agree within 5%. In the RTL the slice's scan_out is
+tied to 0 and scan_in is unused. The flow inserts and stitches the chains.
+
+The 6 reset synchronizer flops (two per domain) are the only flops off the chains. The library has no scan flop with an
+asynchronous reset, so each of the 10 asynchronously reset TAP flops keeps its cell and takes its scan input through a
+multiplexer in front of D, selected by scan_en. In shift and capture their reset comes from jtag_trst_n directly,
+because test_mode bypasses the synchronizer.
 
 Length decoder count
 --------------------
