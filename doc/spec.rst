@@ -645,12 +645,12 @@ retry when slot Q+1 is taken. Responses come in the order of acceptance.
 A fetch or an eviction returns the line of the last fill to its index accepted before it. An eviction reads the line
 and leaves it, and its valid bit, in place.
 
-Starvation. A counter holds the number of consecutive counted losses and is cleared by every served fetch. When the
-8th loss occurs at edge Q, l2_fill_ready and l2_evict_ready are both low at edge Q+2, so slot Q+10 is free.
-fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at Q+9 reads in slot Q+10. The counter then
-restarts at 0. The retry of the 8th loss is on the port in the cycle after Q+3 and the core sees it at Q+4, so a core
-that presents its fetch again by edge Q+9, within 5 edges of seeing the retry, is served in the kept slot. A core that
-reissues later finds the slot gone.
+Starvation. A counter holds the number of consecutive counted losses and is cleared by every served fetch. A retry
+that is not counted leaves it unchanged. When the 8th loss occurs at edge Q, l2_fill_ready and l2_evict_ready are both
+low at edge Q+2, so slot Q+10 is free. fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at
+Q+9 reads in slot Q+10. The counter then restarts at 0. The retry of the 8th loss is on the port in the cycle after
+Q+3 and the core sees it at Q+4, so a core that presents its fetch again by edge Q+9, within 5 edges of seeing the
+retry, is served in the kept slot. A core that reissues later finds the slot gone.
 
 Readies. All three readies are registers. At edge t+1, l2_evict_ready is high if l2_evict_valid was high and not
 accepted at edge t and a credit is free, and otherwise l2_fill_ready is high. An eviction is therefore never accepted on
@@ -864,19 +864,98 @@ The self-checking testbench pdu_tb checks the ports against the case files of th
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
 BENCH FAIL.
 
-============== ====================================================================================================
+============== =====================================================================================================
 run            checks
-============== ====================================================================================================
-workload       back-to-back fills with a forwarded fetch every cycle, prints FIGURE lines_per_cycle (target one line per cycle)
-random         random fills, fetches and evictions against the model, marks, selectors and spill check bits
-ordering       fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev
-starve         fetches of other lines under fills and evictions, the starvation window and the kept slot
+============== =====================================================================================================
+workload       back-to-back fills with a forwarded fetch every cycle, prints FIGURE lines_per_cycle (target 1) and
+               FIGURE fill_to_marks_cycles (limit 10)
+random         8,000 edges of fills, fetches and evictions in changing mixes, with PACK_EN changed between them,
+               against the model's marks, selectors and spill check bits
+ordering       fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev, an
+               eviction at Q-7 under an age-6 forward, fills three edges apart and repeated evictions
+starve         fetches of other lines under fills and evictions, the starvation window, the kept slot and a reissue
+               one edge too late for it
 lines          ordinary, packed and check-error lines, FILL_CHECK_ERROR, pack fit and PACK_EN
 refill         a second fill to an index replaces the first (bytes and marks)
 backpressure   l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
 reset_core     rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
-reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for the TAP reset
-reset_all      all three resets together from a random start state
-bist           a run through the TAP on good macros, BIST started with traffic in flight, status by TAP and APB
+reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset
+reset_all      all three resets together from a random start state, a core reset in each cycle of the PACK_EN and
+               BIST start transfers, and an APB reset in each cycle of the STATUS transfer
+bist           a run through the TAP on good macros started with traffic in flight, the March length, an ignored
+               second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB
 apb            every register, reset values, read-only and unmapped addresses, pslverr
-============== ====================================================================================================
+============== =====================================================================================================
+
+Protocol models
+---------------
+
+The slot protocol of the section Array slots and ordering is model-checked in Murphi, in two models. ``make model``
+runs both, and ``make model-counterexamples`` checks that every counterexample below still fails on its changed model.
+
+pdu_messages follows one index between the L2, the block and the core, with no clock. Each acceptance is one step, the
+order of the steps defines which request was accepted before another, and fills carry versions. Every receiver reports
+an error on a message that its state does not expect. The model checks that a fetch or spill carries the last fill
+accepted before it, that spills leave in eviction order, that the spill FIFO is never written while full and that the
+credits match the evictions held. It also checks for deadlock and that every state can still finish its run.
+
+pdu_pipeline steps one clk edge per rule with the slot, write register, forwarding, read register, starvation, ready
+and credit rules of this specification, and with a core that presents a retried fetch again within 5 edges. Besides the
+line checks, it checks that a fetch reads only a free slot, that RR is never loaded by a read and a forward at one edge,
+that the two L2 readies are never high together, and that a reissued fetch never gets more consecutive counted retries
+than the loss limit.
+
+============ ======================================================== ========== ========
+model        size                                                     states     result
+============ ======================================================== ========== ========
+pdu_messages 4 fills (versions) and 5 evictions a run, 2 fills in     1,538,700  no error
+             flight, 4 credits, 2 fetches outstanding
+pdu_pipeline loss limit 4, 2 credits, 2 fills of the fetched index in 6,118,422  no error
+             flight, 1 fetch in flight, no spill output register
+============ ======================================================== ========== ========
+
+At full size the pipeline model did not finish within five minutes, so it runs cut down. It leaves out the eighth loss
+itself, a third and fourth eviction in flight, three or more fills of the fetched index within 8 edges, back-to-back
+fetches sharing RR and the response register, and l2_spill_ready with the spill output register. The starve,
+backpressure, ordering and workload runs cover these. Neither model covers resets, BIST, the valid table, the fill
+kinds or PACK_EN, and only the pipeline model has the forwarding ages and the read register.
+
+These points were decided for the models, and the rules above agree with each:
+
+- A fetch with its youngest matching fill at age 6 gets a counted retry when an eviction owns slot Q+1. The
+  alternative, a separate read register for the spill path, was not taken.
+- The core samples a retry at Q+4, so within 5 edges means a fetch presented at Q+5 to Q+9.
+- A retry for a line that is not final neither counts as a loss nor clears the counter.
+- The counter restarts at 0 at the eighth loss, and the L2 readies load low at Q+1, the edge after the loss.
+- A fill accepted at the fetch's own edge is younger than the fetch.
+- An eviction never needs forwarding, because every older fill has written by E+8. The models check this through the
+  data instead of assuming it.
+- A younger fill may become final before an older eviction has read, as the edge timing allows.
+
+Only read_register_shared was found against the specification as first written, and it gave the age-6 rule. Each of
+the others comes from changing one rule of a model, to show that the check fails. Each counterexample is a case in the
+bench run named beside it.
+
+============================ ============================================================================ ============
+counterexample               failing sequence                                                             bench run
+============================ ============================================================================ ============
+read_register_shared         eviction at E, fill of X at E+1, fetch of X at E+7 forwarded from WR, while  ordering
+                             the eviction's read in slot E+8 also loads RR at E+9
+no_wr_prev                   fills of X at E and of Y at E+1, fetch of X at E+7 from WR, which holds      ordering
+                             Y's line by then
+reissue_after_6_edges        after the last loss at Q the core presents at Q+10, and slot Q+11 belongs    starve
+                             to the fill accepted at Q+3
+window_ends_at_q8            fetch_ready high at Q+8, so the fetch reads slot Q+9, which belongs to the   starve
+                             fill accepted at Q+1
+eviction_losses_uncounted    losses to eviction slots not counted, so fills and evictions on every        starve
+                             edge keep the fetch out forever
+credit_counted_late          a third eviction accepted with both credits taken                            backpressure
+eviction_reads_at_acceptance the eviction reads at acceptance, so an eviction of X accepted before the    ordering
+                             slot of an older fill of X spills the line before that fill
+fill_overtakes_eviction      eviction of X at E and fill of X at E+1, the fill writes first and the       ordering
+                             spill carries the new line
+oldest_match_decides         two fills of X in flight, the fetch answered from the older one              ordering
+fifo_shorter_than_credits    a 3-entry FIFO behind 4 credits with the spill register held                 backpressure
+spill_waits_for_full_fifo    the spill register loads only from a full FIFO, so a lone eviction never     backpressure
+                             leaves
+============================ ============================================================================ ============
