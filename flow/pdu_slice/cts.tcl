@@ -23,7 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# each SRAM clock pin takes the net of its own clock, behind buffers only, whose driver stands nearest
+# each SRAM clock pin takes the leaf net of its own clock, behind buffers only, whose driver stands nearest
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach entry $sram_clock_pins {
   lassign $entry iterm root_net
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -42,7 +50,7 @@ foreach entry $sram_clock_pins {
           lappend tree_nets [$output getNet]
           lassign [$cell getLocation] x y
           set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-          if {$distance < $best_distance} {
+          if {$distance < $best_distance && [clocks_registers [$output getNet]]} {
             set best_distance $distance
             set best_net [$output getNet]
           }
