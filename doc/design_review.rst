@@ -3,9 +3,14 @@ Conduit-PDU design review
 
 The plan was checked by working concrete cases through it, and every fault below was shown with its failing case. The
 first table holds the faults found in the plan before design work started, the second the cases found while the
-specification was written. Every fix is in the specification or the interface specification. Bench runs are named by
-their +test argument. No bench run, model run or flow run has been made yet, so every entry in the status column is
-"not yet run".
+specification was written and, in case 7, by the protocol models. Every fix is in the specification or the interface
+specification. Bench runs are named by their +test argument.
+
+The status column gives the result of the covering runs on the RTL at the time of writing. Every bench run passes
+(sign-off bench check at both levels), both Murphi models run with no error at the cut-down sizes of the
+specification's section Protocol models (pdu_messages 1,538,700 states, pdu_pipeline 6,118,422 states), and the 93
+model tests pass. No layout run and no run on the final netlist has been recorded yet, so the rows that need one are
+not yet run.
 
 Plan review
 -----------
@@ -24,44 +29,44 @@ Plan review
      - serious
      - Back-to-back fills take every array slot, so a fetch of any line not being filled retries on every edge.
      - Every acceptance edge owns the slot 8 edges later and fetches use the free slots. The power workload fetches the line being filled, served by forwarding. Clocking the macros twice per cycle was rejected, since there is no clock faster than the core's and a pulse generator on a macro clock cannot be timed.
-     - workload (FIGURE lines_per_cycle), starve, pipeline model
-     - not yet run
+     - workload (FIGURE lines_per_cycle 1.000), starve, pdu_pipeline model
+     - pass
    * - R2
      - serious
      - Evict X at E and fill X at E+1 in a fill stream: the eviction waits 8 slots, the fill writes first and the spill carries the new line under the victim's index.
      - An eviction takes its own acceptance edge's slot and reads at E+8, after every older fill to its index and before every younger one.
-     - ordering, message model
-     - not yet run
+     - ordering, pdu_messages model (counterexample fill_overtakes_eviction)
+     - pass
    * - R3
      - serious
      - Fills every cycle with an eviction always pending: a fetch of index 200 retries forever.
      - Losses to fills and to evictions count alike. After 8, both L2 readies are low for one edge and that slot is kept for a fetch. The check at 4 decoders is not needed, since only 8 are built.
-     - starve, pipeline model (liveness)
-     - not yet run
+     - starve, pdu_pipeline model retry bound (counterexample eviction_losses_uncounted)
+     - pass
    * - R4
      - serious
      - A SECDED check byte's bit 0 equals the word parity for half of all data, so about one line in 2^(8+T) would be unpacked into wrong marks.
      - Hsiao (72,64) for ordinary words gives even parity over 72 bits, and packed words have odd parity, so the two formats never share a codeword.
-     - model test of random SECDED lines, lines   no
-     - t yet run
+     - model tests of random SECDED lines, lines
+     - pass
    * - R5
      - serious
      - The kit's macro models OR a write into the old word: a refill returns old OR new, and March C- fails on good macros.
      - The project's own macro models replace the word and are used in every simulation.
-     - refill, bist, gate-level BIST run           n
-     - ot yet run
+     - refill, bist, BIST simulation of the final netlist
+     - refill and bist pass, netlist not yet run
    * - R6
      - serious
      - Spill ready low and evictions on three edges: the second line meets a full spill register and is lost.
      - Evictions are accepted against 4 credits for a 4-entry spill FIFO. At most 4 evictions in 13 edges.
-     - backpressure
-     - not yet run
+     - backpressure, both models (counterexamples credit_counted_late, fifo_shorter_than_credits)
+     - pass
    * - R7
      - serious
      - Power-up with jtag_trst_n low and no TCK: synchronous TAP flops keep a random state and can start BIST.
      - The TAP controller and instruction register reset asynchronously. So do the start level and jtag_tdo registers, and the core's edge detector starts from 1.
-     - four-state reset simulation with TCK stopped, reset_apb_tap
-     - not yet run
+     - reset_apb_tap (TAP reset with TCK stopped), four-state reset simulation of the final netlist
+     - reset_apb_tap passes, netlist not yet run
    * - R8
      - serious
      - jtag_tdo leaves on the falling edge, so 50% of 10 ns in shift leaves about -150 ps.
@@ -84,26 +89,26 @@ Plan review
      - serious
      - Choosing the decoder count nearest 22,000 cells picks 5 to 7 decoders, halving throughput for more area than 4.
      - Only 8 decoders are built (second table, case 5).
-     - first synthesis cell count
-     - not yet run
+     - first synthesis: 12,555 cells per slice with 8 decoders (run of 2026-12-23)
+     - done
    * - M1
      - minor
      - A fetch at A7 of a quiet fill got a retry although the line was final, and the 9-cycle claim counted edges.
      - Forwarding covers fetches at A6 and A7. Latency is 10 cycles port to port, at the limit.
-     - ordering, workload
-     - not yet run
+     - ordering, workload (FIGURE fill_to_marks_cycles 10)
+     - pass
    * - M2
      - minor
      - A fetch entering at an odd byte got the prediction of a branch ending just before it.
      - Selectors are defined from the pair's first byte, with the odd-entry rule (second table, case 6).
-     - random, lines, model selector tests
-     - not yet run
+     - random, lines (cases 5 and 6), model selector tests
+     - pass
    * - M3
      - minor
      - An instruction crossing in from the previous line is decoded from byte 0.
      - The start offset l2_fill_start (second table, case 1).
-     - lines
-     - not yet run
+     - lines (cases 1 to 4), random
+     - pass
    * - M4
      - minor
      - The slice pin list read 64 bytes for fill and read data.
@@ -121,18 +126,18 @@ Plan review
      - A BIST start with fills in flight let their writes land in the March.
      - A start drains the fill pipeline, evictions and spill buffer first, and no index is valid after a run.
      - bist
-     - not yet run
+     - pass
    * - M7
      - minor
      - 60 x 120 um slices start near 37% utilization with the kit's average cell, not 54%.
      - The outline comes from the first synthesis, about 51 x 102 um, and the top about 250 um.
-     - floorplan check script
+     - floorplan check script on the placed design
      - not yet run
    * - M8
      - minor
      - A 280 um top left 10 um for the west end and the east margin together.
      - The widths are derived in the floorplan document, with an east margin of about 6 um.
-     - floorplan check script
+     - floorplan check script on the placed design
      - not yet run
    * - M9
      - minor
@@ -157,36 +162,42 @@ Specification review
    * - 1
      - serious
      - Resolution from byte 0 gives wrong marks after the first true boundary when an instruction crosses in from the previous line.
-     - Fixed: the l2_fill_start sideband is applied in the A5 walk tables, and the marks below the start are zero.   i
-     - lines (directed cases with a crossing nstruction and a start offset), random
-     - not yet run
+     - Fixed: the l2_fill_start sideband is applied in the A5 walk tables, and the marks below the start are zero.
+     - lines (cases 1 to 4), random
+     - pass
    * - 2
      - serious
      - No unit owned the error checking of filled lines, and packed words look like correctable errors to a SECDED corrector.
      - Fixed in the specification: the L2 classifies a line by word parity before SECDED, sends intact packed lines unchanged, refetches a line with seven odd words and corrects only ordinary lines. The block flags any other line in FILL_CHECK_ERROR.
      - lines, apb (STATUS bit 3)
-     - not yet run
+     - pass
    * - 3
      - serious
      - A fetch accepted at A7 of a fill that is followed by another fill would be forwarded the next fill's line.
      - Handled: WR_prev holds the previous write register, and a fetch at age 7 with a fill at age 6 is served from it.
-     - ordering
-     - not yet run
+     - ordering, pdu_pipeline model (counterexample no_wr_prev)
+     - pass
    * - 4
      - serious
      - The single slot kept for a starved fetch is missed by a core that reissues 5 edges after the retry.
      - Fixed: fetch_ready is held low until the edge whose fetch uses the kept slot (low at Q+2 to Q+8, high at Q+9 for slot Q+10).
-     - starve
-     - not yet run
+     - starve, pdu_pipeline model (counterexamples reissue_after_6_edges, window_ends_at_q8)
+     - pass
    * - 5
      - serious
      - Four length decoders would move the walk table to A6, giving 11 cycles of latency, and would halve the fill rate and break the slot schedule.
      - Fixed: only 8 decoders are built.
-     - workload (latency and lines_per_cycle)
-     - not yet run
+     - workload (FIGURE lines_per_cycle 1.000, FIGURE fill_to_marks_cycles 10)
+     - pass
    * - 6
      - minor
      - The selector rule for an entry at a pair's second byte could name a branch already passed.
-     - Fixed in the specification: the odd-entry rule uses sel_i + 1, sel_i or sel_(i+1) by the end marks of the pair.
-     - random, lines
-     - not yet run
+     - Fixed in the specification: the odd-entry rule uses sel_i + 1 (0 when sel_i is 0 or 3), sel_i or sel_(i+1) by the end marks of the pair.
+     - random, lines (cases 5 and 6), model selector tests
+     - pass
+   * - 7
+     - serious
+     - A fetch whose youngest matching fill is at age 6 while an eviction accepted at Q-7 owns slot Q+1: the forward from WR and the eviction's read both load RR at Q+2, so one of them returns the wrong line.
+     - Fixed: that fetch gets a retry counted as a loss, ahead of the age-6 forward.
+     - ordering, pdu_pipeline model (counterexample read_register_shared)
+     - pass
