@@ -769,9 +769,9 @@ c17932   done is set and the failure record is final, busy, bist_active and bist
 A run therefore ends at least 17,931 edges after c1. Every edge at which drain_idle is sampled low delays the later
 events by one edge.
 
-Result. The run always completes. The first failing compare is recorded: macro (4 bits, the lowest failing macro if
-several fail on one compare), address (8), element (3) and background (3), all of the failing read command. Busy, done,
-fail and the record hold until the next start or a core reset.
+Result. A run completes whatever fails, and only a core reset abandons it. The first failing compare is recorded:
+macro (4 bits, the lowest failing macro if several fail on one compare), address (8), element (3) and background (3),
+all of the failing read command. Busy, done, fail and the record hold until the next start or a core reset.
 
 Fault list. The reference documents classify the faults that the March must cover. Fault diagnosis and reliability
 design of digital systems, section 1.2, defines the stuck-at faults and the bridging faults, including the feedback
