@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Table of flat setup and hold slack by mode and corner; fails on a missing result or a negative slack."""
+
+import argparse
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--results", required=True, help="folder of MODE_CORNER.txt")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rows = []
+    problems = []
+    for mode in args.modes:
+        for corner in args.corners:
+            path = os.path.join(args.results, f"{mode}_{corner}.txt")
+            try:
+                with open(path) as stream:
+                    words = stream.read().split()
+                figures = dict(zip(words[4::2], map(float, words[5::2])))
+                row = [mode, corner] + [figures[name] for name in
+                                        ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partial")]
+            except (OSError, KeyError, ValueError, IndexError) as error:
+                problems.append(f"{mode} {corner}: no result ({error})")
+                continue
+            rows.append(row)
+            for side, slack in (("setup", row[2]), ("hold", row[4])):
+                if slack < 0:
+                    problems.append(f"{mode} {corner}: {side} slack {slack:.2f} ps")
+
+    lines = [f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12} "
+             f"{'unannotated':>11} {'partial':>7}"]
+    for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, partial in rows:
+        lines.append(f"{mode:8} {corner:6} {setup_wns:10.2f} {setup_tns:12.2f} {hold_wns:10.2f} {hold_tns:12.2f} "
+                     f"{unannotated:11.0f} {partial:7.0f}")
+    lines.append("slack in ps; unannotated and partial count drivers without full parasitics")
+    verdict = "FAIL" if problems else "PASS"
+    lines += [f"flat_timing: {problem}" for problem in problems] + [f"flat_timing: {verdict}"]
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,75 @@
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+set slices 8
+
+proc fail {message} {
+  puts "flat_timing: FAIL: $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+# cell and macro timing of one corner, so that no view mixes corners
+set liberty_dir [need $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+foreach flavor {L SL R} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty [need $liberty_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_$release.lib.gz]
+  }
+  read_liberty [need $liberty_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib]
+}
+foreach macro {fakeram_256x64 fakeram7_256x32} {
+  read_liberty [need $liberty_dir/$macro.lib]
+}
+
+# the slice's netlist defines the module that the top instantiates eight times
+read_verilog [need $::env(FLAT_SLICE_NETLIST)]
+read_verilog [need $::env(FLAT_TOP_NETLIST)]
+link_design conduit_pdu
+
+read_spef [need $::env(FLAT_TOP_SPEF)]
+set slice_spef [need $::env(FLAT_SLICE_SPEF)]
+for {set k 0} {$k < $slices} {incr k} {
+  read_spef -path u_slice$k $slice_spef
+}
+
+set ::clock_tree_built 1
+read_sdc [need constraints/conduit_pdu/$mode.sdc]
+set_propagated_clock [all_clocks]
+
+with_output_to_variable annotation {report_parasitic_annotation}
+puts $annotation
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  fail "$mode $corner: cannot read the parasitic annotation from '[string trim $annotation]'"
+}
+
+# slack in ps, the SDC's unit
+set figures [list unannotated $unannotated partial $partial]
+foreach {name command} {
+  setup_wns {report_worst_slack -max -digits 2}
+  setup_tns {report_tns -max -digits 2}
+  hold_wns {report_worst_slack -min -digits 2}
+  hold_tns {report_tns -min -digits 2}
+} {
+  with_output_to_variable text $command
+  if {![regexp {(-?[0-9]+(\.[0-9]+)?(e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
+    fail "$mode $corner: cannot read $name from '[string trim $text]'"
+  }
+  lappend figures $name $value
+}
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+set stream [open $report w]
+puts $stream "mode $mode corner $corner $figures"
+close $stream
+puts "flat_timing: $mode $corner $figures"
