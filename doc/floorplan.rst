@@ -109,29 +109,31 @@ South strip         20.0    L2 pins, A0 fill registers, unpacker, pack stages, H
                             buffer and spill output registers
 Middle channel      12.0    clock trunk, arbiter and fill-race compare, boundary resolution, fetch
                             request registers
-North strip         16.0    fetch pins, selector builder, fetch response registers
-West end            8.0     APB registers, TAP, BIST controller, reset synchronizers, scan, clock and
+North strip         20.0    fetch pins, selector builder, fetch response registers
+West end            12.0    APB registers, TAP, BIST controller, reset synchronizers, scan, clock and
                             test pins
 Vertical channels   10.0    neighbour buses between the slices of a row
 East margin         10.0    the bus between slice 3 and slice 4
 ==================  ======  ============================================================================
 
-With the slice at 48.87 by 97.74, the height is 20 + 2 x 97.74 + 12 + 16 = 243.48 and the width is
-8 + 4 x 48.87 + 3 x 10 + 10 = 243.48.
+With the slice at 48.87 by 97.74, the height is 20 + 2 x 97.74 + 12 + 20 = 247.48 and the width is
+12 + 4 x 48.87 + 3 x 10 + 10 = 247.48.
 
 The first synthesis of the top gave 21,644 cells and 6,323 registers in 3,316 um2, or about 3,780 um2 with
 scan flops. The strips are sized from where those registers must stand:
 
 - The south strip holds the registers of the spill buffer (2,932), pack stages (703), fill stage (645) and
   unpacker (469), three quarters of the top's flops, so with its share of the logic about 2,830 um2. At 60%
-  this takes 4,720 um2, 19.5 across the 241.5 of the core, so the strip is 20.
+  this takes 4,720 um2, 19.2 across the 245.3 of the core, so the strip is 20.
 - The north strip holds the 834 fetch response registers and the selector builder, about 490 um2, which
-  would fit in 4. It is 16, which makes the top square, and the room also takes the repeaters of the read
+  would fit in 4. It is 20, which makes the top square, and the room also takes the repeaters of the read
   data that climbs over the north row.
 - The middle channel holds the arbiter and resolution (465 flops, about 280 um2) in 2,700 um2, and the
   clock trunk. Its 12 is the limit of the specification.
-- The west end holds 275 flops of APB, TAP, BIST and synchronizers, about 165 um2, in 8 by 243, and the
-  109 west pins.
+- The west end holds 275 flops of APB, TAP, BIST and synchronizers, about 165 um2, and the 109 west pins.
+  By area 8 would do, but the logic that broadcasts the BIST command and gathers the fail flags, the
+  scan segments and their lockup latches and the trunk's root stand there too. At 8 the global route
+  overflowed along the west end; at 12 it did not.
 
 Slices
 ~~~~~~

@@ -15,10 +15,10 @@ read_timing_libraries $macro_views
 # floorplan: widths of the strips, channels and margins around the eight slices
 set site asap7sc7p5t
 set core_margin 1.08
-set west_end 8.0
+set west_end 12.0
 set east_margin 10.0
 set south_strip 20.0
-set north_strip 16.0
+set north_strip 20.0
 set middle_channel 12.0
 set vertical_channel 10.0
 set slice_halo 1.08
