@@ -14,7 +14,7 @@ ci-function:
 	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_pdu_slice
 	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_conduit_pdu
 
-ci-early: $(BUILD)/pdu_slice/4_place.def $(BUILD)/conduit_pdu/synth/synth.v
+ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
 	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pdu_slice/4_place.def --out $(BUILD)/signoff/early_pdu_slice
 	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/conduit_pdu/synth/synth.v --out $(BUILD)/signoff/early_conduit_pdu
 

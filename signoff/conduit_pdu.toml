@@ -66,3 +66,27 @@ reason = "with test_mode high the reset ports drive the domain resets directly, 
 scheme = "synchroniser"
 from = ["u_apb_regs.pack_enable_q"]
 reason = "a static configuration level, two flops of pdu_sync"
+
+# TAP start level into the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_level_q"]
+reason = "a level that the TAP holds until the next update, two flops of pdu_sync, then an edge detector"
+
+# BIST and fill status into the APB and TAP clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.active", "u_bist_ctrl.done_q", "u_bist_ctrl.fail_q", "u_fill_stage.fill_check_error"]
+reason = "status levels that change at most once a BIST run or once after reset, two flops of pdu_sync each"
+
+# the first-failure record into the TAP clock
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_q", "u_bist_ctrl.fail_macro_q", "u_bist_ctrl.fail_addr_q", "u_bist_ctrl.fail_element_q", "u_bist_ctrl.fail_background_q"]
+to = ["u_tap.data_shift"]
+reason = "the record is held from done to the next start, and the TAP captures it only while the synchronized done is high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are words; the byte address bits are ignored as the interface specification states"
