@@ -1,7 +1,9 @@
 # layout flow of both levels: floorplan, grid, placement, clock tree, routing, finish, views
 
-# the router's command comes from tools/tools.mk once that defines it
-PNR ?= laypnr
+# the place-and-route command comes from tools/tools.mk
+ifndef PNR
+$(error PNR is not set: include tools/tools.mk first)
+endif
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
@@ -28,6 +30,9 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_slow.l
 
 FLOW_SDC.pdu_slice ?= constraints/pdu_slice/func.sdc
 FLOW_SDC.conduit_pdu ?= constraints/conduit_pdu/func.sdc
+# the flow's constraints source their neighbours, so every file of the block counts
+sdc_files.pdu_slice := $(filter-out $(FLOW_SDC.pdu_slice),$(sort $(wildcard constraints/pdu_slice/*.sdc)))
+sdc_files.conduit_pdu := $(filter-out $(FLOW_SDC.conduit_pdu),$(sort $(wildcard constraints/conduit_pdu/*.sdc)))
 
 block_inputs.pdu_slice :=
 block_inputs.conduit_pdu := $(SLICE_VIEW_FILES)
@@ -72,7 +77,7 @@ endef
 
 # $(1) block, $(2) stage, $(3) database or netlist that the stage reads
 define flow_stage
-$(BUILD)/$(1)/stamps/$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) \
+$(BUILD)/$(1)/stamps/$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) \
     $(3) $(block_inputs.$(1)) FORCE
 	$$(content_stamp)
 
@@ -106,7 +111,7 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha256
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 
-$(BUILD)/$(1)/stamps/views.sha256: flow/common/views.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) \
+$(BUILD)/$(1)/stamps/views.sha256: flow/common/views.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) \
     $$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb $(block_inputs.$(1)) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "views $$(VIEW_STAGE.$(1))"; } > $$@.new
