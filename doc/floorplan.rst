@@ -133,7 +133,7 @@ scan flops. The strips are sized from where those registers must stand:
 - The west end holds 275 flops of APB, TAP, BIST and synchronizers, about 165 um2, and the 109 west pins.
   By area 8 would do, but the logic that broadcasts the BIST command and gathers the fail flags, the
   scan segments and their lockup latches and the trunk's root stand there too. At 8 the global route
-  overflowed along the west end; at 12 it did not.
+  had 1,894 overflowing gcells along the west end, at 12 it had 38.
 
 Slices
 ~~~~~~
