@@ -35,3 +35,15 @@ proc global_route_overflow {report} {
   close $stream
   return $count
 }
+
+# the flow stops on an unconstrained endpoint or an unclocked register
+proc check_constraints {report} {
+  file mkdir [file dirname $report]
+  check_setup -unconstrained_endpoints -no_clock -verbose > $report
+  set stream [open $report]
+  set findings [regexp -all -inline -line {^Warning: There (?:is|are) .*$} [read $stream]]
+  close $stream
+  if {[llength $findings]} {
+    error "constraints: [join $findings {; }] (see $report)"
+  }
+}

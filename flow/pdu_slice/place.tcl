@@ -21,6 +21,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+check_constraints $build_dir/reports/4_check_setup.rpt
 
 estimate_parasitics -placement
 report_stage $build_dir 4_place
