@@ -1,0 +1,154 @@
+`timescale 1ns/1ps
+
+module own_bist_tb;
+
+  localparam real CLK_NS = 0.9434;
+  localparam real APB_NS = 10.0;
+  localparam real TCK_NS = 20.0;
+  localparam logic [3:0] MBIST_CTRL = 4'b0100;
+  localparam logic [3:0] MBIST_STATUS = 4'b0101;
+  localparam int STATUS_BITS = 21;
+  localparam real TIMEOUT_NS = 200000.0;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic l2_fill_valid = 1'b0;
+  logic l2_fill_ready;
+  logic [511:0] l2_fill_data = '0;
+  logic [63:0] l2_fill_check = '0;
+  logic [7:0] l2_fill_index = '0;
+  logic [5:0] l2_fill_start = '0;
+  logic l2_evict_valid = 1'b0;
+  logic l2_evict_ready;
+  logic [7:0] l2_evict_index = '0;
+  logic l2_spill_valid;
+  logic l2_spill_ready = 1'b1;
+  logic [511:0] l2_spill_data;
+  logic [63:0] l2_spill_check;
+  logic [7:0] l2_spill_index;
+  logic fetch_valid = 1'b0;
+  logic fetch_ready;
+  logic [7:0] fetch_index = '0;
+  logic fetch_rsp_valid;
+  logic fetch_rsp_retry;
+  logic [511:0] fetch_rsp_bytes;
+  logic [255:0] fetch_rsp_marks;
+  logic [63:0] fetch_rsp_sel;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b1;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic jtag_tck = 1'b0;
+  logic jtag_trst_n = 1'b1;
+  logic jtag_tms = 1'b1;
+  logic jtag_tdi = 1'b0;
+  logic jtag_tdo;
+
+  conduit_pdu dut (.*);
+
+  always #(CLK_NS / 2) clk = ~clk;
+  always #(APB_NS / 2) apb_pclk = ~apb_pclk;
+  always #(TCK_NS / 2) jtag_tck = ~jtag_tck;
+
+  // TMS and TDI change on the falling edge; TDO, which the TAP launches on the falling edge, is taken on the rising one
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  // from Run-Test/Idle through Shift, n bits least significant first, back to Run-Test/Idle
+  task automatic tap_scan(input bit instruction, input logic [31:0] data, input int bits, output logic [31:0] shifted);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    shifted = '0;
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data[i], tdo);
+      shifted[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  logic [31:0] ignored;
+  logic [31:0] status;
+  int expect_fail;
+  int expect_macro;
+  int expect_address;
+  int errors = 0;
+
+  initial begin
+    expect_fail = 0;
+    expect_macro = -1;
+    expect_address = -1;
+    if ($value$plusargs("expect_macro=%d", expect_macro) | $value$plusargs("expect_address=%d", expect_address))
+      expect_fail = 1;
+
+    // resets from unknown, each at least the specification's length
+    rst_n = 1'bx;
+    apb_presetn = 1'bx;
+    jtag_trst_n = 1'bx;
+    #(0.1);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    #(3 * TCK_NS);
+    jtag_trst_n = 1'b1;
+    apb_presetn = 1'b1;
+    repeat (4) @(posedge clk);
+    #(CLK_NS / 4) rst_n = 1'b1;
+
+    // Test-Logic-Reset to Run-Test/Idle
+    for (int i = 0; i < 5; i++)
+      tap_step(1'b1, 1'b0, ignored[0]);
+    tap_step(1'b0, 1'b0, ignored[0]);
+
+    // start: MBIST_CTRL, then a 1 through Update-DR
+    tap_scan(1'b1, MBIST_CTRL, 4, ignored);
+    tap_scan(1'b0, 32'd1, 1, ignored);
+
+    // poll MBIST_STATUS until done
+    tap_scan(1'b1, MBIST_STATUS, 4, ignored);
+    status = '0;
+    while (!status[1] && $realtime < TIMEOUT_NS)
+      tap_scan(1'b0, 32'd0, STATUS_BITS, status);
+
+    $display("BIST STATUS busy %0d done %0d fail %0d macro %0d address %0d element %0d background %0d at %0t",
+             status[0], status[1], status[2], status[6:3], status[14:7], status[17:15], status[20:18], $realtime);
+    if (!status[1]) begin
+      $display("BIST ERROR: not done after %0.0f ns", TIMEOUT_NS);
+      errors++;
+    end else if (status[2] != expect_fail) begin
+      $display("BIST ERROR: fail is %0d, expected %0d", status[2], expect_fail);
+      errors++;
+    end else if (expect_fail && expect_macro >= 0 && status[6:3] != expect_macro) begin
+      $display("BIST ERROR: macro %0d reported, fault in %0d", status[6:3], expect_macro);
+      errors++;
+    end else if (expect_fail && expect_address >= 0 && status[14:7] != expect_address) begin
+      $display("BIST ERROR: address %0d reported, fault at %0d", status[14:7], expect_address);
+      errors++;
+    end
+    if (errors)
+      $display("BIST FAIL");
+    else
+      $display("BIST PASS");
+    $finish;
+  end
+
+endmodule
