@@ -1,5 +1,3 @@
-# layout flow of both levels: floorplan, grid, placement, clock tree, routing, finish, views
-
 # the place-and-route command comes from tools/tools.mk
 ifndef PNR
 $(error PNR is not set: include tools/tools.mk first)
@@ -56,7 +54,7 @@ flow-pictures: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/layout.png)
 flow-check: $(BUILD)/pdu_slice/reports/check_floorplan.rpt
 flow-check-top: $(BUILD)/conduit_pdu/reports/check_floorplan.rpt
 
-# A stage reruns when the content of its inputs changes: each stamp holds their hashes
+# a stage reruns when the content of its inputs changes: each stamp holds their hashes
 # and is rewritten only when these differ, so a touched but equal file starts nothing.
 define content_stamp
 	@mkdir -p $(@D)

@@ -58,7 +58,7 @@ proc sram_views {names} {
   return [list $lefs [dict create slow $libs fast $libs]]
 }
 
-# Repairs take LVT and SLVT cells, as synthesis does; RVT stays for the instantiated clock gates.
+# repairs take LVT and SLVT cells, as synthesis does; RVT stays for the instantiated clock gates.
 # Weak and fractional drives crowd pin access, and DFFHQx4 has no scan twin. The HB delay cells
 # are freed again: one of them does the work of two or three hold buffers.
 proc set_cell_limits {} {

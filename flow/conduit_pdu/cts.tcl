@@ -42,7 +42,7 @@ foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
   lappend column_loads($column) [get_full_name $pin]
 }
 
-# The trunk runs along the middle channel as a balanced tree: a root beside the clock pin, one
+# the trunk runs along the middle channel as a balanced tree: a root beside the clock pin, one
 # buffer at the centre, one for each half and a tap at each column. The tree builder then grows
 # the tap nets, and balances them against the insertion delay that the slice views give.
 proc trunk_buffer {name loads x y} {
@@ -66,7 +66,7 @@ set trunk [get_cells [list $root $centre $west $east $tap(0) $tap(1) $tap(2) $ta
 detailed_placement
 set_dont_touch $trunk
 
-# Trees below the clock gates first, then below the taps and of the APB and TAP clocks: the
+# trees below the clock gates first, then below the taps and of the APB and TAP clocks: the
 # tree builder then counts the time behind each gate when it balances the tap trees.
 set gated_nets {}
 foreach gate [get_cells -filter "is_clock_gate"] {

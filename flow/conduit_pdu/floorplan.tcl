@@ -27,7 +27,7 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Two rows of four in a snake: u_slice0 to u_slice3 west to east in the south row, u_slice4 to
+# two rows of four in a snake: u_slice0 to u_slice3 west to east in the south row, u_slice4 to
 # u_slice7 east to west in the north row turned R180, so that every inner edge faces the middle
 # channel and every east edge the next slice. Column c holds slices c and 7 - c.
 set south_y $south_strip
@@ -83,7 +83,7 @@ set_io_pin_constraint -region left:* -pin_names [port_names {apb_* jtag_* rst_n 
   scan_out[*]}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
 
-# The vertical channels and the east margin carry the neighbour buses across; soft blockages
+# the vertical channels and the east margin carry the neighbour buses across; soft blockages
 # keep the placed logic in the strips and the middle channel, and leave the channels to repeaters.
 for {set column 0} {$column < 4} {incr column} {
   set channel_x0 [expr {$x($column) + $slice_width}]

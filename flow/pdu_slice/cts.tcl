@@ -6,7 +6,7 @@ set_parasitics
 set_cell_limits
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the
+# the tree builder would put the SRAMs on a tree of their own, clocked well before the
 # registers that they talk to. Their clock pins come off the clock while the tree is built
 # and go onto the register tree beside them afterwards.
 set sram_clock_pins {}
