@@ -1,0 +1,236 @@
+# the project's own sign-off checks: what the sign-off command does not measure
+#
+# PNR (the router, which reads its own databases and times netlists) and SIM (the four-state simulator's run
+# command) come from tools/tools.mk; a check that needs one of them fails while it is unset.
+
+PYTHON ?= python3
+TCLSH ?= tclsh
+YOSYS ?= yosys
+VERILATOR ?= verilator
+OWN_THREADS ?= 4
+OWN_BUILD ?= $(BUILD)/own
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN := scripts/own
+
+OWN_CHECKS := flat_timing chains scan_shift four_state bist_netlist ir_scaled slvt_share clock_figures cell_total
+OWN_MODES := func shift capture mbist
+OWN_CORNERS := SS FF
+OWN_SLICES := 8
+OWN_LEVELS := pdu_slice conduit_pdu
+
+# final netlists and parasitics as the sign-off run wrote them, final layouts as the flow wrote them
+final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FINAL_STAGE ?= 8_eco
+final_db = $(BUILD)/$(1)/$(FINAL_STAGE).odb
+final_def = $(BUILD)/$(1)/$(FINAL_STAGE).def
+final_wires = $(BUILD)/$(1)/$(FINAL_STAGE).spef
+
+# the latest placed database of each level, for the cell count
+PLACED_STAGES ?= 8_eco 7_finish 6_route 5_cts 4_place
+placed_db = $(firstword $(wildcard $(foreach stage,$(PLACED_STAGES),$(BUILD)/$(1)/$(stage).odb)))
+
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_VIEWS := $(LIBERTY_DIR)/fakeram_256x64.lib $(LIBERTY_DIR)/fakeram7_256x32.lib
+
+define newline
+
+
+endef
+
+define need_tool
+	@test -n "$($(1))" || { echo "$(2): FAIL: $(1) is not set (tools/tools.mk gives it)"; exit 1; }
+endef
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+
+# every check runs, and the summary fails if one failed
+own-checks:
+	@mkdir -p $(OWN_BUILD)
+	-@$(MAKE) --no-print-directory -k $(addprefix own-,$(OWN_CHECKS))
+	@for check in $(OWN_CHECKS); do \
+	  tail -n 1 $(OWN_BUILD)/$$check.rpt 2>/dev/null | grep . || echo "$$check: FAIL: no report"; \
+	done | tee $(OWN_BUILD)/own_checks.rpt
+	@! grep -qv ': PASS$$' $(OWN_BUILD)/own_checks.rpt
+
+# flat timing: both levels' final netlists, the top's parasitics and each slice's at its instance
+# $(1) mode, $(2) corner
+define flat_session
+@echo "flat_timing $(1) $(2)"
+@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(OWN_BUILD)/flat_timing/$(1)_$(2).txt \
+	FLAT_TOP_NETLIST=$(call final_netlist,conduit_pdu) FLAT_SLICE_NETLIST=$(call final_netlist,pdu_slice) \
+	FLAT_TOP_SPEF=$(call final_spef,conduit_pdu,$(2)) FLAT_SLICE_SPEF=$(call final_spef,pdu_slice,$(2)) \
+	  timeout 1800 $(PNR) -threads $(OWN_THREADS) -exit $(OWN)/flat_timing.tcl > $(OWN_BUILD)/flat_timing/$(1)_$(2).log 2>&1 \
+	  || tail -n 3 $(OWN_BUILD)/flat_timing/$(1)_$(2).log
+endef
+
+own-flat_timing:
+	$(call need_tool,PNR,flat_timing)
+	@mkdir -p $(OWN_BUILD)/flat_timing
+	@rm -f $(OWN_BUILD)/flat_timing.rpt $(OWN_BUILD)/flat_timing/*.txt
+	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(call flat_session,$(mode),$(corner))$(newline)))
+	$(PYTHON) $(OWN)/flat_summary.py --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
+	  --results $(OWN_BUILD)/flat_timing --out $(OWN_BUILD)/flat_timing.rpt
+
+# cell models for netlist simulations: the kit's Liberty functions, own clock gate and latch models
+CELL_LIBERTY := $(foreach flavor,LVT SLVT RVT,$(foreach group,AO_$(flavor)_SS_nldm_211120.lib.gz \
+  INVBUF_$(flavor)_SS_nldm_220122.lib.gz OA_$(flavor)_SS_nldm_211120.lib.gz SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavor)_SS_nldm_220123.lib,$(LIBERTY_DIR)/asap7sc7p5t_$(group)))
+
+$(OWN_BUILD)/cells/cells.v: $(OWN)/cell_models.tcl
+	@mkdir -p $(@D)
+	CELL_LIBERTY="$(CELL_LIBERTY)" CELL_MODELS=$@.new $(YOSYS) -q -l $(@D)/cells.log -c $< > /dev/null
+	mv $@.new $@
+
+NETLISTS := $(call final_netlist,pdu_slice) $(call final_netlist,conduit_pdu)
+OWN_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  -j $(OWN_THREADS)
+
+# $(1) check, $(2) bench top, $(3) bench and macro models
+define netlist_bench
+$(OWN_BUILD)/$(1)/models.v: $(OWN_BUILD)/cells/cells.v $(OWN)/netlist_models.py $(NETLISTS) $(3)
+	@mkdir -p $$(@D)
+	$(PYTHON) $(OWN)/netlist_models.py --models $(OWN_BUILD)/cells/cells.v $(3) --out $$@ $(NETLISTS)
+
+$(OWN_BUILD)/$(1)/obj/V$(2): $(OWN_BUILD)/$(1)/models.v $(OWN)/own_cells.sv $(3) $(NETLISTS)
+	@mkdir -p $$(@D)
+	timeout 3600 $(VERILATOR) $(OWN_VERILATOR_FLAGS) --top-module $(2) --Mdir $$(@D) $(3) $(OWN)/own_cells.sv \
+	  $(OWN_BUILD)/cells/cells.v $$< $(NETLISTS) > $(OWN_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -n 20 $(OWN_BUILD)/$(1)/build.log; exit 1; }
+endef
+
+$(eval $(call netlist_bench,scan_shift,own_scan_shift_tb,$(OWN)/scan_shift_tb.sv tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v))
+$(eval $(call netlist_bench,bist_netlist,own_bist_tb,$(OWN)/bist_tb.sv $(OWN)/fault_rams.sv))
+
+# chain trace of the slice alone and of the whole block
+own-chains:
+	@mkdir -p $(OWN_BUILD)/chains
+	@rm -f $(OWN_BUILD)/chains.rpt
+	timeout 1800 $(TCLSH) scripts/count_chains $(call final_def,pdu_slice) > $(OWN_BUILD)/chains/pdu_slice.rpt 2>&1 \
+	  || { tail -n 3 $(OWN_BUILD)/chains/pdu_slice.rpt; echo "chains: FAIL: pdu_slice" > $(OWN_BUILD)/chains.rpt; exit 1; }
+	timeout 3600 $(TCLSH) scripts/count_chains $(call final_def,conduit_pdu) $(call final_def,pdu_slice) \
+	  > $(OWN_BUILD)/chains/conduit_pdu.rpt 2>&1 \
+	  || { tail -n 3 $(OWN_BUILD)/chains/conduit_pdu.rpt; echo "chains: FAIL: conduit_pdu" > $(OWN_BUILD)/chains.rpt; exit 1; }
+	@cat $(OWN_BUILD)/chains/pdu_slice.rpt $(OWN_BUILD)/chains/conduit_pdu.rpt > $(OWN_BUILD)/chains.rpt
+	@echo "chains: PASS" | tee -a $(OWN_BUILD)/chains.rpt
+
+# scan shift through every chain of the final netlists, against the traced lengths
+own-scan_shift: own-chains $(OWN_BUILD)/scan_shift/obj/Vown_scan_shift_tb
+	@rm -f $(OWN_BUILD)/scan_shift.rpt
+	longest=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $(OWN_BUILD)/chains/conduit_pdu.rpt | sort -n | tail -n 1); \
+	timeout 600 $(OWN_BUILD)/scan_shift/obj/Vown_scan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	  +longest=$$(( $${longest:-0} + 64 )) > $(OWN_BUILD)/scan_shift/run.log 2>&1 || true
+	$(PYTHON) $(OWN)/scan_compare.py --chains $(OWN_BUILD)/chains/conduit_pdu.rpt --run $(OWN_BUILD)/scan_shift/run.log \
+	  --top-netlist $(call final_netlist,conduit_pdu) --slice-netlist $(call final_netlist,pdu_slice) \
+	  --out $(OWN_BUILD)/scan_shift.rpt
+
+# memory test through the TAP on the final netlists: good macros, then one fault of each kind
+BIST_RUNS := good stuck transition coupling
+bist_args.good :=
+bist_args.stuck := +fault_path=u_slice3.u_bytes +fault_kind=stuck +fault_address=77 +fault_bit=41 +fault_value=0 \
+  +expect_macro=6 +expect_address=77
+bist_args.transition := +fault_path=u_slice5.u_marks +fault_kind=transition +fault_address=200 +fault_bit=9 \
+  +fault_value=1 +expect_macro=11 +expect_address=200
+bist_args.coupling := +fault_path=u_slice0.u_bytes +fault_kind=coupling +fault_aggressor=18 +fault_address=130 \
+  +fault_bit=63 +fault_value=1 +expect_macro=0 +expect_address=130
+
+own-bist_netlist: $(OWN_BUILD)/bist_netlist/obj/Vown_bist_tb
+	@rm -f $(OWN_BUILD)/bist_netlist.rpt
+	@for run in $(BIST_RUNS); do \
+	  case $$run in good) args="$(bist_args.good)";; stuck) args="$(bist_args.stuck)";; \
+	    transition) args="$(bist_args.transition)";; coupling) args="$(bist_args.coupling)";; esac; \
+	  timeout 900 $< +verilator+rand+reset+2 +verilator+seed+1 $$args > $(OWN_BUILD)/bist_netlist/$$run.log 2>&1; \
+	  status=$$(grep -h '^BIST STATUS' $(OWN_BUILD)/bist_netlist/$$run.log | head -n 1); \
+	  if grep -q '^BIST PASS' $(OWN_BUILD)/bist_netlist/$$run.log; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$$run $$verdict: $${status:-no status}" >> $(OWN_BUILD)/bist_netlist.rpt; \
+	done
+	@if grep -q ' FAIL:' $(OWN_BUILD)/bist_netlist.rpt; then echo "bist_netlist: FAIL"; else echo "bist_netlist: PASS"; fi \
+	  >> $(OWN_BUILD)/bist_netlist.rpt
+	@cat $(OWN_BUILD)/bist_netlist.rpt
+	@grep -q ': PASS$$' $(OWN_BUILD)/bist_netlist.rpt
+
+# four-state simulation of the RTL, the synthesized and the final netlists: no control output unknown after reset,
+# with TCK stopped
+FOUR_STATE_RUNS := rtl synth final
+four_state_netlists.synth := $(BUILD)/pdu_slice/synth/synth.v $(BUILD)/conduit_pdu/synth/synth.v
+four_state_netlists.final := $(NETLISTS)
+FOUR_STATE_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(OWN)/own_cells.sv
+
+own-four_state: $(OWN_BUILD)/cells/cells.v
+	$(call need_tool,SIM,four_state)
+	@mkdir -p $(OWN_BUILD)/four_state
+	@rm -f $(OWN_BUILD)/four_state.rpt $(OWN_BUILD)/four_state/*.f
+	$(PYTHON) $(OWN)/netlist_models.py --masters ICGx1_ASAP7_75t_R --out $(OWN_BUILD)/four_state/rtl_models.v
+	$(PYTHON) $(OWN)/file_list.py designs/conduit_pdu.json $(FOUR_STATE_MODELS) $(OWN_BUILD)/four_state/rtl_models.v \
+	  $(OWN)/four_state_tb.sv > $(OWN_BUILD)/four_state/rtl.f
+	-$(PYTHON) $(OWN)/netlist_models.py --models $(OWN_BUILD)/cells/cells.v $(FOUR_STATE_MODELS) \
+	  --out $(OWN_BUILD)/four_state/synth_models.v $(four_state_netlists.synth) \
+	  && printf '%s\n' $(FOUR_STATE_MODELS) $(OWN_BUILD)/cells/cells.v $(OWN_BUILD)/four_state/synth_models.v \
+	  $(four_state_netlists.synth) $(OWN)/four_state_tb.sv > $(OWN_BUILD)/four_state/synth.f
+	-$(PYTHON) $(OWN)/netlist_models.py --models $(OWN_BUILD)/cells/cells.v $(FOUR_STATE_MODELS) \
+	  --out $(OWN_BUILD)/four_state/final_models.v $(four_state_netlists.final) \
+	  && printf '%s\n' $(FOUR_STATE_MODELS) $(OWN_BUILD)/cells/cells.v $(OWN_BUILD)/four_state/final_models.v \
+	  $(four_state_netlists.final) $(OWN)/four_state_tb.sv > $(OWN_BUILD)/four_state/final.f
+	@for run in $(FOUR_STATE_RUNS); do \
+	  if [ -s $(OWN_BUILD)/four_state/$$run.f ]; then \
+	    timeout 900 $(SIM) -f $(OWN_BUILD)/four_state/$$run.f --top own_four_state_tb \
+	      > $(OWN_BUILD)/four_state/$$run.log 2>&1; status=$$?; \
+	  else echo "no file list" > $(OWN_BUILD)/four_state/$$run.log; status=1; fi; \
+	  grep -E '^UNKNOWN' $(OWN_BUILD)/four_state/$$run.log | head -n 5 | sed "s/^/$$run /" >> $(OWN_BUILD)/four_state.rpt; \
+	  if [ $$status -eq 0 ] && grep -q '^FOUR STATE PASS' $(OWN_BUILD)/four_state/$$run.log; then \
+	    echo "$$run pass" >> $(OWN_BUILD)/four_state.rpt; \
+	  else echo "$$run FAIL: $$(grep -E '^FOUR STATE|no file list' $(OWN_BUILD)/four_state/$$run.log | tail -n 1) (exit $$status)" \
+	    >> $(OWN_BUILD)/four_state.rpt; fi; \
+	done
+	@if grep -q ' FAIL:' $(OWN_BUILD)/four_state.rpt; then echo "four_state: FAIL"; else echo "four_state: PASS"; fi \
+	  >> $(OWN_BUILD)/four_state.rpt
+	@cat $(OWN_BUILD)/four_state.rpt
+	@grep -q ': PASS$$' $(OWN_BUILD)/four_state.rpt
+
+# static IR drop at 1.25 times the workload power, both levels added
+own-ir_scaled:
+	@mkdir -p $(OWN_BUILD)
+	$(PYTHON) $(OWN)/ir_scaled.py --top $(SIGNOFF_OUT)/conduit_pdu/report.json --slice $(SIGNOFF_OUT)/pdu_slice/report.json \
+	  --scale 1.25 --limit-pct 3.0 --out $(OWN_BUILD)/ir_scaled.rpt
+
+own-slvt_share:
+	@mkdir -p $(OWN_BUILD)
+	$(PYTHON) $(OWN)/slvt_share.py --top-netlist $(call final_netlist,conduit_pdu) \
+	  --slice-netlist $(call final_netlist,pdu_slice) --slices $(OWN_SLICES) --limit-pct 28 --out $(OWN_BUILD)/slvt_share.rpt
+
+# utilization, skew and insertion delay on the final layouts
+clock_views.pdu_slice.SS := $(SRAM_VIEWS)
+clock_views.pdu_slice.FF := $(SRAM_VIEWS)
+clock_views.conduit_pdu.SS := $(BUILD)/pdu_slice/views/pdu_slice_slow.lib
+clock_views.conduit_pdu.FF := $(BUILD)/pdu_slice/views/pdu_slice_fast.lib
+
+# $(1) level, $(2) corner
+define clock_session
+@echo "clock_figures $(1) $(2)"
+@CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_MACRO_VIEWS="$(clock_views.$(1).$(2))" CLOCK_DB=$(call final_db,$(1)) \
+	CLOCK_SPEF=$(call final_wires,$(1)) CLOCK_REPORT=$(OWN_BUILD)/clock_figures/$(1)_$(2).txt \
+	  timeout 900 $(PNR) -threads $(OWN_THREADS) -exit $(OWN)/clock_figures.tcl > $(OWN_BUILD)/clock_figures/$(1)_$(2).log 2>&1 \
+	  || tail -n 3 $(OWN_BUILD)/clock_figures/$(1)_$(2).log
+endef
+
+own-clock_figures:
+	$(call need_tool,PNR,clock_figures)
+	@mkdir -p $(OWN_BUILD)/clock_figures
+	@rm -f $(OWN_BUILD)/clock_figures.rpt $(OWN_BUILD)/clock_figures/*.txt
+	$(foreach level,$(OWN_LEVELS),$(foreach corner,$(OWN_CORNERS),$(call clock_session,$(level),$(corner))$(newline)))
+	$(PYTHON) $(OWN)/clock_figures.py --out $(OWN_BUILD)/clock_figures.rpt \
+	  $(foreach level,$(OWN_LEVELS),$(foreach corner,$(OWN_CORNERS),$(level):$(corner):$(OWN_BUILD)/clock_figures/$(level)_$(corner).txt))
+
+# placed cells over all levels against the plan's 188,000
+define count_session
+@COUNT_LEVEL=$(1) COUNT_DB="$(or $(call placed_db,$(1)),$(BUILD)/$(1)/no placed database)" \
+	  timeout 600 $(PNR) -exit $(OWN)/cell_count.tcl > $(OWN_BUILD)/cell_total/$(1).log 2>&1 || true
+endef
+
+own-cell_total:
+	$(call need_tool,PNR,cell_total)
+	@mkdir -p $(OWN_BUILD)/cell_total
+	@rm -f $(OWN_BUILD)/cell_total.rpt
+	$(foreach level,$(OWN_LEVELS),$(call count_session,$(level))$(newline))
+	$(PYTHON) $(OWN)/cell_total.py --slices $(OWN_SLICES) --plan 188000 --out $(OWN_BUILD)/cell_total.rpt \
+	  $(foreach level,$(OWN_LEVELS),$(OWN_BUILD)/cell_total/$(level).log)
