@@ -1,7 +1,7 @@
 # the project's own sign-off checks: what the sign-off command does not measure
 #
-# PNR (the router, which reads its own databases and times netlists) and SIM (the four-state simulator's run
-# command) come from tools/tools.mk; a check that needs one of them fails while it is unset.
+# PNR (the router, which reads its own databases and times netlists) and SIM_FOUR_STATE (the four-state
+# simulator's run command) come from tools/tools.mk; a check that needs one of them fails while it is unset.
 
 PYTHON ?= python3
 TCLSH ?= tclsh
@@ -157,7 +157,7 @@ four_state_netlists.final := $(NETLISTS)
 FOUR_STATE_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v $(OWN)/own_cells.sv
 
 own-four_state: $(OWN_BUILD)/cells/cells.v
-	$(call need_tool,SIM,four_state)
+	$(call need_tool,SIM_FOUR_STATE,four_state)
 	@mkdir -p $(OWN_BUILD)/four_state
 	@rm -f $(OWN_BUILD)/four_state.rpt $(OWN_BUILD)/four_state/*.f
 	$(PYTHON) $(OWN)/netlist_models.py --masters ICGx1_ASAP7_75t_R --out $(OWN_BUILD)/four_state/rtl_models.v
@@ -173,7 +173,7 @@ own-four_state: $(OWN_BUILD)/cells/cells.v
 	  $(four_state_netlists.final) $(OWN)/four_state_tb.sv > $(OWN_BUILD)/four_state/final.f
 	@for run in $(FOUR_STATE_RUNS); do \
 	  if [ -s $(OWN_BUILD)/four_state/$$run.f ]; then \
-	    timeout 900 $(SIM) -f $(OWN_BUILD)/four_state/$$run.f --top own_four_state_tb \
+	    timeout 900 $(SIM_FOUR_STATE) -f $(OWN_BUILD)/four_state/$$run.f --top own_four_state_tb \
 	      > $(OWN_BUILD)/four_state/$$run.log 2>&1; status=$$?; \
 	  else echo "no file list" > $(OWN_BUILD)/four_state/$$run.log; status=1; fi; \
 	  grep -E '^UNKNOWN' $(OWN_BUILD)/four_state/$$run.log | head -n 5 | sed "s/^/$$run /" >> $(OWN_BUILD)/four_state.rpt; \
