@@ -25,7 +25,8 @@ Checks
      - Both final netlists linked at the top, the top's parasitics and the slice's at each of ``u_slice0`` to
        ``u_slice7``, the top's constraints of the four modes, at the SS and FF corners with propagated clocks
      - Setup and hold slack not negative in every mode and corner
-     - A slack is negative, or a mode or corner gives no figure
+     - A slack is negative, a mode or corner gives no figure, or drivers without parasitics number over 2%
+       of the instances
    * - ``scan_shift``
      - Both final netlists in a netlist simulation (cell functions from Liberty, own clock gate and latch models),
        with ``test_mode`` and ``scan_en`` high and the three clocks from one 100 MHz edge, and the chain trace of

@@ -5,6 +5,8 @@ import argparse
 import os
 import sys
 
+UNANNOTATED_SHARE = 0.02
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -24,18 +26,23 @@ def main():
                     words = stream.read().split()
                 figures = dict(zip(words[4::2], map(float, words[5::2])))
                 row = [mode, corner] + [figures[name] for name in
-                                        ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partial")]
+                                        ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partial",
+                                         "instances")]
             except (OSError, KeyError, ValueError, IndexError) as error:
                 problems.append(f"{mode} {corner}: no result ({error})")
                 continue
             rows.append(row)
+            # a netlist and parasitics whose names differ leave most drivers unannotated, and slack then looks good
+            if row[6] > UNANNOTATED_SHARE * row[8]:
+                problems.append(f"{mode} {corner}: {row[6]:.0f} drivers without parasitics, over "
+                                f"{100 * UNANNOTATED_SHARE:g}% of {row[8]:.0f} instances")
             for side, slack in (("setup", row[2]), ("hold", row[4])):
                 if slack < 0:
                     problems.append(f"{mode} {corner}: {side} slack {slack:.2f} ps")
 
     lines = [f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12} "
              f"{'unannotated':>11} {'partial':>7}"]
-    for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, partial in rows:
+    for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, partial, _ in rows:
         lines.append(f"{mode:8} {corner:6} {setup_wns:10.2f} {setup_tns:12.2f} {hold_wns:10.2f} {hold_tns:12.2f} "
                      f"{unannotated:11.0f} {partial:7.0f}")
     lines.append("slack in ps; unannotated and partial count drivers without full parasitics")

@@ -50,7 +50,7 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
 }
 
 # slack in ps, the SDC's unit
-set figures [list unannotated $unannotated partial $partial]
+set figures [list unannotated $unannotated partial $partial instances [llength [get_cells -hierarchical *]]]
 foreach {name command} {
   setup_wns {report_worst_slack -max -digits 2}
   setup_tns {report_tns -max -digits 2}
