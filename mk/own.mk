@@ -79,8 +79,9 @@ CELL_LIBERTY := $(foreach flavor,LVT SLVT RVT,$(foreach group,AO_$(flavor)_SS_nl
 
 $(OWN_BUILD)/cells/cells.v: $(OWN)/cell_models.tcl
 	@mkdir -p $(@D)
-	CELL_LIBERTY="$(CELL_LIBERTY)" CELL_MODELS=$@.new $(YOSYS) -q -l $(@D)/cells.log -c $< > /dev/null
-	mv $@.new $@
+	@echo "cell models from $(words $(CELL_LIBERTY)) Liberty files"
+	@CELL_LIBERTY="$(CELL_LIBERTY)" CELL_MODELS=$@.new $(YOSYS) -q -l $(@D)/cells.log -c $< > /dev/null
+	@mv $@.new $@
 
 NETLISTS := $(call final_netlist,pdu_slice) $(call final_netlist,conduit_pdu)
 OWN_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
@@ -94,7 +95,8 @@ $(OWN_BUILD)/$(1)/models.v: $(OWN_BUILD)/cells/cells.v $(OWN)/netlist_models.py 
 
 $(OWN_BUILD)/$(1)/obj/V$(2): $(OWN_BUILD)/$(1)/models.v $(OWN)/own_cells.sv $(3) $(NETLISTS)
 	@mkdir -p $$(@D)
-	timeout 3600 $(VERILATOR) $(OWN_VERILATOR_FLAGS) --top-module $(2) --Mdir $$(@D) $(3) $(OWN)/own_cells.sv \
+	@echo "netlist bench $(2)"
+	@timeout 3600 $(VERILATOR) $(OWN_VERILATOR_FLAGS) --top-module $(2) --Mdir $$(@D) $(3) $(OWN)/own_cells.sv \
 	  $(OWN_BUILD)/cells/cells.v $$< $(NETLISTS) > $(OWN_BUILD)/$(1)/build.log 2>&1 \
 	  || { tail -n 20 $(OWN_BUILD)/$(1)/build.log; exit 1; }
 endef

@@ -1,11 +1,5 @@
 /* verilator lint_off DECLFILENAME */
 
-// Macro models with one injected fault. A write replaces the word and a read returns the old one, as in the
-// project's own models. The fault sits in the instance whose path %m contains +fault_path, with
-//   +fault_kind=stuck       cell (+fault_address, +fault_bit) reads and keeps +fault_value
-//   +fault_kind=transition  that cell never changes to +fault_value once it holds the other value
-//   +fault_kind=coupling    a change of cell (+fault_aggressor, +fault_bit) to +fault_value sets that cell to
-//                           +fault_value too (an idempotent coupling fault)
 module own_fault_ram #(
   parameter int WIDTH = 64
 ) (
@@ -32,6 +26,8 @@ module own_fault_ram #(
     return 0;
   endfunction
 
+  // the fault sits in the one instance whose path contains +fault_path. A write otherwise replaces the word and a
+  // read returns the old one, as in the project's own models.
   initial begin
     string path;
     int number;
@@ -72,6 +68,7 @@ module own_fault_ram #(
       rd_out <= read(addr_in);
       if (we_in) begin
         memory[addr_in] <= stored(addr_in, memory[addr_in], wd_in);
+        // idempotent coupling: a change of the aggressor's bit to the fault value sets the victim's bit to it
         if (kind == "coupling" && addr_in == aggressor && memory[addr_in][bit_index] != value
             && wd_in[bit_index] == value)
           memory[address][bit_index] <= value;

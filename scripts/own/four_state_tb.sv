@@ -95,7 +95,7 @@ module own_four_state_tb;
     end
   end
 
-  // Every reset starts unknown and falls just after time 0, so that its asynchronous edge acts.
+  // every reset starts unknown and falls just after time 0, so that its asynchronous edge acts.
   initial begin
     #(0.1);
     rst_n = 1'b0;

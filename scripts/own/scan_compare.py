@@ -75,7 +75,7 @@ def main():
         problems.append(f"cannot find the falling-edge flops: {error}")
         falling = []
 
-    # A falling-edge element takes its value half a cycle after the one before it and adds no shift cycle, so a
+    # a falling-edge element takes its value half a cycle after the one before it and adds no shift cycle, so a
     # chain shifts in its length less its falling-edge flops. Every scan flop drives QN, so each one inverts.
     lines = [f"{'chain':5} {'flops':>6} {'latency':>7} {'inverted':>8}"]
     for k in range(CHAINS):

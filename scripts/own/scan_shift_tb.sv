@@ -64,7 +64,7 @@ module own_scan_shift_tb;
   bit shifted_in [CHAINS][LONGEST + WINDOW];
   bit shifted_out [CHAINS][LONGEST + WINDOW];
 
-  // Scan data changes after the falling edge and scan_out is strobed just before the rising edge, so the strobe
+  // scan data changes after the falling edge and scan_out is strobed just before the rising edge, so the strobe
   // before edge n sees what the chain's last element took at edge n-1.
   initial begin
     longest = 4096;
@@ -87,7 +87,7 @@ module own_scan_shift_tb;
       end
     end
 
-    // The strobe before edge n is taken at index n and the bit driven before edge n at index n too, so a chain of d
+    // the strobe before edge n is taken at index n and the bit driven before edge n at index n too, so a chain of d
     // rising-edge elements gives out[n] = in[n - d], possibly inverted.
     for (int k = 0; k < CHAINS; k++) begin
       automatic int found = 0;
