@@ -23,7 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# each SRAM clock pin takes the leaf net of its own clock, behind buffers only, whose driver stands nearest
+# Each SRAM clock pin takes a leaf buffer of its own, beside the leaf buffer of its own clock (behind
+# buffers only) that stands nearest: the pin's 25 fF on a register leaf slowed that leaf's edges.
 proc clocks_registers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -36,7 +37,7 @@ foreach entry $sram_clock_pins {
   lassign $entry iterm root_net
   lassign [$iterm getAvgXY] found pin_x pin_y
   set tree_nets [list $root_net]
-  set best_net $root_net
+  set best_buffer NULL
   set best_distance inf
   for {set i 0} {$i < [llength $tree_nets]} {incr i} {
     set net [lindex $tree_nets $i]
@@ -52,15 +53,21 @@ foreach entry $sram_clock_pins {
           set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
           if {$distance < $best_distance && [clocks_registers [$output getNet]]} {
             set best_distance $distance
-            set best_net [$output getNet]
+            set best_buffer $cell
+            set best_input $net
           }
         }
       }
     }
   }
-  $iterm connect $best_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best_net getName], [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um from its driver"
+  set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  $iterm connect $best_input
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaf [insert_buffer -buffer_cell [[$best_buffer getMaster] getName] -load_pins [get_pins $sram_pin] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name sram_clock_leaf]
+  puts "$sram_pin has leaf [get_full_name $leaf] beside [$best_buffer getName], [expr {$best_distance / double($dbu)}] um away"
 }
+detailed_placement
 
 # port budgets count from the clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1

@@ -16,6 +16,8 @@ if {$::env(SCAN) == 1} {
   global_placement -timing_driven -incremental -density $place_density
 }
 
+# every port that switches meets a buffer, not logic
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

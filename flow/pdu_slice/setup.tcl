@@ -38,7 +38,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 25
 set eco_hold_margin 10
-set setup_margin 0
+set setup_margin 5
 
 # finish
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
