@@ -211,9 +211,11 @@ Clock
 -----
 
 The slice tree is built on the slice's clock pin with BUFx12f-class buffers, clock wires estimated on M5
-and a skew bound of 30 ps. The SRAM clock pins are taken off the clock while the tree is built and then
-joined to the leaf net, behind buffers only, whose driver stands nearest, because the tree builder would
-otherwise clock them apart from the registers that write and read them.
+and a skew bound of 30 ps. The SRAM clock pins are taken off the clock while the tree is built, because the
+tree builder would otherwise clock them apart from the registers that write and read them. Each then gets
+a leaf buffer of its own, of the same cell and on the same input net as the register leaf buffer (behind
+buffers only) that stands nearest. Hung on that register leaf directly, the pin's 25 fF slowed the
+leaf's clock edges past the 60 ps limit at 14 registers.
 
 The top's clock enters on the west edge at the height of the middle channel. Its trunk is a balanced tree
 of BUFx16f buffers along the middle channel: a root beside the pin, one buffer at the centre of the four
