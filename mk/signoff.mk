@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := pdu_slice conduit_pdu
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test ci-function ci-early signoff signoff-pdu_slice signoff-conduit_pdu
 
@@ -11,18 +11,18 @@ CI_FUNCTION_CHECKS ?= lock,design,bench
 test: model-test ci-function flow-ci equivalence-ci ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_pdu_slice
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_conduit_pdu
+	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_pdu_slice
+	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_conduit_pdu
 
 ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pdu_slice/4_place.def --out $(BUILD)/signoff/early_pdu_slice
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/conduit_pdu/synth/synth.v --out $(BUILD)/signoff/early_conduit_pdu
+	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(BUILD)/pdu_slice/4_place.def --out $(BUILD)/signoff/early_pdu_slice
+	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --early $(BUILD)/conduit_pdu/synth/synth.v --out $(BUILD)/signoff/early_conduit_pdu
 
 # whole sign-off, slice first because the top reads its run
 signoff-pdu_slice: flow-gds
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 
 signoff-conduit_pdu: flow-gds signoff-pdu_slice
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 
 signoff: signoff-pdu_slice signoff-conduit_pdu own-checks

@@ -2,10 +2,14 @@ include = "signoff/conduit_pdu.limits.toml"
 design = "designs/conduit_pdu.json"
 patience = 4
 
+# build folder, overridable with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/conduit_pdu/synth/synth.v"
-def = "build/conduit_pdu/8_eco.def"
-gds = "build/conduit_pdu/conduit_pdu.gds"
+synth = "$build/conduit_pdu/synth/synth.v"
+def = "$build/conduit_pdu/8_eco.def"
+gds = "$build/conduit_pdu/conduit_pdu.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -17,9 +21,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "pdu_slice"
-lef = "build/pdu_slice/views/pdu_slice.lef"
-gds = "build/pdu_slice/pdu_slice.gds"
-lib = { slow = "build/pdu_slice/views/pdu_slice_slow.lib", fast = "build/pdu_slice/views/pdu_slice_fast.lib", typical = "build/pdu_slice/views/pdu_slice_typical.lib" }
+lef = "$build/pdu_slice/views/pdu_slice.lef"
+gds = "$build/pdu_slice/pdu_slice.gds"
+lib = { slow = "$build/pdu_slice/views/pdu_slice_slow.lib", fast = "$build/pdu_slice/views/pdu_slice_fast.lib", typical = "$build/pdu_slice/views/pdu_slice_typical.lib" }
 
 [[mode]]
 name = "func"

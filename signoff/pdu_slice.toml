@@ -2,10 +2,14 @@ include = "signoff/pdu_slice.limits.toml"
 design = "designs/pdu_slice.json"
 patience = 3
 
+# build folder, overridable with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/pdu_slice/synth/synth.v"
-def = "build/pdu_slice/8_eco.def"
-gds = "build/pdu_slice/pdu_slice.gds"
+synth = "$build/pdu_slice/synth/synth.v"
+def = "$build/pdu_slice/8_eco.def"
+gds = "$build/pdu_slice/pdu_slice.gds"
 
 [[macro]]
 name = "fakeram_256x64"
