@@ -26,3 +26,8 @@ signoff-conduit_pdu: flow-gds signoff-pdu_slice
 	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 
 signoff: signoff-pdu_slice signoff-conduit_pdu own-checks
+
+# the top's bump feed points follow its power grid
+.PHONY: bumps
+bumps: $(BUILD)/conduit_pdu/8_eco.def
+	python3 scripts/bump_sources.py $< signoff/conduit_pdu_bumps.toml

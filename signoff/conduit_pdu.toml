@@ -1,4 +1,4 @@
-include = "signoff/conduit_pdu.limits.toml"
+include = ["signoff/conduit_pdu.limits.toml", "signoff/conduit_pdu_bumps.toml"]
 design = "designs/conduit_pdu.json"
 patience = 4
 
