@@ -88,10 +88,13 @@ The slice routes on M1 to M6 and its grid ends on M6, where its supply pins are.
 Layer  Shape                        Note
 =====  ===========================  ===================================================
 M1/M2  0.018 rails on every row
-M5     0.12 pairs every 5.4         offset 1.5 from the core, so that no strap ends half over the SRAM
+M5     0.12 pairs every 2.7         offset 1.5 from the core, so that no strap ends half over the SRAM
                                     supply pins (M4), which the M5 straps join where they cross them
 M6     0.288 pairs every 5.4        supply pins of the slice
 =====  ===========================  ===================================================
+
+The slice's share of the static drop is 0.5%. With M5 pairs every 5.4 the drop was 0.53% at the rows
+that end at the halo of the lower SRAM, whose rails are fed from one side only; at 2.7 it is 0.29%.
 
 Top
 ---
