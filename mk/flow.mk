@@ -48,7 +48,7 @@ block_gds.conduit_pdu := $(CELL_GDS) $(BUILD)/pdu_slice/pdu_slice.gds
 
 flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/8_eco.odb)
 flow-ci: $(BUILD)/pdu_slice/4_place.odb flow-check
-flow-views: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+flow-views: $(foreach block,$(FLOW_BLOCKS),$(foreach corner,slow fast typical,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 flow-gds: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(block).gds)
 flow-pictures: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/layout.png)
 flow-check: $(BUILD)/pdu_slice/reports/check_floorplan.rpt
@@ -127,10 +127,10 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_eco.odb $(block_gds.$(1)) $(block_lefs.$
 
 # hand-off views
 .PHONY: $(1)-handoff
-$(1)-handoff: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib
+$(1)-handoff: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib
 	@mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
-	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/handoff/
+	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
 	cp $(BUILD)/$(1)/8_eco.spef $(BUILD)/$(1)/handoff/$(1).spef
 	cp $(BUILD)/$(1)/8_eco.sdc $(BUILD)/$(1)/handoff/$(1).sdc

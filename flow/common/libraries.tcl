@@ -55,7 +55,7 @@ proc sram_views {names} {
     lappend lefs $platform_dir/lef/$name.lef
     lappend libs $liberty_dir/$name.lib
   }
-  return [list $lefs [dict create slow $libs fast $libs]]
+  return [list $lefs [dict create slow $libs fast $libs typical $libs]]
 }
 
 # repairs take LVT and SLVT cells, as synthesis does; RVT stays for the instantiated clock gates.

@@ -1,7 +1,7 @@
 # timing views are written one corner to a session: with both loaded, the fast view
 # takes the slow corner's clock-to-output and hides hold misses at the level above
 set view_corner $::env(VIEW_CORNER)
-set corner_process [dict create $view_corner [dict get {slow SS fast FF} $view_corner]]
+set corner_process [dict create $view_corner [dict get {slow SS fast FF typical TT} $view_corner]]
 source flow/$::env(VIEW_BLOCK)/setup.tcl
 
 read_db $::env(VIEW_DB)
