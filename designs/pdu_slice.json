@@ -66,7 +66,7 @@
    "+test=backpressure",
    "+test=reset_core",
    "+test=reset_apb_tap",
-   "+test=reset_all",
+   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
    "+test=bist",
    "+test=apb"
   ],

@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := pdu_slice conduit_pdu
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci-function ci-early signoff signoff-pdu_slice signoff-conduit_pdu
 
