@@ -104,8 +104,8 @@ Spills. l2_spill_valid stays high with the same data, check bits and index until
 low for at least one cycle. The block never drops an accepted eviction except in a core reset.
 
 APB. There are no wait states. At the setup phase (psel high, penable low) the block loads apb_prdata and apb_pslverr
-for the addressed register. At the access phase (psel and penable high) with apb_pready high the transfer completes,
-and a write takes effect at that edge.
+for the addressed register. On a write to a mapped register apb_prdata is 0. At the access phase (psel and penable
+high) with apb_pready high the transfer completes, and a write takes effect at that edge.
 
 APB reset. apb_pready is a register, so it falls at the first apb_pclk edge after apb_presetn falls and not at the
 fall itself. An access phase that ends at that edge still sees apb_pready high and completes, and a read returns the

@@ -625,7 +625,8 @@ The youngest match decides, at age k = Q minus its acceptance edge:
 ============================================ ================================================================
 case                                         outcome
 ============================================ ================================================================
-youngest match at age 1 to 5                 retry, not counted as a loss (the line is not yet final)
+youngest match at age 1 to 5                 retry, not counted as a loss (the line is not yet final), whatever
+                                             owns slot Q+1
 youngest match at age 6, eviction at Q-7     retry, counted as a loss, because the eviction owns slot Q+1 and
                                              its read loads RR at Q+2, the edge that the forward needs
 youngest match at age 6, no eviction at Q-7  served from WR
@@ -743,14 +744,14 @@ Timing. The controller's command register loads at edge t, the wrapper command r
 the wrapper's compare register (read data against the background pattern, inverted when bist_inv, only when bist_cmp)
 loads at t+3 and drives bist_fail, and the top captures bist_fail at t+4.
 
-Start and drain. A start is a rising edge of the TAP's start level, synchronized into clk. The edge detector's
-previous-value flop resets to 1, so a level that is already high when the core leaves reset starts nothing. A rising
-edge during a run is ignored, and it starts nothing after the run either. At the start bist_active rises and the
-readies go low. The controller then waits for drain_idle (no fill in A0 to A8, no eviction in flight, the spill FIFO
-and spill output register empty, no fetch response pending). It ignores drain_idle for the first three edges, to cover
-a transfer accepted as the readies fall, and then samples it on every edge. The valid table is cleared once the drain
-is complete, so the transfers accepted as the readies fall still see their lines, and no index is valid after a run.
-The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
+Start and drain. A start is a rising edge of the TAP's start level, synchronized into clk. The synchronizer's two flops
+and the edge detector's previous-value flop reset to 1, so a level that is already high when the core leaves reset
+starts nothing. A rising edge during a run is ignored, and it starts nothing after the run either. At the start
+bist_active rises and the readies go low. The controller then waits for drain_idle (no fill in A0 to A8, no eviction in
+flight, the spill FIFO and spill output register empty, no fetch response pending). It ignores drain_idle for the first
+three edges, to cover a transfer accepted as the readies fall, and then samples it on every edge. The valid table is
+cleared once the drain is complete, so the transfers accepted as the readies fall still see their lines, and no index
+is valid after a run. The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
 
 Edge c1 is the first clk edge at which the start synchronizer samples the start level high. With nothing left to
 drain, a run takes these edges:
