@@ -42,7 +42,19 @@ three corners). These failed:
 The drop peaked at the inner edge, above the SRAMs, where the M5 straps were 5.4 um apart. Halving their pitch to
 2.7 um took it to 0.29% with routing still clean. The four slow clock pins were on the leaf that also carried an
 SRAM clock pin (25 fF); each SRAM clock pin now has a leaf buffer of its own, and the clocks check passes. Both
-fixes are in slice-2. The mutant survivors are in the opcode-form and byte-class decoders at window bytes behind
+fixes are in slice-2, and the second whole run on it (slice-signoff-2, 21 minutes with eight cores, recorded in
+runs/signoff.csv) gave SIGNOFF OPEN: every check passes but mutants, which the pending list holds.
+
+::
+
+   PASS  slack        72 of 72 items passed        setup +23.6 ps, hold +23.0 ps
+   PASS  ir           2 of 2 items passed          0.279% of the 0.5% share
+   PASS  clocks       20 of 20 items passed        clock-pin slew 26.1 ps, skew 10.1 ps
+   PASS  drc, lvs, routing, gatesim, coverage, power (17.9 mW), equiv, rtl, crossings
+   FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught
+   SIGNOFF OPEN pdu_slice (not signed off): 26 passed; open: mutants
+
+The mutant survivors are in the opcode-form and byte-class decoders at window bytes behind
 long prefix runs; they are listed in signoff/pending and get directed lines in the bench.
 
 Other slice decisions, each from a failing run: abutted SRAMs gave four DRC markers at the upper macro's lowest

@@ -1,0 +1,15 @@
+name,figure,value
+pdu_slice,bench_fill_to_marks_cycles,10
+pdu_slice,bench_lines_per_cycle,1
+pdu_slice,cell_area_um2,2047.97
+pdu_slice,core_area_um2,4619.38
+pdu_slice,die_area_um2,4776.55
+pdu_slice,excepted_endpoints,0
+pdu_slice,exceptions,5
+pdu_slice,hold_slack_ns,0.023019
+pdu_slice,period_ns,0.9434
+pdu_slice,power_mw,17.8872
+pdu_slice,setup_slack_ns,0.02356
+pdu_slice,synth_cells,12553
+pdu_slice,timed_endpoints,19268
+pdu_slice,wire_length_um,101820
