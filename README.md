@@ -18,32 +18,34 @@ edge with the middle-channel pins at the top.
 
 ## Targets and results
 
-Figures are from commit 126d0b1 and the runs named in runs/runs.csv (slice-2, slice-signoff-1, top-2, top-3),
-made on 2026-12-24. Figures that involve the SRAMs rest on their typical-only timing views and are estimates.
+Figures are from commit 50d1a9c and the runs named in runs/runs.csv (slice-signoff-2 for the slice, top-2 and top-3
+for the top), made on 2026-12-24. Figures that involve the SRAMs rest on their typical-only timing views and are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup and hold, every mode, SS and FF, 5% OCV, slice | 943.4 ps | setup +25.1 ps, hold +22.6 ps (sign-off) | met at the slice |
+| core clock, setup and hold, every mode, SS and FF, 5% OCV, slice | 943.4 ps | setup +23.6 ps, hold +23.0 ps (sign-off) | met at the slice |
 | core clock, top | 943.4 ps | WNS -64 to -34 ps at global route (top-3) | open |
 | throughput | 1 line per cycle | 1.000 (bench workload run) | met |
 | fill to marks on the fetch port | 10 cycles at most | 10 (bench) | met |
 | SLVT share | at most 28% of cells | about 2% (slice), 4% (top synthesis) | met so far |
 | slice outline | 1:2, 54% at the start | 48.87 x 97.74 um, 53.9% | met |
 | top outline | square, channels at most 12 um | 247.48 um square, channels 10 and 12 um | met |
-| slice IR drop share | 0.5% | 0.29% (flow run after slice-2) | met |
+| slice IR drop share | 0.5% | 0.279% (sign-off) | met |
 | top IR drop share | 1.9% | not run (no routed top) | open |
 | scan chains | 8, lengths within 5% | 8, 0.3% apart at the top (placed) | met at placement |
 | DRC and LVS, slice | no error beyond a stock block's | 0 DRC, LVS pass (sign-off) | met |
 | placed cells | about 188,000 planned | about 119,000 by synthesis (8 x 12,555 + 18,393) | below plan; see runs/README.rst |
-| mutants caught | 85% all, 70% control | slice 83% / 80%, top 80% / pass | open (signoff/pending) |
+| mutants caught | 85% all, 70% control | slice 87% / 85%, top 100% / 95% (landing check) | met |
+| clock-pin slew at TT, slice | 60 ps | 26.1 ps (sign-off) | met |
+| slice power (workload) | | 17.9 mW, of which 11.5 mW in the SRAMs (estimate) | recorded |
 
 ## Status
 
-Not signed off. The slice has a routed GDS and a whole sign-off run on record; its open items are the mutant
-score and the run record. The top is placed with its clock tree but overflows global routing in the 12 um middle
-channel, so it has no detailed route, GDS, hand-off views or sign-off run yet; flat timing, the scan shift and
-BIST simulations on final netlists and the 1.25x IR figure wait for it. RTL freeze is not declared. Every miss
-that the sign-off command sees is listed in signoff/pending.
+Not signed off. The slice has a routed GDS and a whole sign-off run on record (SIGNOFF OPEN, with every check but
+mutants passing); its mutants pass with the bench as it now stands (landing check). The top is placed with its clock
+tree but overflows global routing in the 12 um middle channel, so it has no detailed route, GDS, hand-off views or
+sign-off run yet; flat timing, the scan shift and BIST simulations on final netlists and the 1.25x IR figure wait
+for it. RTL freeze is not declared. The open items are listed in signoff/pending.
 
 ## Building
 
