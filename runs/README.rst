@@ -88,3 +88,8 @@ no reserve, 87 edges have more wires than tracks. The channel cannot be widened,
 channels at 12 um. Lines of attack that remain: fewer hold buffers (a smaller top-to-slice clock offset where
 the hold paths are, or hold fixing at the slice inputs), and moving the gathering logic's registers into the
 strips. The top has no detailed route, GDS or sign-off run yet.
+
+A detailed route was tried on the global route without reserve (top-4), to learn whether the 61 gcells over
+their tracks could be absorbed. The router went from 22,941 violations to 7,778 in eight iterations and was
+stopped as not converging; its database was not kept. An early sign-off run on the placed top with the slice's
+timing views (top-early-1) passed lock, placement, exceptions, constrained and sdc in every mode and corner.

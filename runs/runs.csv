@@ -9,3 +9,5 @@ top-1,2026-12-24,conduit_pdu,global route,-23.2,-23.4,+10.2,3325,,44443,soft blo
 top-2,2026-12-24,conduit_pdu,global route,-47.7,-393.9,+1.7,4040,,44373,4672 hold buffers after the tree; middle channel short of horizontal tracks at a 25% reserve
 top-3,2026-12-24,conduit_pdu,global route,-64.1,-961.8,,507,,,routing reserve 5%: every remaining gcell edge has free tracks
 slice-signoff-2,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,SIGNOFF OPEN: 26 checks pass; mutants 80% of 30 (85% needed) is the one open item; IR 0.279%; clock slew 26.1 ps
+top-4,2026-12-24,conduit_pdu,detailed route (stopped),,,,61,7778,,no reserve: 61 gcells over real tracks; detailed route from 22941 to 7778 violations in 8 iterations and stopped as not converging
+top-early-1,2026-12-24,conduit_pdu,early sign-off of placement,,,,,,,lock placement exceptions constrained sdc pass on the placed top with the slice's views
