@@ -284,6 +284,170 @@ def generated_case(generator):
     return data, check, start
 
 
+# opcode-form sweep
+
+SWEEP_SEED = SEED + 1
+SWEEP_VARIANTS = 2
+DECODER_WINDOW = model.SLICE_BYTES + model.LOOKAHEAD_BYTES
+PREFIX_BYTES = sorted(model.LEGACY_PREFIXES) + list(range(0x40, 0x50))
+VECTOR_MAPS = {"vex0f": 1, "vex0f38": 2, "vex0f3a": 3}
+VECTOR_IMM8 = sorted(model.VEX_0F_IMM8)
+VECTOR_PLAIN = [0x10, 0x14, 0x28, 0x58, 0x59, 0x6F, 0xD4, 0xEF, 0x77]
+
+
+def modrm_bytes(generator, room):
+    """A ModRM byte with its SIB and displacement, in at most room bytes."""
+    while True:
+        modrm = generator.randrange(256)
+        sib = generator.randrange(256)
+        size = 1 + model.modrm_tail(modrm, sib)
+        if size <= room:
+            values = [modrm]
+            if modrm >> 6 != 3 and modrm & 7 == 4:
+                values.append(sib)
+            return values + [generator.randrange(256) for _ in range(size - len(values))]
+
+
+def operand_bytes(generator, code, room, z_size):
+    """ModRM, SIB, displacement and immediate of an operand code, or None when they need more than room bytes."""
+    immediate = {"N": 0, "M": 0, "R": 0, "Mb": 1, "b": 1, "w": 2, "d": 4, "Mz": z_size, "z": z_size}[code]
+    if room < immediate + (1 if code in MODRM_FORMS else 0):
+        return None
+    values = []
+    if code == "R":
+        values = [0xC0 | generator.randrange(64)]
+    elif code in MODRM_FORMS:
+        values = modrm_bytes(generator, room - immediate)
+    return values + [generator.randrange(256) for _ in range(immediate)]
+
+
+MODRM_FORMS = ("M", "Mb", "Mz", "R")
+
+
+def first_fitting(generator, room, z_size, candidates):
+    """The first of the (lead bytes, map, opcode) candidates, in random order, whose operands fit in room bytes."""
+    generator.shuffle(candidates)
+    for lead, opcode_map, opcode in candidates:
+        code = model.operand_code(opcode_map, opcode)
+        tail = operand_bytes(generator, code, room - len(lead) - 1, z_size)
+        if tail is not None:
+            return lead + [opcode] + tail
+    return None
+
+
+def vector_lead(generator, kind, opcode_map, variant):
+    # the first variant puts 8x behind the lead byte, where the 0F map has its conditional branches
+    high = 0x80 if variant == 0 else generator.randrange(256)
+    if kind == "VEX2":
+        return [0xC5, high & 0xF0 | generator.randrange(16)]
+    if kind == "VEX3":
+        return [0xC4, high & 0xE0 | VECTOR_MAPS[opcode_map], generator.randrange(256)]
+    return [0x62, high & 0xF0 | generator.randrange(4) << 2 | VECTOR_MAPS[opcode_map], generator.randrange(256),
+            generator.randrange(256)]
+
+
+def form_candidates(generator, form, variant):
+    if form == "one-byte branch":
+        opcodes = [0x70 | generator.randrange(16), 0xE0 | generator.randrange(4), 0xE8, 0xE9, 0xEB, 0xC3, 0xCB, 0xCF,
+                   0xC2, 0xCA, 0xFF]
+        return [([], "one", opcode) for opcode in opcodes]
+    if form == "one-byte ModRM and immediate":
+        return [([], "one", opcode) for opcode in (0x80, 0x83, 0xC0, 0xC1, 0xC6, 0x6B, 0x81, 0x69, 0xC7)]
+    if form == "0F":
+        opcodes = [0x05, 0x0B, 0x31, 0xA2, 0x20, 0x22, 0x10, 0x1F, 0x28, 0xAF, 0xB6, 0x40 | generator.randrange(16),
+                   0x70, 0x73, 0xA4, 0xBA, 0xC2, 0xC6]
+        return [([0x0F], "0f", opcode) for opcode in opcodes]
+    if form == "0F 8x":
+        return [([0x0F], "0f", 0x80 | generator.randrange(16))]
+    if form == "0F 38":
+        return [([0x0F, 0x38], "0f38", generator.randrange(256)) for _ in range(4)]
+    if form == "0F 3A":
+        return [([0x0F, 0x3A], "0f3a", generator.randrange(256)) for _ in range(4)]
+    kind, opcode_map, opcodes = VECTOR_FORMS[form]
+    if opcodes is None:
+        opcodes = [generator.randrange(256) for _ in range(4)]
+    return [(vector_lead(generator, kind, opcode_map, variant), opcode_map, opcode) for opcode in opcodes]
+
+
+VECTOR_FORMS = {
+    "VEX2": ("VEX2", "vex0f", VECTOR_PLAIN),
+    "VEX2 imm8": ("VEX2", "vex0f", VECTOR_IMM8),
+    "VEX3 map 1": ("VEX3", "vex0f", VECTOR_PLAIN),
+    "VEX3 map 1 imm8": ("VEX3", "vex0f", VECTOR_IMM8),
+    "VEX3 map 2": ("VEX3", "vex0f38", None),
+    "VEX3 map 3": ("VEX3", "vex0f3a", None),
+    "EVEX map 1": ("EVEX", "vex0f", VECTOR_PLAIN),
+    "EVEX map 1 imm8": ("EVEX", "vex0f", VECTOR_IMM8),
+    "EVEX map 2": ("EVEX", "vex0f38", None),
+    "EVEX map 3": ("EVEX", "vex0f3a", None),
+}
+
+SWEEP_FORMS = ["one-byte branch", "one-byte ModRM and immediate", "0F", "0F 8x", "0F 38", "0F 3A"] + list(VECTOR_FORMS)
+
+
+def sweep_instruction(generator, form, prefixes, variant, capped=False):
+    """Prefix bytes and one instruction of a form after them, or None when it can't be done in 15 bytes. A capped
+    instruction is cut after its 15th byte, since no decoder reads further."""
+    head = [generator.choice(PREFIX_BYTES) for _ in range(prefixes)]
+    wide = prefixes > 0 and model.is_rex(head[-1]) and bool(head[-1] & 8)
+    z_size = 2 if 0x66 in head and not wide else 4
+    room = model.MAX_LENGTH if capped else model.MAX_LENGTH - prefixes
+    body = first_fitting(generator, room, z_size, form_candidates(generator, form, variant))
+    if body is None:
+        return None
+    values = (head + body)[:model.MAX_LENGTH]
+    assert model.decode(values + [0x90] * model.WINDOW_BYTES)[0] == len(values), (form, values)
+    return values
+
+
+def sweep_items(generator):
+    """For each form and decoder window byte, instructions that start at own byte s of a slice with the form at
+    that byte of its window."""
+    items = []
+    for form in SWEEP_FORMS:
+        for form_byte in range(DECODER_WINDOW):
+            starts = [s for s in range(model.SLICE_BYTES) if s <= form_byte and form_byte - s < model.WINDOW_BYTES]
+            generator.shuffle(starts)
+            variant = 0
+            for own in starts:
+                values = sweep_instruction(generator, form, form_byte - own, variant)
+                if values is not None:
+                    items.append((own, values))
+                    variant += 1
+                    if variant == SWEEP_VARIANTS:
+                        break
+            # where no prefixed instruction of the form fits, a capped one still reaches the decoder
+            if variant == 0:
+                own = min(form_byte, model.SLICE_BYTES - 1)
+                items.append((own, sweep_instruction(generator, form, form_byte - own, 0, capped=True)))
+    generator.shuffle(items)
+    return items
+
+
+def sweep_lines(generator):
+    """Lines that hold the sweep's instructions on true boundaries, reached from the start offset over NOPs."""
+    items = sweep_items(generator)
+    lines = []
+    while items:
+        start = generator.randrange(1, 16) if generator.random() < 0.5 else 0
+        line = [generator.randrange(256) for _ in range(start)]
+        placed = []
+        index = 0
+        while index < len(items):
+            own, values = items[index]
+            at = len(line) + (own - len(line)) % model.SLICE_BYTES
+            if at + len(values) <= model.LINE_BYTES:
+                line += [0x90] * (at - len(line)) + values
+                placed.append(at)
+                items.pop(index)
+            else:
+                index += 1
+        line += [0x90] * (model.LINE_BYTES - len(line))
+        assert set(placed) <= set(model.boundaries(line, start))
+        lines.append((line, start))
+    return lines
+
+
 # output
 
 
@@ -333,16 +497,28 @@ case name                 line
 {rows}
 ==== ==================== ==============================================================================================
 
-Cases 16 to 1023 are generated: instruction streams cut at a random byte, with the start offset either 0 or the first
-true boundary, ordinary lines whose marks fit the packed format, random bytes, packed lines built from the walk of a
-stream or from random records, and check-error lines (mixed parity, or odd parity with a wrong tag). Some ordinary
-lines carry a double-bit error in a word, which keeps the parity even, so they are ordinary.
+Cases 16 to {sweep_last} sweep the opcode forms over the length decoders of a slice. The decoder at own byte s takes
+the opcode form of an instruction with p prefixes from byte s + p of the slice's 22-byte window (its own 8 bytes and 14
+of lookahead), so every window byte from 0 to 21 has a form decoder. For each window byte and each form, two
+instructions start at different own bytes, behind legacy and REX prefixes, wherever the form fits in 15 bytes. The
+forms are one-byte branches, one-byte opcodes with ModRM and an immediate, 0F opcodes, 0F 8x, 0F 38, 0F 3A, VEX2 with
+and without imm8, and VEX3 and EVEX in maps 1, 2 and 3, map 1 with and without imm8. The first instruction of a VEX or
+EVEX form has a byte 8x after its lead byte, where the 0F map has its conditional branches. Where no instruction of a
+form fits at a window byte, one capped instruction, cut after its 15th byte, takes its place. Each line holds several
+of these instructions, each on a true boundary that the walk reaches from the start offset over NOPs, and half of the
+lines have a start offset from 1 to 15 after random bytes.
+
+Cases {generated_first} to 1023 are generated: instruction streams cut at a random byte, with the start offset either 0
+or the first true boundary, ordinary lines whose marks fit the packed format, random bytes, packed lines built from the
+walk of a stream or from random records, and check-error lines (mixed parity, or odd parity with a wrong tag). Some
+ordinary lines carry a double-bit error in a word, which keeps the parity even, so they are ordinary.
 """
 
 
-def readme():
+def readme(sweep_count):
     rows = "\n".join("%-4d %-20s %s" % (n, name, text) for n, (name, text) in enumerate(DIRECTED))
-    return README.format(rows=rows)
+    first = len(DIRECTED)
+    return README.format(rows=rows, sweep_last=first + sweep_count - 1, generated_first=first + sweep_count)
 
 
 def main():
@@ -353,6 +529,8 @@ def main():
 
     generator = random.Random(SEED)
     cases = directed_cases()
+    sweep = [ordinary(line, start) for line, start in sweep_lines(random.Random(SWEEP_SEED))]
+    cases += sweep
     while len(cases) < CASES:
         cases.append(generated_case(generator))
     rows = [expected(*case) for case in cases]
@@ -363,7 +541,7 @@ def main():
             for row in rows:
                 handle.write("%0*x\n" % (digits, row[column]))
     with open(os.path.join(args.out, "README.rst"), "w") as handle:
-        handle.write(readme())
+        handle.write(readme(len(sweep)))
 
 
 if __name__ == "__main__":
