@@ -2,6 +2,8 @@
 
 SYNTH := gatesyn
 PNR := laypnr
+# the router's own settings, which the layout stages source once a database is read
+PNR_SETTINGS := tools/pnr_settings.tcl
 SIM_FOUR_STATE := poppy sim
 EQUIV := eqcheck
 TOOL_THREADS ?= 4
