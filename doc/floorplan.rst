@@ -227,3 +227,23 @@ slices of its column and the top's registers nearest to it; the west end joins c
 grows the trees below the clock gates first and then those below the taps, so that it counts the time
 behind each gate, and it balances the top's registers against the insertion delay that the slice views
 give.
+
+A clock gate whose registers stand in more than one column is cloned before the trunk is built, one gate for
+each column, on the same clock, enable and test-enable nets. The spill buffer's entry gates each drove about 512
+registers spread across the die, and the pack, resolution and fetch-response gates spread as far. Their trees
+came out up to 150 ps later than their neighbours' (1,550 to 1,966 um of clock wire for one gate), and hold
+repair paid for that skew with about 5,000 buffers behind the tree, most of them on scan paths in the middle
+channel. With one gate for each column every gated tree stays below its column's tap.
+
+Routing
+-------
+
+Global placement is driven by routability as well as timing, with the router's congestion estimate keeping a
+quarter of the tracks in reserve. Global routing keeps no reserve. With a quarter the middle channel overflowed
+(2,636 gcells, almost all horizontal), and with a tenth or a twentieth 286 and 54 gcells stayed over the reduced
+capacity while all of them still had free tracks. With no reserve the global route has no overflow and the
+detailed route finishes without violations. Hold repair aims at zero slack rather than at a margin, since the
+specification's hold uncertainty of 8 ps already stands in every check, and the margin of 10 ps had the repair
+pad thousands of endpoints that met. The router's own repair of nets that switching neighbours might
+disturb is turned off (tools/), because no limit of the specification asks for it and its buffers stood in the
+middle channel.

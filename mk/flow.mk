@@ -67,7 +67,7 @@ define run_stage
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
 	BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=$(FLOW_SDC.$(1)) \
-	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
+	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PNR) -exit flow/$(1)/$(2).tcl > $(dir $@)logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(dir $@)logs/$(2).log; exit 1; }; \
 	echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(dir $@)logs/runtimes.txt
@@ -75,7 +75,7 @@ endef
 
 # $(1) block, $(2) stage, $(3) database or netlist that the stage reads
 define flow_stage
-$(BUILD)/$(1)/stamps/$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) \
+$(BUILD)/$(1)/stamps/$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(PNR_SETTINGS) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) \
     $(3) $(block_inputs.$(1)) FORCE
 	$$(content_stamp)
 

@@ -20,10 +20,10 @@ ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
 
 # whole sign-off, slice first because the top reads its run
 signoff-pdu_slice: flow-gds
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
+	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/pdu_slice
 
 signoff-conduit_pdu: flow-gds signoff-pdu_slice
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
+	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/conduit_pdu
 
 signoff: signoff-pdu_slice signoff-conduit_pdu own-checks
 

@@ -23,6 +23,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "pdu_slice"
 lef = "$build/pdu_slice/views/pdu_slice.lef"
 gds = "$build/pdu_slice/pdu_slice.gds"
+report = "$build/signoff/pdu_slice/report.json"
 lib = { slow = "$build/pdu_slice/views/pdu_slice_slow.lib", fast = "$build/pdu_slice/views/pdu_slice_fast.lib", typical = "$build/pdu_slice/views/pdu_slice_typical.lib" }
 
 [[mode]]

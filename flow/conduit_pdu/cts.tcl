@@ -1,6 +1,7 @@
 source flow/conduit_pdu/setup.tcl
 
 read_db $build_dir/4_place.odb
+router_settings
 read_sdc $flow_sdc
 set_parasitics
 set_cell_limits
@@ -24,20 +25,76 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set trunk_y [expr {($south_top + $north_bottom) / 2}]
 
+proc nearest_column {x} {
+  global column_x
+  set column 0
+  for {set c 1} {$c < 4} {incr c} {
+    if {abs($x - $column_x($c)) < abs($x - $column_x($column))} {
+      set column $c
+    }
+  }
+  return $column
+}
+
+# A clock gate whose registers spread over several columns is cloned, one gate for each column, so that every
+# gated tree stays inside one column and hangs on that column's tap. A single gate drove up to 513 registers
+# across the die, and its tree then came out 80 ps later than its neighbours, which hold repair paid for in
+# buffers.
+set block [ord::get_db_block]
+foreach gate [get_cells -filter "is_clock_gate"] {
+  set inst [$block findInst [get_full_name $gate]]
+  set gated [[$inst findITerm GCLK] getNet]
+  array unset column_sinks
+  foreach sink [$gated getITerms] {
+    if {[$sink getInst] eq $inst} {
+      continue
+    }
+    lassign [[$sink getInst] getLocation] x y
+    lappend column_sinks([nearest_column [expr {$x / double($dbu)}]]) $sink
+  }
+  if {[array size column_sinks] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set home [nearest_column [expr {$x / double($dbu)}]]
+  if {![info exists column_sinks($home)]} {
+    set home [lindex [array names column_sinks] 0]
+  }
+  foreach column [array names column_sinks] {
+    if {$column == $home} {
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$column"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$inst getName]_column${column}_gclk"]
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $column_sinks($column) {
+      lassign [[$sink getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $sink disconnect
+      $sink connect $net
+    }
+    set count [llength $column_sinks($column)]
+    $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $clone setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # every load of the core clock joins the tap of its column; the west end joins column 0
 set clock_net [get_nets -of_objects [get_ports clk]]
 foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if {[info exists slice_column([$inst getName])]} {
     set column $slice_column([$inst getName])
   } else {
     lassign [$inst getLocation] x y
-    set column 0
-    for {set c 1} {$c < 4} {incr c} {
-      if {abs($x / double($dbu) - $column_x($c)) < abs($x / double($dbu) - $column_x($column))} {
-        set column $c
-      }
-    }
+    set column [nearest_column [expr {$x / double($dbu)}]]
   }
   lappend column_loads($column) [get_full_name $pin]
 }

@@ -1,6 +1,7 @@
 source flow/conduit_pdu/setup.tcl
 
 read_db $build_dir/7_finish.odb
+router_settings
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]

@@ -1,6 +1,7 @@
 source flow/conduit_pdu/setup.tcl
 
 read_db $build_dir/3_pdn.odb
+router_settings
 read_sdc $flow_sdc
 set_parasitics
 set_cell_limits
@@ -8,12 +9,12 @@ set_cell_limits
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # chains are ordered by where the first placement put the flops
 if {$::env(SCAN) == 1} {
   source flow/common/scan_stitch.tcl
-  global_placement -timing_driven -incremental -density $place_density
+  global_placement -timing_driven -routability_driven -incremental -density $place_density
 }
 
 # every port that switches meets a buffer, not logic

@@ -1,6 +1,7 @@
 source flow/conduit_pdu/setup.tcl
 
 read_db $build_dir/5_cts.odb
+router_settings
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
@@ -8,8 +9,9 @@ set_parasitics
 set_cell_limits
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+file mkdir $build_dir/reports
 file delete -force $build_dir/reports/6_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -6,7 +6,14 @@ set block conduit_pdu
 set build_dir $::env(BLOCK_BUILD)
 set flow_sdc $::env(FLOW_SDC)
 set slice_views $::env(SLICE_VIEWS)
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# the router's own settings, which tools/ keeps, once a database is read
+proc router_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
+}
 
 set macro_lefs [list $slice_views/pdu_slice.lef]
 set macro_views [dict create slow $slice_views/pdu_slice_slow.lib fast $slice_views/pdu_slice_fast.lib]
@@ -40,15 +47,19 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+# The placer's congestion estimate keeps a quarter of the tracks in reserve. The global route keeps none: with a
+# reserve it overflowed the middle channel's reduced capacity while every gcell still had free tracks, and with
+# none it has no overflow and the detailed route has no violations.
 set routing_adjustment 0.25
+set route_adjustment 0.0
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 10
-set eco_hold_margin 5
+set hold_margin 0
+set eco_hold_margin 0
 set setup_margin 0
 
 # finish
