@@ -884,7 +884,9 @@ reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stoppe
 reset_all      all three resets together from a random start state, a core reset in each cycle of the PACK_EN and
                BIST start transfers, and an APB reset in each cycle of the STATUS transfer
 bist           a run through the TAP on good macros started with traffic in flight, the March length, an ignored
-               second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB
+               second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB; then
+               seven runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
+               and mark macros), each checking the first-failure record (macro, address, element, background)
 apb            every register, reset values, read-only and unmapped addresses, pslverr
 ============== =====================================================================================================
 
