@@ -52,6 +52,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the reset selects of pdu_reset_sync stay the cells that the RTL instantiates
+set selects [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_L || ref_name == INVx1_ASAP7_75t_L"]
+puts "reset select cells kept: [llength $selects]"
+if {[llength $selects]} {
+  set_dont_touch $selects
+}
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
