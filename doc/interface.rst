@@ -77,7 +77,8 @@ jtag_tdo           out   1      jtag_tck  0       data out, changes on the falli
                                                   Shift-DR
 clk                in    1                        core clock, 943.4 ps
 rst_n              in    1      async             core reset, active low, asynchronous input
-test_mode          in    1      static            1 in shift and capture, reset ports drive the domain resets directly
+test_mode          in    1      static            1 in shift and capture, reset ports drive the domain resets directly;
+                                                  changes only while rst_n, apb_presetn and jtag_trst_n are asserted
 scan_en            in    1      static            1 in shift, also the clock gates' test enable
 scan_in            in    8      clk               scan chain inputs, chain k at bit k
 scan_out           out   8      clk               scan chain outputs, chain k at bit k

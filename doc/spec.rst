@@ -71,7 +71,8 @@ fail and the failure record     clk         jtag_tck   held stable from done to 
 
 Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync, whose two flops assert its
 output as soon as the input falls and release it after two rising edges of its clock. While test_mode is 1 its output
-follows the reset port directly. All other flops of a domain reset synchronously from that output, except 10 flops of
+follows the reset port directly. The select is an AND-OR of kit cells with no consensus term, so test_mode must change
+only while all three reset ports are asserted, when both inputs of the select are 0 and its output cannot pulse. All other flops of a domain reset synchronously from that output, except 10 flops of
 the TAP, which reset asynchronously from the TCK-domain output: the controller state (4), the instruction register
 (4), the start level and jtag_tdo. Data registers that need no reset have none.
 

@@ -163,7 +163,7 @@ own-four_state: $(OWN_BUILD)/cells/cells.v
 	@mkdir -p $(OWN_BUILD)/four_state
 	@rm -f $(OWN_BUILD)/four_state.rpt $(OWN_BUILD)/four_state/*.f
 	$(PYTHON) $(OWN)/netlist_models.py --masters ICGx1_ASAP7_75t_R --out $(OWN_BUILD)/four_state/rtl_models.v
-	$(PYTHON) $(OWN)/file_list.py designs/conduit_pdu.json $(FOUR_STATE_MODELS) $(OWN_BUILD)/four_state/rtl_models.v \
+	$(PYTHON) $(OWN)/file_list.py designs/conduit_pdu.json $(FOUR_STATE_MODELS) tb/models/logic_cells.v $(OWN_BUILD)/four_state/rtl_models.v \
 	  $(OWN)/four_state_tb.sv > $(OWN_BUILD)/four_state/rtl.f
 	-$(PYTHON) $(OWN)/netlist_models.py --models $(OWN_BUILD)/cells/cells.v $(FOUR_STATE_MODELS) \
 	  --out $(OWN_BUILD)/four_state/synth_models.v $(four_state_netlists.synth) \

@@ -9,7 +9,7 @@ SIM_RUNS_FILE ?= tb/runs.txt
 SIM_ONLY ?=
 
 SIM_RTL := $(wildcard rtl/*.v)
-SIM_MODELS := tb/models/icg_model.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+SIM_MODELS := tb/models/icg_model.v tb/models/logic_cells.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
 SIM_BENCH := $(wildcard tb/pdu_*.sv)
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_CASES := $(wildcard tests/cases/*.hex)

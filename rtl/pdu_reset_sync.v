@@ -19,7 +19,21 @@ module pdu_reset_sync (
         end
     end
 
-    // scan controls the reset straight from the port
-    assign rst_out_n = test_mode ? rst_in_n : reset_release_second_n;
+    // Scan controls the reset straight from the port. The select is kit cells, an AND-OR without the consensus term
+    // that synthesis adds to a plain mux, so that with test_mode at 0 no path is left from the port past the flops.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_L u_test_mode_inverter (
+        .A(test_mode),
+        .Y(test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L u_reset_select (
+        .A1(test_mode),
+        .A2(rst_in_n),
+        .B1(test_mode_n),
+        .B2(reset_release_second_n),
+        .Y(rst_out_n)
+    );
 
 endmodule
