@@ -272,16 +272,44 @@ namespace eval scan_stitch {
   }
 
   # a chain never ends on a synchronizer's first stage: the latest other element goes last
-  proc no_synchronizer_last {list} {
-    if {![string match *sync_first* [dict get [lindex $list end] name]]} {
-      return $list
-    }
-    for {set i [expr {[llength $list] - 2}]} {$i >= 0} {incr i -1} {
-      if {![string match *sync_first* [dict get [lindex $list $i] name]]} {
-        return [concat [lreplace $list $i $i] [list [lindex $list $i]]]
+  # A synchronizer's first stage must feed its second stage alone, so the chain takes the second stage right after
+  # the first: each second stage leaves the list and rides on its first stage until the pieces are cut.
+  proc pair_synchronizers {list} {
+    # register names end in the cell's kind ($_DFF_P_), which the two stages need not share
+    set seconds [dict create]
+    foreach element $list {
+      set name [dict get $element name]
+      if {[string match *sync_second* $name]} {
+        dict set seconds [lindex [split $name $] 0] $element
       }
     }
-    error "scan: a chain holds only synchronizer first stages"
+    set paired {}
+    foreach element $list {
+      set name [dict get $element name]
+      if {[string match *sync_second* $name]} {
+        continue
+      }
+      if {[string match *sync_first* $name]} {
+        set second [string map {sync_first sync_second} [lindex [split $name $] 0]]
+        if {![dict exists $seconds $second]} {
+          error "scan: $name has no second stage on the chains"
+        }
+        dict set element follower [dict get $seconds $second]
+      }
+      lappend paired $element
+    }
+    return $paired
+  }
+
+  proc unpair {list} {
+    set out {}
+    foreach element $list {
+      lappend out $element
+      if {[dict exists $element follower]} {
+        lappend out [dict get $element follower]
+      }
+    }
+    return $out
   }
 
   # scan_en as a buffer tree, clustered by place
@@ -433,10 +461,10 @@ namespace eval scan_stitch {
         }
       }
     }
-    set before [concat [serpentine $apb] [serpentine $south] [rising_first [serpentine $tap]]]
-    set after [serpentine $north]
-    set before_pieces [cut $before $chains]
-    set after_pieces [cut $after $chains]
+    set before [pair_synchronizers [concat [serpentine $apb] [serpentine $south] [rising_first [serpentine $tap]]]]
+    set after [pair_synchronizers [serpentine $north]]
+    set before_pieces [lmap piece [cut $before $chains] {unpair $piece}]
+    set after_pieces [lmap piece [cut $after $chains] {unpair $piece}]
     set slices {}
     for {set s 0} {$s < 8} {incr s} {
       lappend slices [$block findInst u_slice$s]
@@ -461,7 +489,7 @@ namespace eval scan_stitch {
         set last [dict create so $out domain clk latch 0]
       }
 
-      set tail [no_synchronizer_last [lindex $after_pieces $k]]
+      set tail [lindex $after_pieces $k]
       set last [stitch $last $tail]
       finish $last scan_out\[$k\] $k
       lappend lengths [list [llength $head] [llength $tail]]

@@ -86,6 +86,11 @@ foreach gate [get_cells -filter "is_clock_gate"] {
 }
 detailed_placement
 
+# the clones lengthen the test-enable nets, which case analysis would leave unbuffered
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
 # every load of the core clock joins the tap of its column; the west end joins column 0
 set clock_net [get_nets -of_objects [get_ports clk]]
 foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {

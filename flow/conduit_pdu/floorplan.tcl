@@ -7,6 +7,9 @@ read_sdc $flow_sdc
 set_parasitics
 set_cell_limits
 
+# the reset selects keep the AND-OR that the RTL instantiates, with no consensus term
+set_dont_touch [get_cells {*reset_sync.u_reset_select *reset_sync.u_test_mode_inverter}]
+
 # the slices, by their master, and the outline that they set
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slices {}

@@ -9,7 +9,12 @@ set_cell_limits
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# the timed placement buffers scan_en and its complement with inverter pairs unless told not to, and the chains
+# build their own tree for it
+set enable_nets [concat [get_nets -of_objects [get_ports scan_en]] [get_nets -quiet scan_en_n]]
+set_dont_touch $enable_nets
 global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch $enable_nets
 
 # chains are ordered by where the first placement put the flops
 if {$::env(SCAN) == 1} {
@@ -20,7 +25,8 @@ if {$::env(SCAN) == 1} {
 # every port that switches meets a buffer, not logic
 buffer_ports
 estimate_parasitics -placement
-repair_design
+# scan_en and test_mode are held by case analysis, which would leave their nets unbuffered
+repair_design -case_ports
 detailed_placement
 improve_placement
 check_placement

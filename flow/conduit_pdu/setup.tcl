@@ -16,7 +16,8 @@ proc router_settings {} {
 }
 
 set macro_lefs [list $slice_views/pdu_slice.lef]
-set macro_views [dict create slow $slice_views/pdu_slice_slow.lib fast $slice_views/pdu_slice_fast.lib]
+set macro_views [dict create slow $slice_views/pdu_slice_slow.lib fast $slice_views/pdu_slice_fast.lib \
+  typical $slice_views/pdu_slice_typical.lib]
 read_timing_libraries $macro_views
 
 # floorplan: widths of the strips, channels and margins around the eight slices
