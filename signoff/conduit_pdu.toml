@@ -43,10 +43,10 @@ name = "mbist"
 sdc = ["constraints/conduit_pdu/mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "pdu_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are inserted after the floorplan and stitched after global placement"
+reason = "scan flops, lockup latches and chains are inserted after the floorplan and stitched after global placement; the slices' scan inputs, which the chains drive, are held at 0 too, since inside a slice they reach only scan inputs that scan_en at 0 ignores"
 
 [[allow]]
 what = "latch"
@@ -78,18 +78,26 @@ scheme = "synchroniser"
 from = ["u_tap.start_level_q"]
 reason = "a level that the TAP holds until the next update, two flops of pdu_sync, then an edge detector"
 
-# BIST and fill status into the APB and TAP clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist_ctrl.active", "u_bist_ctrl.done_q", "u_bist_ctrl.fail_q", "u_fill_stage.fill_check_error"]
-reason = "status levels that change at most once a BIST run or once after reset, two flops of pdu_sync each"
-
 # the first-failure record into the TAP clock
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.fail_q", "u_bist_ctrl.fail_macro_q", "u_bist_ctrl.fail_addr_q", "u_bist_ctrl.fail_element_q", "u_bist_ctrl.fail_background_q"]
 to = ["u_tap.data_shift"]
 reason = "the record is held from done to the next start, and the TAP captures it only while the synchronized done is high"
+
+# BIST and fill status into the APB and TAP clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.active", "u_bist_ctrl.done_q", "u_bist_ctrl.fail_q", "u_fill_stage.fill_check_error"]
+reason = "status levels that change at most once a BIST run or once after reset, two flops of pdu_sync each"
+
+# the TAP's scan segment into slice 0
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_9"]
+to = ["u_slice0.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "a scan path alone: the lockup latch ends the TAP's segment of chain 7, and outside shift scan_en is 0, so the slice's first scan flop takes its functional input"
 
 [[allow]]
 what = "unread_input"
