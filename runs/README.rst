@@ -93,3 +93,71 @@ A detailed route was tried on the global route without reserve (top-4), to learn
 their tracks could be absorbed. The router went from 22,941 violations to 7,778 in eight iterations and was
 stopped as not converging; its database was not kept. An early sign-off run on the placed top with the slice's
 timing views (top-early-1) passed lock, placement, exceptions, constrained and sdc in every mode and corner.
+
+Top routed (top-5 to top-11)
+----------------------------
+
+The hold buffers of the earlier runs came from the clock tree, not from the port budgets. Each entry gate of the
+spill buffer drove about 512 registers spread across the die, on 1,550 to 1,966 um of clock wire, and such a
+gated tree arrived up to 150 ps after its neighbours; the chains and the data paths between those registers then
+missed hold by up to 94 ps. The scan paths alone had 1,503 of the 4,253 endpoints that missed hold after the tree.
+Four changes went into top-5 together: a clock gate whose registers stand in more than one column is cloned, one
+gate for each column; global placement is driven by routability too; the router's buffering of nets that
+neighbours might disturb is off (RSZ-9976 had named 284 pins among the slices, and its buffers were most of the
+3,194 repair buffers in the middle channel); and hold repair aims at zero slack instead of 10 ps. The margin had
+the repair pad thousands of endpoints that met.
+
+=========================================================== ==================== =========== ==========
+run                                                         overflowing gcells   WNS (ps)    hold (ps)
+=========================================================== ==================== =========== ==========
+top-2: before, 25% reserve                                  4,040                -47.7       +1.7
+top-5: the four changes, 25% reserve                        2,636                -11.3       +2.2
+top-6: south strip 24 um, north strip 16 um                 4,031                0.0         +0.4
+top-7: south strip 28 um, north strip 12 um                 6,209
+top-10: top-5 with a 10% reserve                            286                  0.0         +2.8
+top-11: top-5 with no reserve                               0                    0.0         +1.6
+=========================================================== ==================== =========== ==========
+
+Moving width from the north strip to the south strip did not help: the north strip then overflowed as well, where
+the fetch response logic and the 832 fetch pins share 12 um. Fences were tried for the spill buffer, fill stage and
+unpacker in the south strip (top-8, top-9). Held through the timed placement, they left the unfenced logic and the
+placer's buffers only the channels, and the pack path missed by 150 ps. Held for the second placement only and then
+removed, they sent the read data's load-splitting buffers into the vertical channels, which overflowed in both
+directions. Neither is kept.
+
+At a reserve of 10% or 5% the router reported 348 and 59 gcell edges over the reduced capacity, all with free
+tracks (GRT-9010). With no reserve (top-11) the global route has no overflow, the detailed route ends without
+violations, and the ECO stage on extracted wires routes its 258 hold buffers without violations too. The flow's
+functional reports then give WNS 0.0 ps and hold +7.5 ps. The layout still carries 7,733 hold buffers: 3,477 on
+scan inputs in the spill buffer, 1,817 on the fill registers behind the L2 ports (minimum input delay 0 against
+a clock latency near 400 ps at 5% OCV), 632 on spill data inputs, and the rest spread. A tighter skew bound
+(15 ps) saved only 430 of them.
+
+First whole sign-off of the top (top-signoff-1)
+-----------------------------------------------
+
+The whole run on the top-11 layout (2026-12-24, 60 minutes with eight jobs, 48 of them in the DRC deck) passed 24
+checks, among them slack in all four modes at the slow, typical and fast corners (setup met, hold +6.8 ps), DRC,
+LVS, routing, IR drop, power (13.5 mW for the top's own logic), clocks, bench, coverage, gate-level simulation and
+mutants. It failed six:
+
+::
+
+   FAIL  crossings    reset/rst_n: jtag_trst_n to u_tap.instruction[0]: stage 1 of 2 ... and 401 more
+   FAIL  crossings    synchroniser: u_apb_regs.u_status_sync.sync_first[3] feeds scan_lockup_0
+   FAIL  electrical   slew/func/SS: 51 pins over; worst u_pack.u_stage1_gate.u_icg_column2/SE 0.6733 ns
+   FAIL  equiv, rtl   64 of 3824 macro inputs differ: u_slice7/scan_in[0] ...
+   FAIL  rtl          119 of 5884 registers' next states are undecided: u_fill_stage.*, u_pack.*
+   FAIL  levels, record   the slice's run was not PASS; no row for the top in runs/signoff.csv
+
+Each raw reset port reached the domain's flops in the functional modes because synthesis had mapped the
+test-mode select of pdu_reset_sync to an OA222 with a consensus term, which keeps a path from the port past the
+synchronizer; the select is now an AND-OR of kit cells. The chain through the APB status synchronizer ended a
+segment on its first stage; the stitch now keeps each second stage right after its first. The slew misses were
+on the test enables of the cloned clock gates and on scan_en, which repairs leave alone while case analysis holds
+them; they are now repaired with -case_ports. The slices' scan inputs are driven by the chains in the final
+netlist and tied in the RTL, so equivalence holds them at 0 together with scan_en. The failure record's crossing
+into the TCK domain was taken by the status synchronizer's entry, which came first; the qualified entry now comes
+first. The slice's run had failed gatesim, because the gate-level bench renames the slice netlist's macros
+(u_u_bytes.u_sram) and no fault was injected; the macro models now match the fault's path by its parts.
+

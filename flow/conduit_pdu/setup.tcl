@@ -6,7 +6,8 @@ set block conduit_pdu
 set build_dir $::env(BLOCK_BUILD)
 set flow_sdc $::env(FLOW_SDC)
 set slice_views $::env(SLICE_VIEWS)
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# four threads: the top's runs repeat exactly at a fixed count, and its records were made at four
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # the router's own settings, which tools/ keeps, once a database is read
 proc router_settings {} {
@@ -61,7 +62,8 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 0
 set eco_hold_margin 0
-set setup_margin 0
+# setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route
+set setup_margin 15
 
 # finish
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
