@@ -36,6 +36,30 @@ proc nearest_column {x} {
   return $column
 }
 
+# leaf nets of the scan_en tree that the chains built, by the place of their buffer
+set enable_leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_buffer_0_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend enable_leaves [list $x $y [[$inst findITerm Y] getNet]]
+  }
+}
+
+proc nearest_enable_leaf {x y} {
+  global enable_leaves
+  set best NULL
+  set best_distance 0
+  foreach leaf $enable_leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # A clock gate whose registers spread over several columns is cloned, one gate for each column, so that every
 # gated tree stays inside one column and hangs on that column's tap. A single gate drove up to 513 registers
 # across the die, and its tree then came out 80 ps later than its neighbours, which hold repair paid for in
@@ -82,6 +106,13 @@ foreach gate [get_cells -filter "is_clock_gate"] {
     set count [llength $column_sinks($column)]
     $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $clone setPlacementStatus PLACED
+
+    # the test enable comes from the scan_en leaf nearest the clone, not from the gate's own leaf across the die
+    set leaf [nearest_enable_leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {$leaf ne "NULL" && [string match scan_en* [[[$inst findITerm SE] getNet] getName]]} {
+      [$clone findITerm SE] disconnect
+      [$clone findITerm SE] connect $leaf
+    }
   }
 }
 detailed_placement
