@@ -233,7 +233,8 @@ each column, on the same clock, enable and test-enable nets. The spill buffer's 
 registers spread across the die, and the pack, resolution and fetch-response gates spread as far. Their trees
 came out up to 150 ps later than their neighbours' (1,550 to 1,966 um of clock wire for one gate), and hold
 repair paid for that skew with about 5,000 buffers behind the tree, most of them on scan paths in the middle
-channel. With one gate for each column every gated tree stays below its column's tap.
+channel. With one gate for each column every gated tree stays below its column's tap. Each clone takes its test
+enable from the leaf of the scan_en tree nearest to it, since the original gate's leaf lies in another column.
 
 Routing
 -------

@@ -11,3 +11,14 @@ top-3,2026-12-24,conduit_pdu,global route,-64.1,-961.8,,507,,,routing reserve 5%
 slice-signoff-2,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,SIGNOFF OPEN: 26 checks pass; mutants 80% of 30 (85% needed) is the one open item; IR 0.279%; clock slew 26.1 ps
 top-4,2026-12-24,conduit_pdu,detailed route (stopped),,,,61,7778,,no reserve: 61 gcells over real tracks; detailed route from 22941 to 7778 violations in 8 iterations and stopped as not converging
 top-early-1,2026-12-24,conduit_pdu,early sign-off of placement,,,,,,,lock placement exceptions constrained sdc pass on the placed top with the slice's views
+top-5,2026-12-24,conduit_pdu,global route,-11.3,-21.4,+2.2,2636,,,clock gates cloned per column; placement for routability; crosstalk buffering off; hold repaired to zero slack
+top-6,2026-12-24,conduit_pdu,global route,0.0,0,+0.4,4031,,,as top-5 with south strip 24 um and north strip 16 um
+top-7,2026-12-24,conduit_pdu,global route,,,,6209,,,as top-5 with south strip 28 um and north strip 12 um: the north strip overflows too
+top-8,2026-12-24,conduit_pdu,clock tree,-150.7,-15235,,,,,module fences for the spill buffer and its neighbours: the timed placement spreads logic and the pack path misses
+top-9,2026-12-24,conduit_pdu,global route,-108.5,-681.6,,20000,,,fences held during placement only: load-splitting buffers crowd the vertical channels
+top-10,2026-12-24,conduit_pdu,global route,0.0,0,+2.8,286,,,top-5 routed with a 10% reserve: 348 gcell edges over the reduced capacity and all with free tracks
+top-11,2026-12-24,conduit_pdu,eco (GDS),0.0,0,+7.5,0,0,42449,top-5 routed with no reserve: no overflow; detailed route and ECO route without violations; 7733 hold buffers
+top-signoff-1,2026-12-24,conduit_pdu,sign-off,0.0,0,+6.8,0,0,4741,SIGNOFF FAIL on the top-11 layout: 24 checks pass (slack in all modes, DRC, LVS, IR); crossings, electrical, equiv, rtl, levels and record fail
+slice-signoff-3,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,SIGNOFF PASS: 28 checks pass; mutants 100% of 30 and 95% of 20; coverage 100% of lines and branches
+top-12,2026-12-24,conduit_pdu,eco (GDS),-17.5,-105.2,+2.6,0,0,,reset selects of kit cells; chains keep synchronizer pairs; case-analysis nets repaired; 15 ps setup in hand; the detailed route moved paths by up to 45 ps
+top-13,2026-12-24,conduit_pdu,eco (GDS),0.0,0,+6.0,0,0,,cloned gates' test enables on the nearest scan_en leaf: 4 pins over the slew limit in the flow's check instead of 55
