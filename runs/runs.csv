@@ -22,3 +22,5 @@ top-signoff-1,2026-12-24,conduit_pdu,sign-off,0.0,0,+6.8,0,0,4741,SIGNOFF FAIL o
 slice-signoff-3,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,SIGNOFF PASS: 28 checks pass; mutants 100% of 30 and 95% of 20; coverage 100% of lines and branches
 top-12,2026-12-24,conduit_pdu,eco (GDS),-17.5,-105.2,+2.6,0,0,,reset selects of kit cells; chains keep synchronizer pairs; case-analysis nets repaired; 15 ps setup in hand; the detailed route moved paths by up to 45 ps
 top-13,2026-12-24,conduit_pdu,eco (GDS),0.0,0,+6.0,0,0,,cloned gates' test enables on the nearest scan_en leaf: 4 pins over the slew limit in the flow's check instead of 55
+top-signoff-2,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.5,0,0,4978,SIGNOFF FAIL on the top-12 layout: 27 checks pass; electrical (55 scan-enable pins over the slew limit) and levels fail
+top-signoff-3,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.5,0,0,4779,SIGNOFF FAIL on the top-13 layout: 26 checks pass; electrical (4 pins), clocks (port skew 50.1 ps) and levels fail; flat timing -29.8 ps
