@@ -227,8 +227,9 @@ flat_timing   FAIL    setup -29.8 ps at SS in func, capture and mbist, inside u_
 ============= ======= ==========================================================================================
 
 Flat, the worst path runs inside slice 4, from a length decoder to the walk table, where the slice alone meets with
-+23.6 ps. The top delivers a slower clock edge to the slice pin than the slice's own constraints assume, so the
-slice's view and the flat netlist disagree by some 50 ps on this path. The cause is not yet pinned down.
++23.6 ps. One difference is the clock edge that the top delivers to the slice pin: flat, the slice's first clock
+buffer takes 34 ps, against 28 ps behind the slice's own driving cell. What makes up the rest of the gap is not yet
+pinned down.
 
 RTL freeze
 ----------
