@@ -126,29 +126,12 @@ own-scan_shift: own-chains $(OWN_BUILD)/scan_shift/obj/Vown_scan_shift_tb
 	  --top-netlist $(call final_netlist,conduit_pdu) --slice-netlist $(call final_netlist,pdu_slice) \
 	  --out $(OWN_BUILD)/scan_shift.rpt
 
-# memory test through the TAP on the final netlists: good macros, then one fault of each kind
-BIST_RUNS := good stuck transition coupling
-bist_args.good :=
-bist_args.stuck := +fault_path=u_slice3.u_bytes +fault_kind=stuck +fault_address=77 +fault_bit=41 +fault_value=0 \
-  +expect_macro=6 +expect_address=77
-bist_args.transition := +fault_path=u_slice5.u_marks +fault_kind=transition +fault_address=200 +fault_bit=9 \
-  +fault_value=1 +expect_macro=11 +expect_address=200
-bist_args.coupling := +fault_path=u_slice0.u_bytes +fault_kind=coupling +fault_aggressor=18 +fault_address=130 \
-  +fault_bit=63 +fault_value=1 +expect_macro=0 +expect_address=130
-
-own-bist_netlist: $(OWN_BUILD)/bist_netlist/obj/Vown_bist_tb
-	@rm -f $(OWN_BUILD)/bist_netlist.rpt
-	@for run in $(BIST_RUNS); do \
-	  case $$run in good) args="$(bist_args.good)";; stuck) args="$(bist_args.stuck)";; \
-	    transition) args="$(bist_args.transition)";; coupling) args="$(bist_args.coupling)";; esac; \
-	  timeout 900 $< +verilator+rand+reset+2 +verilator+seed+1 $$args > $(OWN_BUILD)/bist_netlist/$$run.log 2>&1; \
-	  status=$$(grep -h '^BIST STATUS' $(OWN_BUILD)/bist_netlist/$$run.log | head -n 1); \
-	  if grep -q '^BIST PASS' $(OWN_BUILD)/bist_netlist/$$run.log; then verdict=pass; else verdict=FAIL; fi; \
-	  echo "$$run $$verdict: $${status:-no status}" >> $(OWN_BUILD)/bist_netlist.rpt; \
-	done
-	@if grep -q ' FAIL:' $(OWN_BUILD)/bist_netlist.rpt; then echo "bist_netlist: FAIL"; else echo "bist_netlist: PASS"; fi \
-	  >> $(OWN_BUILD)/bist_netlist.rpt
-	@cat $(OWN_BUILD)/bist_netlist.rpt
+# memory test through the TAP on the final netlists: good macros, then one faulty macro a run, each against its
+# expected first-failure record
+own-bist_netlist: $(OWN_BUILD)/bist_netlist/obj/Vown_bist_tb $(OWN)/bist_runs.py $(OWN)/bist_faults.txt
+	@rm -f $(OWN_BUILD)/bist_netlist.rpt $(OWN_BUILD)/bist_netlist/logs/*.log
+	-@$(PYTHON) $(OWN)/bist_runs.py --bench $< --runs $(OWN)/bist_faults.txt --logs $(OWN_BUILD)/bist_netlist/logs \
+	  --jobs $(OWN_THREADS) --timeout 900 --out $(OWN_BUILD)/bist_netlist.rpt --table $(OWN_BUILD)/bist_netlist_table.rst
 	@grep -q ': PASS$$' $(OWN_BUILD)/bist_netlist.rpt
 
 # four-state simulation of the RTL, the synthesized and the final netlists: no control output unknown after reset,

@@ -88,17 +88,21 @@ module own_bist_tb;
 
   logic [31:0] ignored;
   logic [31:0] status;
-  int expect_fail;
-  int expect_macro;
-  int expect_address;
-  int errors = 0;
+  logic [20:0] expected;
+  int expect_fail = 0;
+  int expect_macro = 0;
+  int expect_address = 0;
+  int expect_element = 0;
+  int expect_background = 0;
 
   initial begin
-    expect_fail = 0;
-    expect_macro = -1;
-    expect_address = -1;
-    if ($value$plusargs("expect_macro=%d", expect_macro) | $value$plusargs("expect_address=%d", expect_address))
-      expect_fail = 1;
+    void'($value$plusargs("expect_fail=%d", expect_fail));
+    void'($value$plusargs("expect_macro=%d", expect_macro));
+    void'($value$plusargs("expect_address=%d", expect_address));
+    void'($value$plusargs("expect_element=%d", expect_element));
+    void'($value$plusargs("expect_background=%d", expect_background));
+    expected = expect_fail ? {expect_background[2:0], expect_element[2:0], expect_address[7:0], expect_macro[3:0], 3'b110}
+                           : 21'b010;
 
     // resets from unknown, each at least the specification's length
     rst_n = 1'bx;
@@ -131,23 +135,15 @@ module own_bist_tb;
 
     $display("BIST STATUS busy %0d done %0d fail %0d macro %0d address %0d element %0d background %0d at %0t",
              status[0], status[1], status[2], status[6:3], status[14:7], status[17:15], status[20:18], $realtime);
-    if (!status[1]) begin
+    if (!status[1])
       $display("BIST ERROR: not done after %0.0f ns", TIMEOUT_NS);
-      errors++;
-    end else if (status[2] != expect_fail) begin
-      $display("BIST ERROR: fail is %0d, expected %0d", status[2], expect_fail);
-      errors++;
-    end else if (expect_fail && expect_macro >= 0 && status[6:3] != expect_macro) begin
-      $display("BIST ERROR: macro %0d reported, fault in %0d", status[6:3], expect_macro);
-      errors++;
-    end else if (expect_fail && expect_address >= 0 && status[14:7] != expect_address) begin
-      $display("BIST ERROR: address %0d reported, fault at %0d", status[14:7], expect_address);
-      errors++;
-    end
-    if (errors)
-      $display("BIST FAIL");
-    else
+    else if (status[20:0] !== expected)
+      $display("BIST ERROR: status %h, expected %h (fail %0d macro %0d address %0d element %0d background %0d)",
+               status[20:0], expected, expect_fail, expect_macro, expect_address, expect_element, expect_background);
+    if (status[1] && status[20:0] === expected)
       $display("BIST PASS");
+    else
+      $display("BIST FAIL");
     $finish;
   end
 
