@@ -12,7 +12,8 @@ OWN_BUILD ?= $(BUILD)/own
 SIGNOFF_OUT ?= $(BUILD)/signoff
 OWN := scripts/own
 
-OWN_CHECKS := flat_timing chains scan_shift four_state bist_netlist ir_scaled slvt_share clock_figures cell_total
+OWN_CHECKS := flat_timing chains scan_shift four_state bist_netlist tap_netlist ir_scaled slvt_share clock_figures \
+  cell_total
 OWN_MODES := func shift capture mbist
 OWN_CORNERS := SS FF
 OWN_SLICES := 8
@@ -103,6 +104,7 @@ endef
 
 $(eval $(call netlist_bench,scan_shift,own_scan_shift_tb,$(OWN)/scan_shift_tb.sv tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v))
 $(eval $(call netlist_bench,bist_netlist,own_bist_tb,$(OWN)/bist_tb.sv $(OWN)/fault_rams.sv))
+$(eval $(call netlist_bench,tap_netlist,own_tap_tb,$(OWN)/tap_tb.sv $(OWN)/fault_rams.sv))
 
 # chain trace of the slice alone and of the whole block
 own-chains:
@@ -133,6 +135,20 @@ own-bist_netlist: $(OWN_BUILD)/bist_netlist/obj/Vown_bist_tb $(OWN)/bist_runs.py
 	-@$(PYTHON) $(OWN)/bist_runs.py --bench $< --runs $(OWN)/bist_faults.txt --logs $(OWN_BUILD)/bist_netlist/logs \
 	  --jobs $(OWN_THREADS) --timeout 900 --out $(OWN_BUILD)/bist_netlist.rpt --table $(OWN_BUILD)/bist_netlist_table.rst
 	@grep -q ': PASS$$' $(OWN_BUILD)/bist_netlist.rpt
+
+# the TAP through its pins alone on the final netlists, then once for each check with a wrong expected value, which
+# must fail that check alone. The state coupling in macro 13 gives a record with no field at 0.
+TAP_CHECKS := idcode_reset idcode_tms_reset ir_capture bypass tdo_edge tdo_idle mbist_ctrl mbist_status trst_mid_shift
+TAP_FAULT := +fault_path=u_slice6.u_marks +fault_kind=state +fault_address=165 +fault_bit=0 +fault_value=0 \
+  +fault_aggressor_bit=16 +fault_trigger=0 +expect_fail=1 +expect_macro=13 +expect_address=165 +expect_element=2 \
+  +expect_background=5
+
+own-tap_netlist: $(OWN_BUILD)/tap_netlist/obj/Vown_tap_tb $(OWN)/tap_runs.py
+	@rm -f $(OWN_BUILD)/tap_netlist.rpt $(OWN_BUILD)/tap_netlist/logs/*.log
+	-@$(PYTHON) $(OWN)/tap_runs.py --bench $< --logs $(OWN_BUILD)/tap_netlist/logs --checks $(TAP_CHECKS) \
+	  --jobs $(OWN_THREADS) --timeout 900 --out $(OWN_BUILD)/tap_netlist.rpt --table $(OWN_BUILD)/tap_netlist_table.rst \
+	  -- $(TAP_FAULT)
+	@grep -q ': PASS$$' $(OWN_BUILD)/tap_netlist.rpt
 
 # four-state simulation of the RTL, the synthesized and the final netlists: no control output unknown after reset,
 # with TCK stopped
