@@ -54,22 +54,27 @@ own-checks:
 	done | tee $(OWN_BUILD)/own_checks.rpt
 	@! grep -qv ': PASS$$' $(OWN_BUILD)/own_checks.rpt
 
-# flat timing: both levels' final netlists, the top's parasitics and each slice's at its instance
-# $(1) mode, $(2) corner
-define flat_session
-@echo "flat_timing $(1) $(2)"
-@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(OWN_BUILD)/flat_timing/$(1)_$(2).txt \
+# Flat timing: both levels' final netlists, the top's parasitics and each slice's at its instance. It runs in the
+# open timer, because the router's timer gave one AO221 arc of the same routed slice 33 ps in three copies and up to
+# 50 ps in five when the slices were read under the top (runs/flat-timing.rst).
+STA ?= sta
+FLAT_JOBS ?= 4
+flat_sessions := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
+
+$(OWN_BUILD)/flat_timing/%.txt: FORCE
+	@echo "flat_timing $*"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	FLAT_TOP_NETLIST=$(call final_netlist,conduit_pdu) FLAT_SLICE_NETLIST=$(call final_netlist,pdu_slice) \
-	FLAT_TOP_SPEF=$(call final_spef,conduit_pdu,$(2)) FLAT_SLICE_SPEF=$(call final_spef,pdu_slice,$(2)) \
-	  timeout 1800 $(PNR) -threads $(OWN_THREADS) -exit $(OWN)/flat_timing.tcl > $(OWN_BUILD)/flat_timing/$(1)_$(2).log 2>&1 \
-	  || tail -n 3 $(OWN_BUILD)/flat_timing/$(1)_$(2).log
-endef
+	FLAT_TOP_SPEF=$(call final_spef,conduit_pdu,$(word 2,$(subst _, ,$*))) \
+	FLAT_SLICE_SPEF=$(call final_spef,pdu_slice,$(word 2,$(subst _, ,$*))) \
+	  timeout 3600 $(STA) -threads $(OWN_THREADS) -exit $(OWN)/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	  || tail -n 3 $(@:.txt=.log)
 
 own-flat_timing:
-	$(call need_tool,PNR,flat_timing)
+	$(call need_tool,STA,flat_timing)
 	@mkdir -p $(OWN_BUILD)/flat_timing
 	@rm -f $(OWN_BUILD)/flat_timing.rpt $(OWN_BUILD)/flat_timing/*.txt
-	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(call flat_session,$(mode),$(corner))$(newline)))
+	-@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(foreach session,$(flat_sessions),$(OWN_BUILD)/flat_timing/$(session).txt)
 	$(PYTHON) $(OWN)/flat_summary.py --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
 	  --results $(OWN_BUILD)/flat_timing --out $(OWN_BUILD)/flat_timing.rpt
 

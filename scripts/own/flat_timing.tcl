@@ -40,6 +40,8 @@ for {set k 0} {$k < $slices} {incr k} {
 
 set ::clock_tree_built 1
 read_sdc [need constraints/conduit_pdu/$mode.sdc]
+# the slices' macros take the derate that the slice is closed with, which the top's constraints cannot name
+source [need constraints/pdu_slice/derates.sdc]
 set_propagated_clock [all_clocks]
 
 with_output_to_variable annotation {report_parasitic_annotation}
