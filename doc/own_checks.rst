@@ -43,11 +43,18 @@ Checks
      - Any sample is unknown
    * - ``bist_netlist``
      - Both final netlists in a netlist simulation, with macro models that take one injected fault, the memory
-       test started and read through the TAP
-     - Good macros pass. A stuck-at fault (macro 6, address 77), a transition fault (macro 11, address 200) and
-       an idempotent coupling fault (macro 0, aggressor 18, victim 130) are each reported with that macro and
-       address
-     - A run's status differs, or the test is not done within 200 us
+       test started and read through the TAP, once with good macros and once for each fault of
+       ``scripts/own/bist_faults.txt``
+     - Good macros pass. Each fault run gives the first-failure record (macro, address, element, background)
+       listed for it, or passes where none is listed, and is done at the same TAP poll as the good run.
+     - A record, busy or done differs, the fault sits in no macro or in more than one, or a run is not done
+       within 200 us
+   * - ``tap_netlist``
+     - Both final netlists in a netlist simulation, driven at the TAP pins alone (TCK at 20 ns) with the core
+       clock running and one faulty macro, a state coupling in macro 13 whose record has no field at 0
+     - Every check under `TAP checks`_ passes, and fails alone when its expected value is made wrong
+       (``+break=CHECK``)
+     - A compare fails, a check makes no compare, or a check passes with its wrong expected value
    * - ``ir_scaled``
      - The ``ir`` items of both levels' sign-off reports
      - 3% per rail at 1.25 times the workload power, the two levels' drops added. Static drop follows current,
@@ -70,6 +77,70 @@ Checks
      - None. Eight slices and the top are counted against the 188,000 placed cells of the plan.
      - A level has no placed database
 
+Memory test faults
+------------------
+
+``bist_netlist`` builds the bench once and runs it for each line of ``scripts/own/bist_faults.txt``, four runs at a
+time. A line names the faulty macro instance, the fault, and the expected first-failure record, taken for each row of
+the fault list of the specification's Memory BIST section from the element that the table gives for that fault and
+aggressor position. The list covers every row with the aggressor below and above the victim, bridges between bits of
+one word that each background from 1 to 6 is the first to separate, and state couplings inside a word. Every one of
+the 16 macros fails in at least one run, and each read element from M1 to M5 is the first to detect at least one
+fault, so that a read element that no longer reads is seen.
+
+The faulty macro powers up with every cell at 0 (``+fault_power_up`` sets it), so that the first element to detect
+a fault does not rest on the power-up state. Good macros power up at random.
+
+============ =====================================================================================================
+fault        model in the faulty macro
+============ =====================================================================================================
+stuck        the victim bit is written and read as the fault value
+transition   the victim bit cannot change to the fault value (1 up, 0 down)
+inversion    a write that changes the aggressor bit to the trigger value (1 rising, 0 falling) inverts the victim bit
+idempotent   the same write sets the victim bit to the fault value
+state        while the aggressor bit holds the trigger value the victim bit holds the fault value, whatever is
+             written to it
+bridge_and   two bits of one word both take the AND of the values written to them
+bridge_or    the same with OR
+============ =====================================================================================================
+
+Within one word, an inversion or idempotent coupling acts only when the same write leaves the victim bit unchanged,
+because a bit that the write changes follows the write.
+
+The table of runs, with the expected and recorded records, is written to ``build/own/bist_netlist_table.rst`` and
+recorded in the runs folder.
+
+TAP checks
+----------
+
+``tap_netlist`` drives the TAP pins alone and keeps its own image of the controller, which follows TMS from the third
+rising edge after ``jtag_trst_n`` rises. Every instruction load also checks the captured instruction.
+
+================== ================================================================================================
+check              compares
+================== ================================================================================================
+idcode_reset       40 bits shifted from the data register after ``jtag_trst_n`` with no instruction load, which are
+                   32'h1C0D0001 and then the first 8 bits of TDI
+idcode_tms_reset   IDCODE read after five rising edges with TMS high, from each of the 16 controller states entered
+                   with BYPASS loaded
+ir_capture         4'b0001 at every instruction load, and 8 bits through Shift-IR giving the capture and then the
+                   first 4 bits of TDI
+bypass             33 bits through BYPASS and each of the 12 unlisted codes, a 0 and then TDI delayed by one bit
+tdo_edge           every change of ``jtag_tdo`` falls at a falling edge of TCK or as ``jtag_trst_n`` falls
+tdo_idle           ``jtag_tdo`` at each rising edge is 0 unless the controller was in Shift-IR or Shift-DR at the
+                   falling edge before it
+mbist_ctrl         the captured start level after reset, before and after each start, busy seen after a rising
+                   start level, and no new run after 1 is written over 1
+mbist_status       all 21 bits before the first run, while each of two runs is busy (busy alone), and at done (done,
+                   fail and the record in the interface specification's layout), and done no sooner than 17,931
+                   core edges after the start
+trst_mid_shift     ``jtag_trst_n`` in Shift-DR and in Shift-IR while ``jtag_tdo`` is 1: ``jtag_tdo`` at 0 with no
+                   TCK edge, the start level at 0, and IDCODE selected after release with TMS sequences that reach
+                   Shift-DR only if the controller stays in Test-Logic-Reset for exactly two rising edges
+================== ================================================================================================
+
+The table of checks is written to ``build/own/tap_netlist_table.rst`` and recorded in the runs folder.
+
 Clock slew
 ----------
 
@@ -89,8 +160,19 @@ reports, not the timing of either, which ``flat_timing`` and the sign-off run co
 The skew in ``clock_figures`` is the timer's, which takes the clock pins of clock gates as capture points too, so
 it can be larger than the skew between registers.
 
-The coupling fault is of one kind only: a rising aggressor sets its victim, with the aggressor at a lower address.
-The three faults sit at fixed cells, one macro each.
+The expected records assume cells at 0 when the first March starts, as the specification's fault table does. A victim
+that powers up at 1 moves the first detection of a transition-down fault to M1, which the run
+``transition_down_power_up_1`` shows. An aggressor above its victim that powers up at 1 moves three couplings to M1 in
+the same way: inversion on a falling aggressor, idempotent with a falling aggressor setting 1, and state forcing 1
+while the aggressor holds 1.
+
+Transition-triggered coupling inside a word is not fully covered. Only the first write of a background (M0) changes
+some bits of a word and not others. A coupling whose aggressor changes there while its victim does not, and whose
+effect changes the victim, is found in M1 of that background (run ``idempotent_up_1_in_word``). Every other coupling
+inside a word escapes, and the run ``inversion_up_in_word`` passes with the fault in place.
+
+Each fault sits at one cell of one macro for a run. The faults are models of cell behaviour, not of the macro's
+periphery (address decoder, sense amplifier or write driver), which the list does not cover.
 
 ``ir_scaled`` takes the top's drop from the sign-off run. It checks that the top is fed at the points of
 ``power.sources``, but whether those points model each bump as its pad over the straps beneath it rests on the
