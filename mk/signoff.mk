@@ -9,14 +9,22 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # judged by their path inside the checkout, and the top's levels check finds the slice's GDS only among those.
 SIGNOFF_BUILD := $(if $(filter $(abspath $(ROOT)/build),$(abspath $(BUILD))),build,$(BUILD))
 
-.PHONY: test ci-function ci-early signoff signoff-pdu_slice signoff-conduit_pdu
+.PHONY: test ci-function ci-layout ci-early signoff signoff-pdu_slice signoff-conduit_pdu
 
-# the landing checks: model, bench, slice flow to global placement, equivalence, early sign-off
-test: model-test ci-function flow-ci equivalence-ci ci-early
+# The landing checks: the model first, then the function checks of both levels side by side with the slice's flow to
+# global placement, its equivalence and the early checks. The top's mutants take longest, so the top gets most jobs.
+CI_JOBS.pdu_slice ?= 4
+CI_JOBS.conduit_pdu ?= 8
+test: model-test
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pdu_slice ci-function-conduit_pdu ci-layout
 
-ci-function:
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_pdu_slice
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_conduit_pdu
+ci-layout:
+	$(MAKE) --no-print-directory flow-ci equivalence-ci ci-early
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_JOBS.$*) -D build=$(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$*
 
 ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
 	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --early $(BUILD)/pdu_slice/4_place.def --out $(BUILD)/signoff/early_pdu_slice
