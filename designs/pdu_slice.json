@@ -68,7 +68,7 @@
    "+test=reset_apb_tap",
    "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
    "+test=bist",
-   "+test=apb"
+   "+test=test_mode +then=apb"
   ],
   "timescale": "1ns/1ps"
  },
