@@ -864,7 +864,8 @@ Bench runs
 
 The self-checking testbench pdu_tb checks the ports against the case files of the reference model (1024 cases in
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
-BENCH FAIL.
+BENCH FAIL. A second test can follow in the same run with +then=NAME. The run list uses this once, to run test_mode
+before apb, because the sign-off takes at most twelve runs.
 
 ============== =====================================================================================================
 run            checks
@@ -889,7 +890,17 @@ bist           a run through the TAP on good macros started with traffic in flig
                seven runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
                and mark macros), each checking the first-failure record (macro, address, element, background)
 apb            every register, reset values, read-only and unmapped addresses, pslverr
+test_mode      test_mode set and cleared under all three resets; with it set, each reset port drives its domain with
+               no synchronizer delay (readies after the first clk edge and a fill accepted at the second, apb_pready
+               after the first apb_pclk edge, the TAP out of Test-Logic-Reset at the first TCK edge), also in
+               mid-traffic and during a shift; with scan_en high and no transfer, the eight fetch response lanes and
+               the spill output register load; after the return to func, fills, fetches and evictions
 ============== =====================================================================================================
+
+With scan_en high the RTL loads each gated register from its functional input, while a netlist with stitched chains
+loads every flop from its chain. The test_mode run therefore checks only that the held outputs change, and judges no
+other core output from the first edge with scan_en high until a core reset. The values that shift loads are checked
+by the scan shift simulation of the netlists.
 
 Protocol models
 ---------------
