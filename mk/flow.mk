@@ -125,16 +125,6 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_eco.odb $(block_gds.$(1)) $(block_lefs.$
 	  -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
-# hand-off views
-.PHONY: $(1)-handoff
-$(1)-handoff: $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib
-	@mkdir -p $(BUILD)/$(1)/handoff
-	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
-	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/handoff/
-	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
-	cp $(BUILD)/$(1)/8_eco.spef $(BUILD)/$(1)/handoff/$(1).spef
-	cp $(BUILD)/$(1)/8_eco.sdc $(BUILD)/$(1)/handoff/$(1).sdc
-
 # a picture of the layout, drawn by OpenROAD from the DEF
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layout_picture.tcl $(block_lefs.$(1))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).def PICTURE_LEFS="$(block_lefs.$(1))" \
@@ -159,5 +149,57 @@ $(BUILD)/%/reports/check_floorplan.rpt: $(BUILD)/%/4_place.odb scripts/check_flo
 	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) $(PNR) -exit scripts/check_floorplan.tcl > $@.log 2>&1 \
 	  || { tail -n 30 $@.log; exit 1; }
 	mv $@.log $@
+
+# Hand-off views: layout, abstract, netlist, a Liberty and extracted wires for every corner, and every mode's
+# constraints written out on the final netlist. Each corner's wires come from the session that wrote its Liberty.
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_SLICE := $(BUILD)/pdu_slice/handoff
+handoff_below.pdu_slice :=
+handoff_below.conduit_pdu := pdu_slice-handoff
+
+# the top's typical view reads the slice's, which its views stamp leaves out
+$(BUILD)/conduit_pdu/views/conduit_pdu_typical.lib: $(SLICE_VIEWS)/pdu_slice_typical.lib
+
+define handoff_block
+$(BUILD)/$(1)/views/view_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
+
+$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/views/view_slow.spef \
+    $(BUILD)/$(1)/views/view_fast.spef scripts/handoff_sdc.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
+    constraints/$(1)/%.sdc $(sdc_files.$(1)) $(block_inputs.$(1))
+	@mkdir -p $$(@D)
+	HANDOFF_BLOCK=$(1) HANDOFF_SDC=$$@ BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/$$*.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+	$(PNR) -exit scripts/handoff_sdc.tcl > $$(@D)/$$*.log 2>&1 || { tail -n 30 $$(@D)/$$*.log; exit 1; }
+
+.PHONY: $(1)-handoff $(1)-handoff-check
+$(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/8_eco.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/view_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc)
+	rm -rf $(BUILD)/$(1)/handoff
+	mkdir -p $(BUILD)/$(1)/handoff
+	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/handoff/ && \
+	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
+	cp $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc) $(BUILD)/$(1)/handoff/
+	cd $(BUILD)/$(1)/handoff && sha256sum * > SHA256SUMS
+	$$(MAKE) --no-print-directory $(1)-handoff-check
+
+# every view read back as an integrator reads it, the layout once and the timing at each corner in each mode
+$(1)-handoff-check:
+	@mkdir -p $(BUILD)/$(1)/logs
+	@rm -f $(BUILD)/$(1)/handoff/$(1)_check.rpt
+	@failed=0; \
+	for step in layout $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner):$(mode))); do \
+	  log=$(BUILD)/$(1)/logs/handoff_check_$$$$(echo $$$$step | tr : _).log; \
+	  HANDOFF_BLOCK=$(1) HANDOFF_STEP=$$$$step HANDOFF_DIR=$(BUILD)/$(1)/handoff HANDOFF_SLICE_DIR=$(HANDOFF_SLICE) \
+	  PYTHON_EXE=$(PYTHON_EXE) $(PNR) -exit scripts/handoff_check.tcl > $$$$log 2>&1 \
+	    || { failed=1; echo "$(1) hand-off check $$$$step failed, see $$$$log"; grep -E '^(FAIL|Error)' $$$$log; }; \
+	done; \
+	grep -hs '^SLACK' $(BUILD)/$(1)/handoff/$(1)_check.rpt; \
+	exit $$$$failed
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call handoff_block,$(block))))
 
 FORCE:
