@@ -148,7 +148,8 @@ namespace eval scan_stitch {
       set falling [expr {($edge eq "L") != $inverted}]
       lassign [center $inst] x y
       lappend found [dict create inst $inst name [$inst getName] si $si so [$inst findITerm QN] \
-        domain $root falling $falling latch_clock $upright x $x y $y latch 0]
+        domain $root falling $falling latch_clock $upright x $x y $y latch 0 \
+        clock_net [[[$inst findITerm CLK] getNet] getName]]
     }
     return $found
   }
@@ -163,6 +164,20 @@ namespace eval scan_stitch {
       lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $element]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  }
+
+  # As serpentine, with the elements of one clock net together inside each column. Neighbours on the chain then
+  # hang on one gated tree, and the shift path pays no hold buffers for the skew between two trees.
+  proc serpentine_by_clock {list} {
+    variable column_width
+    set keyed {}
+    foreach element $list {
+      set column [expr {int([dict get $element x] / $column_width)}]
+      set y [dict get $element y]
+      lappend keyed [list $column [dict get $element clock_net] [expr {$column % 2 ? -$y : $y}] $element]
+    }
+    set sorted [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+    lmap entry $sorted {lindex $entry 3}
   }
 
   # Falling-edge elements go last in their domain, so that a lockup latch or the rising-edge element after them
@@ -461,8 +476,9 @@ namespace eval scan_stitch {
         }
       }
     }
-    set before [pair_synchronizers [concat [serpentine $apb] [serpentine $south] [rising_first [serpentine $tap]]]]
-    set after [pair_synchronizers [serpentine $north]]
+    set before [pair_synchronizers [concat [serpentine $apb] [serpentine_by_clock $south] \
+      [rising_first [serpentine $tap]]]]
+    set after [pair_synchronizers [serpentine_by_clock $north]]
     set before_pieces [lmap piece [cut $before $chains] {unpair $piece}]
     set after_pieces [lmap piece [cut $after $chains] {unpair $piece}]
     set slices {}

@@ -119,7 +119,7 @@ detailed_placement
 
 # the clones lengthen the test-enable nets, which case analysis would leave unbuffered
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # every load of the core clock joins the tap of its column; the west end joins column 0
@@ -167,13 +167,13 @@ foreach gate [get_cells -filter "is_clock_gate"] {
     lappend gated_nets [get_full_name [get_nets -of_objects $output]]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}$clock_tree_options
 set clock_nets $tap_nets
 foreach clock {apb_pclk jtag_tck} {
   lappend clock_nets [get_full_name [get_nets -of_objects [get_ports $clock]]]
 }
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  {*}$clock_tree_options
 
 # port budgets count from the clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1

@@ -25,8 +25,7 @@ if {$::env(SCAN) == 1} {
 # every port that switches meets a buffer, not logic
 buffer_ports
 estimate_parasitics -placement
-# scan_en and test_mode are held by case analysis, which would leave their nets unbuffered
-repair_design -case_ports
+repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 improve_placement
 check_placement

@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
 source flow/common/outputs.tcl
+source flow/common/settings.tcl
 
 set block conduit_pdu
 set build_dir $::env(BLOCK_BUILD)
@@ -8,13 +9,6 @@ set flow_sdc $::env(FLOW_SDC)
 set slice_views $::env(SLICE_VIEWS)
 # four threads: the top's runs repeat exactly at a fixed count, and its records were made at four
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-
-# the router's own settings, which tools/ keeps, once a database is read
-proc router_settings {} {
-  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
-    source $::env(PNR_SETTINGS)
-  }
-}
 
 set macro_lefs [list $slice_views/pdu_slice.lef]
 set macro_views [dict create slow $slice_views/pdu_slice_slow.lib fast $slice_views/pdu_slice_fast.lib \
@@ -54,14 +48,23 @@ set place_density 0.55
 # none it has no overflow and the detailed route has no violations.
 set routing_adjustment 0.25
 set route_adjustment 0.0
+# Design repair keeps a fifth of each slew limit in hand: on routed wires, nets of 260 to 290 um between the
+# strips and the slices came out up to 37% over the placement estimate.
+set slew_margin 20
+set cap_margin 10
 
 # clock tree
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# no cell under x8 in the tree: a BUFx4f on a long branch clocked two port registers 52 ps after the mean
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 0
+# At global route, hold repair aims just under zero. At zero the repair also pads every end that meets narrowly,
+# 2,266 buffers on the estimated wires of top-14, and the ECO on extracted wires pads the fewer that still need it.
+set route_hold_margin -0.1
 set eco_hold_margin 0
+set slew_repeater BUFx6f_ASAP7_75t_L
 # setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route
 set setup_margin 15
 

@@ -1,6 +1,7 @@
 source flow/pdu_slice/setup.tcl
 
 read_db $build_dir/4_place.odb
+router_settings
 read_sdc $flow_sdc
 set_parasitics
 set_cell_limits
@@ -21,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # Each SRAM clock pin takes a leaf buffer of its own, beside the leaf buffer of its own clock (behind
 # buffers only) that stands nearest: the pin's 25 fF on a register leaf slowed that leaf's edges.

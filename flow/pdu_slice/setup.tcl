@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
 source flow/common/outputs.tcl
+source flow/common/settings.tcl
 
 set block pdu_slice
 set build_dir $::env(BLOCK_BUILD)
