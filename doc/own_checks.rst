@@ -22,8 +22,9 @@ Checks
      - Limit
      - Fails when
    * - ``flat_timing``
-     - Both final netlists linked at the top, the top's parasitics and the slice's at each of ``u_slice0`` to
-       ``u_slice7``, the top's constraints of the four modes, at the SS and FF corners with propagated clocks
+     - Both final netlists linked at the top in OpenROAD's timer, the top's parasitics and the slice's at each of
+       ``u_slice0`` to ``u_slice7``, the top's constraints of the four modes with the slice's derates, at the SS and
+       FF corners with propagated clocks
      - Setup and hold slack not negative in every mode and corner
      - A slack is negative, a mode or corner gives no figure, or drivers without parasitics number over 2%
        of the instances
@@ -149,6 +150,10 @@ its own. Clock-pin slew is judged only by the sign-off command's ``clocks`` and 
 
 Known limits
 ------------
+
+The flat run is made in OpenROAD's timer, not in the router's, which gave different delays to the same arc in
+different copies of the slice (runs/flat-timing.rst). It sources the slice's derates after the top's constraints, so
+that the SRAMs inside the slices take the 10% that the slice is closed with.
 
 The flat run sources the top's constraints, whose port budgets count from the mean clock arrival over all
 registers, those inside the slices included. Port paths are therefore timed against a reference that differs
