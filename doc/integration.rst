@@ -1,0 +1,328 @@
+Conduit-PDU integration notes
+=============================
+
+``conduit_pdu`` is delivered as one hard block, 247.48 um square, routed on M1 to M7 with its power grid on M8 and
+M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instance of the hardened ``pdu_slice``, and
+the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
+it for flat timing and for LVS of the top, and are not placed by the chip.
+
+The figures below come from the layouts of the record run at commit bb339e7 (top layout top-13, judged by sign-off
+run top-signoff-3, and the slice of sign-off run slice-signoff-3). The hand-off views were written and read back from
+those databases by ``make conduit_pdu-handoff`` with the scripts of commit 3a657bd. The block is not signed off at the
+top level, and the open items are listed under Estimates and open items.
+
+Outline
+-------
+
+============ ============== ======================= ================================================================
+level        size (um)      routing layers          abstract
+============ ============== ======================= ================================================================
+conduit_pdu  247.48 square  M1 to M7, grid M8, M9   M1 to M9 obstructed over the whole outline, supply pins on M9
+pdu_slice    48.87 x 97.74  M1 to M6                M1 to M6 obstructed, supply pins on M6, M7 and above free
+============ ============== ======================= ================================================================
+
+The block is delivered in R0 with its origin at the lower left corner. The chip routes nothing over it. Its edges are
+fixed by the data flow: the L2 on the south edge, instruction fetch on the north edge, APB, TAP, clock, reset and test
+on the west edge, and nothing on the east edge. The floorplan document derives every width and the place of the
+slices (section Top).
+
+Pins
+----
+
+The abstract has 2,140 signal pins, read from the LEF and DEF of the record run.
+
+====== ====== ================ =========================================================================
+edge   pins   layers           ports, at um from the south or west end of the edge
+====== ====== ================ =========================================================================
+south  1,188  M5 708, M7 480   ``l2_fill_data``, ``l2_fill_check``, ``l2_spill_data`` and ``l2_spill_check``
+                               under the slice column that holds the byte (x 14.9 to 232.6), the handshakes
+                               and indices at x 63.2 to 70.3, ``l2_fill_start`` at x 124.7 to 125.7
+north  844    M5 498, M7 346   ``fetch_rsp_bytes``, ``fetch_rsp_marks`` and ``fetch_rsp_sel`` under the slice
+                               columns (x 26.5 to 228.5), the request and response handshakes and
+                               ``fetch_index`` at x 63.2 to 67.7
+west   108    M4 58, M6 50     ``scan_in`` at y 2.0 to 2.4, ``scan_en`` at 90.6, APB at 101.3 to 118.7,
+                               ``rst_n`` at 118.2, ``test_mode`` at 118.5, the TAP at 118.5 to 119.9,
+                               ``scan_out`` at 120.2 to 127.1, ``clk`` at 123.8 (the middle of the middle
+                               channel)
+east   0
+====== ====== ================ =========================================================================
+
+``apb_paddr[1:0]`` stand at the north end of the west edge (y 245.4) and are connected to nothing inside, because the
+APB byte address ignores its two low bits (interface specification, section Ports).
+
+Power
+-----
+
+The chip feeds the block through bumps that land on its M9 supply pins. The bumps of each rail stand on a 50 um grid,
+and the two rails are 25 um apart. Coordinates are from the block's origin.
+
+===== ============================== ======== ================================================================
+rail  bump centres (um)              bumps    M9 supply pins under them
+===== ============================== ======== ================================================================
+VDD   (25 + 50i, 25 + 50j), i, j 0-4  25       23 straps 1.6 wide, x = 25.28 + 10n, y 1.07 to 246.25
+VSS   (50 + 50i, 50 + 50j), i, j 0-3  16       22 straps 1.6 wide, x = 30.28 + 10n, y 1.07 to 246.25
+===== ============================== ======== ================================================================
+
+Below M9 the M8 straps run east to west on the same pitch, M7 straps cross the slices' M6 supply pins, and M5 and M6
+meshes feed the top's own cells (floorplan document, section Top, Power grid). The IR-drop limit of 3% per rail at
+1.25 times the workload power is measured from the bumps, each modelled as a 16 um pad over the M9 straps of its
+rail. The record run gives 1.73% (VSS: top 1.10% plus slice 0.28%, times 1.25). The drop in the package, the bumps
+and the chip's own grid lies outside that figure, so the chip must hold the supply at the bumps.
+
+Clocks
+------
+
+Every clock enters on the west edge and has its own tree in the block. The three clocks are asynchronous in func,
+capture and mbist, and run from one 100 MHz tester edge in shift (specification, section Clocks, resets and modes).
+
+=========== ========================== ======== ========================================================
+clock       func, capture, mbist       shift    uncertainty and derate in every mode
+=========== ========================== ======== ========================================================
+clk         943.4 ps                   10 ns    28 ps setup, 8 ps hold, OCV 0.95 early, 1.05 late
+apb_pclk    10 ns                      10 ns    as clk
+jtag_tck    20 ns                      10 ns    as clk
+=========== ========================== ======== ========================================================
+
+Port budgets are measured from the clock's arrival at the block's own port registers, not from the clock port. In
+each mode's constraints the delays name a reference register (``-reference_pin``) whose arrival is nearest the mean
+of the block's registers at SS and FF. A chip must therefore time its side of each interface against the insertion
+delays below, which the hand-off check measured on the delivered netlist and wires at each corner, midway between the
+early and late arrival of the clock's rising edge.
+
+=================== ========== ========== ========================== ==========================
+port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
+=================== ========== ========== ========================== ==========================
+L2 inputs           clk        606        351.4 to 393.0 (366.2)     216.3 to 243.6 (227.4)
+L2 outputs          clk        587        352.5 to 388.8 (369.2)     221.0 to 250.3 (237.7)
+fetch inputs        clk        18         355.3 to 355.9 (355.6)     220.4 to 221.2 (220.9)
+fetch outputs       clk        835        351.8 to 387.4 (366.1)     218.1 to 245.0 (232.0)
+APB inputs          apb_pclk   66         81.7 to 83.6 (82.2)        45.9 to 49.1 (48.2)
+APB outputs         apb_pclk   34         81.7 to 83.6 (82.1)        45.9 to 49.1 (48.2)
+TAP inputs          jtag_tck   8          58.7 to 59.2 (59.1)        33.9 to 34.5 (34.1)
+``jtag_tdo``        jtag_tck   1          57.6                       33.5
+``scan_in``         clk        7          357.2 to 387.1 (363.7)     221.5 to 243.1 (232.3)
+``scan_in``         apb_pclk   1          83.6                       47.7
+``scan_out``        clk        8          355.1 to 416.8 (378.9)     224.1 to 274.9 (245.7)
+=================== ========== ========== ========================== ==========================
+
+At TT the L2 and fetch registers see 265.0 to 300.2 ps. The budgets themselves are the interface specification's
+(section Ports) and are restated here once, with the time that they leave inside the block.
+
+=================== ====================================== ============================================================
+ports               input and output delay                 left inside the block
+=================== ====================================== ============================================================
+``l2_*``            613 ps (func, capture, mbist)          943.4 - 613 - 28 = 302 ps to the first register
+``fetch_*``         425 ps                                 943.4 - 425 - 28 = 490 ps
+``apb_*``           5 ns (50% of 10 ns)
+``jtag_tms``,       50% of the TCK period in, 25% out      ``jtag_tdo`` leaves on the falling edge of ``jtag_tck``
+``jtag_tdi``,
+``jtag_tdo``
+clock and test      50% of the mode's clock period         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+                                                           ``rst_n``
+every port in shift 50% of 10 ns, the TAP's as above
+=================== ====================================== ============================================================
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-3 measured a port
+skew of 50.1 ps against its limit of 47.2 ps at 2 of the 2,052 port registers (``u_unpack.marks_inverse[161]`` the
+worst), which is open.
+
+Constraints
+-----------
+
+The hand-off holds one constraint file per mode, ``conduit_pdu_<mode>.sdc``, for ``func``, ``shift``, ``capture`` and
+``mbist``. Each is the project's constraint file of that mode read on the final netlist with its extracted wires and
+written out again, so it is plain SDC that names only objects of the delivered netlist and needs no other file. The
+project's own files source their neighbours (clocks, derates, interfaces) and take the reference register of the port
+budgets from a helper of the sign-off command, which a chip's timer does not have, so they are kept in the repository
+with their written reasons and are not part of the hand-off. The driving cell is written without a library name, so
+that each corner finds it in its own library.
+
+========= =========== ======== ==============================================================================
+mode      test_mode   scan_en  difference from func
+========= =========== ======== ==============================================================================
+func      0           0
+shift     1           1        all three clocks at 10 ns and timed together, every port but the TAP's at 50%
+                               of 10 ns, functional crossings bounded at 943.4 ps into their synchronizers
+capture   1           0        reset ports drive the domain resets directly, clocks at speed
+mbist     0           0        the same constraints as func at this level, while the slice's own mbist
+                               constraints hold ``bist_mode`` at 1
+========= =========== ======== ==============================================================================
+
+Every mode keeps these exceptions, each with its reason in the source files.
+
+- The three clocks are in asynchronous groups with ``-allow_paths`` (not in shift), and every crossing between them is
+  bounded by ``set_max_delay -ignore_clock_latency 943.4`` with no hold check.
+- Each reset port is bounded by two periods of its domain clock (in func 1,886.8 ps, 20 ns and 40 ns) with no hold
+  check.
+- The relayed halves of the slice buses that tie to zero (``u_slice0/carry_out[207:104]``,
+  ``u_slice7/la_out[111:64]``) are held at 0 by case analysis.
+
+To merge a mode into a chip's constraints for flat timing with this netlist, keep the exceptions and the case analysis
+above, set ``test_mode`` and ``scan_en`` at their source in the chip, and replace the block's ``create_clock``,
+``set_input_delay``, ``set_output_delay``, ``set_driving_cell`` and ``set_load`` lines with the chip's clocks and
+paths. The chip's clocks must keep the three domains asynchronous, or keep the crossing bounds where they share a
+source. For timing with the abstract, the Liberty views carry the block and the chip needs only its own side of each
+interface, against the budgets above.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset. Assertion acts at once, and the release is synchronized by two
+rising edges of the domain clock, so ``clk`` and ``apb_pclk`` must run while their resets are asserted. The minimum
+lengths are the specification's (section Clocks, resets and modes).
+
+=============== ===================== =========================================================================
+reset           minimum length        after the release
+=============== ===================== =========================================================================
+``rst_n``       16 ``clk`` cycles     the readies load 1 at the third ``clk`` edge, the first fill, eviction or
+                                      fetch is accepted at the fourth
+``apb_presetn`` 4 ``apb_pclk`` cycles ``apb_pready`` loads 1 at the third ``apb_pclk`` edge, and a transfer with
+                                      its setup phase there completes at the next
+``jtag_trst_n`` 40 ns (2 TCK          the TAP leaves Test-Logic-Reset with TMS from the third TCK edge, and no
+                periods), no TCK      TCK edge is needed during the reset
+                edge needed
+=============== ===================== =========================================================================
+
+At power-up all three resets are asserted together, ``jtag_trst_n`` among them, because its reset holds the BIST start
+level at 0 and so no power-up state of the TAP can start a run. They may be released in any order. What a reset of one
+domain alone does to traffic in flight is given in the interface specification (section Requests on one index or
+slot, and resets).
+
+Test
+----
+
+=============== ===================================================================================================
+signal          rule
+=============== ===================================================================================================
+``test_mode``   static: 1 in shift and capture, 0 in func and mbist. It changes only while ``rst_n``,
+                ``apb_presetn`` and ``jtag_trst_n`` are all asserted, because the reset select is an AND-OR of
+                kit cells that could pulse otherwise. While it is 1 each reset port drives its domain's resets
+                directly.
+``scan_en``     1 in shift only. It is also the test enable of every clock gate, so every gated clock runs while it
+                is high. It reaches the flops through a buffer tree in the block and has 50% of the mode's period.
+reset ports     held high while shifting, as in the scan-shift simulation. The 10 TAP flops with an asynchronous
+                reset are on the chains and take their reset from ``jtag_trst_n`` directly while ``test_mode``
+                is 1.
+clocks          in shift, ``clk``, ``apb_pclk`` and ``jtag_tck`` come from one tester edge at 100 MHz, so the
+                crossings of the chains between domains are timed through their lockup latches.
+=============== ===================================================================================================
+
+There are eight chains. Chain k runs from ``scan_in[k]`` through a share of the top's flops in the south half (chain 0
+also takes the APB flops and chain 7 the TAP flops), a lockup latch, segment k of every slice from ``u_slice0`` to
+``u_slice7``, and a share of the top's flops in the north half to ``scan_out[k]``. Every slice segment ends in a
+lockup latch at the slice's ``scan_out[k]`` (64 in the slices), and the top adds one before slice 0 on every chain and
+one where chains 0 and 7 change clock domain (10 at the top). The latches are ``DLLx1_ASAP7_75t_R``, transparent while
+the clock of the element before them is low. The six reset synchronizer flops are the only flops off the chains.
+
+====== ============ ============ ============ ======== ========== ========== ===============
+chain  top, south   each slice   top, north   flops    latches    inverted   shift cycles
+====== ============ ============ ============ ======== ========== ========== ===============
+0      509          264          230          2,851    2 + 8      yes        2,851
+1      505          264          229          2,846    1 + 8      no         2,846
+2      505          264          228          2,845    1 + 8      yes        2,845
+3      505          265          229          2,854    1 + 8      no         2,854
+4      505          264          229          2,846    1 + 8      no         2,846
+5      505          264          228          2,845    1 + 8      yes        2,845
+6      505          264          229          2,846    1 + 8      no         2,846
+7      507          265          229          2,856    2 + 8      no         2,855
+====== ============ ============ ============ ======== ========== ========== ===============
+
+The segment lengths are those of the scan stitch of the record run, and the totals, inversion and shift cycles are
+those of the project's own chain count and scan-shift simulation on its final netlists. The latch column counts the
+top's latches and then the slices' eight. Chains 0, 2 and 5 return their input inverted, because the scan flops shift
+from QN. Chain 7 takes one cycle fewer than its length, because ``u_tap.tdo_q`` on it captures on the falling edge.
+
+Memory BIST is started and read through the TAP. The instruction register has 4 bits and is set to IDCODE in
+Test-Logic-Reset. The data registers and the status layout are in the interface specification (section TAP
+instructions and data registers).
+
+============= ======== ======== =========================================================================
+instruction   code     DR bits  use
+============= ======== ======== =========================================================================
+IDCODE        4'b0001  32       captures 32'h1C0D0001
+MBIST_CTRL    4'b0100  1        start level, and a run starts when it rises, so write 0 and then 1
+MBIST_STATUS  4'b0101  21       busy, done, fail and the first failing macro, address, element, background
+BYPASS        4'b1111  1        also every other code
+============= ======== ======== =========================================================================
+
+A run takes 17,920 March commands after the drain, about 16.9 us at 943.4 ps (specification, section Memory BIST).
+While it runs, ``l2_fill_ready``, ``l2_evict_ready`` and ``fetch_ready`` are low, and no line is valid after it.
+
+Hand-off views
+--------------
+
+``make pdu_slice-handoff`` and ``make conduit_pdu-handoff`` write the views into ``handoff/`` of each level's build
+folder, with ``SHA256SUMS`` and the report of the read-back. The top's target builds the slice's first.
+
+====================================== ===============================================================================
+file (``<level>`` is the block name)   content
+====================================== ===============================================================================
+``<level>.gds``                        layout streamed by KLayout, with ``pdu_slice`` inside the top and empty SRAM
+                                       cells
+``<level>.lef``                        abstract with outline, signal and supply pins and obstructions
+``<level>.v``                          final netlist with fill, decap and tap cells, in which the top instantiates
+                                       ``pdu_slice`` and the slice the two SRAM cells
+``<level>_<corner>.lib``               timing model of the block, written with the func constraints
+``<level>_<corner>.spef``              extracted wires of the level's own nets, from the final database
+``<level>_<mode>.sdc``                 constraints of each mode, as above
+``<level>_check.rpt``                  the read-back below, line by line
+====================================== ===============================================================================
+
+=========== ================================== ===============================================================
+corner      library                            use
+=========== ================================== ===============================================================
+slow        SS, 0.63 V, 100 C                  setup, the specification's corner
+fast        FF, 0.77 V, 0 C                    hold
+typical     TT, 0.70 V, 25 C                   typical figures
+=========== ================================== ===============================================================
+
+Each corner's Liberty and SPEF are written in one session from the final database. The kit has one extraction rule
+set, with no corner variants, so the three SPEF files come from the same rules. Every net has the same total
+capacitance in all three, and up to a few hundred lines differ only in how a few nets' capacitance is spread over
+their nodes, which is the extractor's variation between sessions and not a corner effect.
+
+The hand-off target reads every view back in the router as an integrator would: the GDS in KLayout against the
+abstract, and then at each corner in each mode the LEF and Liberty of the level and of what it holds, the netlist
+linked, the corner's SPEF and the mode's constraints. It fails on a missing view, a LEF that does not parse, a cell
+without a master or timing model, a driver with loads and no wire, a constraint that stops or names nothing, and an
+unclocked register, unconstrained endpoint or port without a delay. A truncated LEF, a missing SPEF, a net taken out of
+a SPEF, a constraint naming a missing port and clock, and an unknown cell in the netlist were each seen to fail it.
+On the record run every check passes. Drivers without loads have no wire and are listed apart: 1,082 at the top (701
+full-adder carry outputs, one sum, and slice outputs that nothing reads: ``la_out`` of slice 0, ``carry_out`` of slice
+7 and 60 bits of ``bound_exit`` of slices 0 and 7) and one in the slice. ``apb_paddr[1:0]`` end no timing path.
+
+Worst slack of the read-back, in ps. The top is timed with the slices' views, so it does not see paths inside a slice.
+Func, capture and mbist give the same figures at both levels. Setup is the worst over flop, macro and port endpoints.
+At the top, the lockup latches that borrow (1 in func, 3 in shift) have zero slack at D and are timed on from Q.
+
+============ ======== ======================= ============== =============
+level        corner   setup, func to mbist    setup, shift   hold, every mode
+============ ======== ======================= ============== =============
+conduit_pdu  SS       +25.8                   +736.3         +14.8
+conduit_pdu  FF       +150.6                  +834.2         +5.6
+conduit_pdu  TT       +110.8                  +801.2         +10.3
+pdu_slice    SS       +0.5                    +1,449.6       +42.6
+pdu_slice    FF       +56.0                   +1,505.1       +17.1
+pdu_slice    TT       +37.3                   +1,486.4       +26.6
+============ ======== ======================= ============== =============
+
+These are the views' own figures and not sign-off figures. Sign-off times the levels with its own extraction and gave
+the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-3), where the read-back finds +0.5 ps at ``la_out[38]``
+against its 84% output budget. The difference was not traced.
+
+Estimates and open items
+------------------------
+
+- The SRAMs have typical-only timing views, which serve every corner with a derate of 10%. Every figure that involves
+  their arcs, the slice at SS and FF among them, is an estimate.
+- The kit gives the SRAMs as abstracts. Their cells in the GDS hold no shapes, and the chip's layout checks must
+  take the real macros.
+- The Liberty views are written with the func constraints alone. The writer leaves out path exceptions with
+  ``-through`` or ``-to``, so the views may be tighter than the block.
+- The LEF carries no antenna data for the pins, so the chip's antenna check does not see the block's gates and
+  diodes behind them.
+- The top is not signed off: sign-off run top-signoff-3 fails on clocks (the port-register spread above),
+  electrical (4 pins over the slew limit at SS, worst 0.439 ns against 0.32 ns) and levels. Flat timing across the
+  hierarchy misses by 29.8 ps at SS inside ``u_slice4``, which the slice's views do not show.
+- Power figures (slice 17.9 mW, the top's own logic 14.3 mW at the workload) are estimates.
+- Merging into a chip's constraints, the bumps' current and the package were not checked, since there is no chip.
