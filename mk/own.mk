@@ -108,8 +108,12 @@ $(OWN_BUILD)/$(1)/obj/V$(2): $(OWN_BUILD)/$(1)/models.v $(OWN)/own_cells.sv $(3)
 endef
 
 $(eval $(call netlist_bench,scan_shift,own_scan_shift_tb,$(OWN)/scan_shift_tb.sv tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v))
-$(eval $(call netlist_bench,bist_netlist,own_bist_tb,$(OWN)/bist_tb.sv $(OWN)/fault_rams.sv))
-$(eval $(call netlist_bench,tap_netlist,own_tap_tb,$(OWN)/tap_tb.sv $(OWN)/fault_rams.sv))
+
+# one bench for bist_netlist and tap_netlist, which picks its test by +test=bist or +test=tap, so that make signoff
+# builds the netlists once for both
+BIST_TAP_BENCH := $(OWN_BUILD)/bist_tap/obj/Vown_bist_tap_tb
+$(eval $(call netlist_bench,bist_tap,own_bist_tap_tb,$(OWN)/bist_tap_tb.sv $(OWN)/bist_tb.sv $(OWN)/tap_tb.sv \
+  $(OWN)/fault_rams.sv))
 
 # chain trace of the slice alone and of the whole block
 own-chains:
@@ -133,11 +137,18 @@ own-scan_shift: own-chains $(OWN_BUILD)/scan_shift/obj/Vown_scan_shift_tb
 	  --top-netlist $(call final_netlist,conduit_pdu) --slice-netlist $(call final_netlist,pdu_slice) \
 	  --out $(OWN_BUILD)/scan_shift.rpt
 
+# A bench that fails to build must leave no report of an earlier run, so each check removes its own first.
+.PHONY: stale-bist_netlist stale-tap_netlist
+stale-bist_netlist stale-tap_netlist: stale-%:
+	@rm -f $(OWN_BUILD)/$*.rpt
+
 # memory test through the TAP on the final netlists: good macros, then one faulty macro a run, each against its
 # expected first-failure record
-own-bist_netlist: $(OWN_BUILD)/bist_netlist/obj/Vown_bist_tb $(OWN)/bist_runs.py $(OWN)/bist_faults.txt
-	@rm -f $(OWN_BUILD)/bist_netlist.rpt $(OWN_BUILD)/bist_netlist/logs/*.log
-	-@$(PYTHON) $(OWN)/bist_runs.py --bench $< --runs $(OWN)/bist_faults.txt --logs $(OWN_BUILD)/bist_netlist/logs \
+BIST_FAULTS := tests/cases/bist_faults.txt
+
+own-bist_netlist: stale-bist_netlist $(BIST_TAP_BENCH) $(OWN)/bist_runs.py $(BIST_FAULTS)
+	@rm -f $(OWN_BUILD)/bist_netlist/logs/*.log
+	-@$(PYTHON) $(OWN)/bist_runs.py --bench $(BIST_TAP_BENCH) --runs $(BIST_FAULTS) --logs $(OWN_BUILD)/bist_netlist/logs \
 	  --jobs $(OWN_THREADS) --timeout 900 --out $(OWN_BUILD)/bist_netlist.rpt --table $(OWN_BUILD)/bist_netlist_table.rst
 	@grep -q ': PASS$$' $(OWN_BUILD)/bist_netlist.rpt
 
@@ -148,9 +159,9 @@ TAP_FAULT := +fault_path=u_slice6.u_marks +fault_kind=state +fault_address=165 +
   +fault_aggressor_bit=16 +fault_trigger=0 +expect_fail=1 +expect_macro=13 +expect_address=165 +expect_element=2 \
   +expect_background=5
 
-own-tap_netlist: $(OWN_BUILD)/tap_netlist/obj/Vown_tap_tb $(OWN)/tap_runs.py
-	@rm -f $(OWN_BUILD)/tap_netlist.rpt $(OWN_BUILD)/tap_netlist/logs/*.log
-	-@$(PYTHON) $(OWN)/tap_runs.py --bench $< --logs $(OWN_BUILD)/tap_netlist/logs --checks $(TAP_CHECKS) \
+own-tap_netlist: stale-tap_netlist $(BIST_TAP_BENCH) $(OWN)/tap_runs.py
+	@rm -f $(OWN_BUILD)/tap_netlist/logs/*.log
+	-@$(PYTHON) $(OWN)/tap_runs.py --bench $(BIST_TAP_BENCH) --logs $(OWN_BUILD)/tap_netlist/logs --checks $(TAP_CHECKS) \
 	  --jobs $(OWN_THREADS) --timeout 900 --out $(OWN_BUILD)/tap_netlist.rpt --table $(OWN_BUILD)/tap_netlist_table.rst \
 	  -- $(TAP_FAULT)
 	@grep -q ': PASS$$' $(OWN_BUILD)/tap_netlist.rpt

@@ -50,7 +50,7 @@ def read_runs(path):
 
 
 def arguments(run):
-    args = ["+verilator+rand+reset+2", "+verilator+seed+1"]
+    args = ["+test=bist", "+verilator+rand+reset+2", "+verilator+seed+1"]
     for field in FAULT_FIELDS:
         if run[field] != "-":
             args.append(f"+{PLUSARGS[field]}={run[field]}")

@@ -14,7 +14,7 @@ CHECK = re.compile(r"^TAP CHECK (\w+): (pass|FAIL), (\d+) errors in (\d+) compar
 def simulate(bench, arguments, log, timeout):
     with open(log, "w") as stream:
         try:
-            code = subprocess.run([bench, "+verilator+rand+reset+2", "+verilator+seed+1"] + arguments,
+            code = subprocess.run([bench, "+test=tap", "+verilator+rand+reset+2", "+verilator+seed+1"] + arguments,
                                   stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             code = "timeout"

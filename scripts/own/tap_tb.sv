@@ -1,10 +1,20 @@
 `timescale 1ns/1ps
 
-module own_tap_tb;
+module own_tap_test #(
+  parameter real CLK_NS = 0.9434,
+  parameter real TCK_NS = 20.0
+) (
+  input  bit   selected,
+  input  logic clk,
+  input  logic jtag_tck,
+  input  logic jtag_tdo,
+  output logic rst_n = 1'b1,
+  output logic apb_presetn = 1'b1,
+  output logic jtag_trst_n = 1'b1,
+  output logic jtag_tms = 1'b1,
+  output logic jtag_tdi = 1'b0
+);
 
-  localparam real CLK_NS = 0.9434;
-  localparam real APB_NS = 10.0;
-  localparam real TCK_NS = 20.0;
   localparam int MARCH_EDGES = 17931;
   localparam real TIMEOUT_NS = 200000.0;
 
@@ -19,56 +29,6 @@ module own_tap_tb;
     TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
   } tap_state;
-
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-  logic l2_fill_valid = 1'b0;
-  logic l2_fill_ready;
-  logic [511:0] l2_fill_data = '0;
-  logic [63:0] l2_fill_check = '0;
-  logic [7:0] l2_fill_index = '0;
-  logic [5:0] l2_fill_start = '0;
-  logic l2_evict_valid = 1'b0;
-  logic l2_evict_ready;
-  logic [7:0] l2_evict_index = '0;
-  logic l2_spill_valid;
-  logic l2_spill_ready = 1'b1;
-  logic [511:0] l2_spill_data;
-  logic [63:0] l2_spill_check;
-  logic [7:0] l2_spill_index;
-  logic fetch_valid = 1'b0;
-  logic fetch_ready;
-  logic [7:0] fetch_index = '0;
-  logic fetch_rsp_valid;
-  logic fetch_rsp_retry;
-  logic [511:0] fetch_rsp_bytes;
-  logic [255:0] fetch_rsp_marks;
-  logic [63:0] fetch_rsp_sel;
-  logic apb_pclk = 1'b0;
-  logic apb_presetn = 1'b1;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic jtag_tck = 1'b0;
-  logic jtag_trst_n = 1'b1;
-  logic jtag_tms = 1'b1;
-  logic jtag_tdi = 1'b0;
-  logic jtag_tdo;
-
-  conduit_pdu dut (.*);
-
-  always #(CLK_NS / 2) clk = ~clk;
-  always #(APB_NS / 2) apb_pclk = ~apb_pclk;
-  always #(TCK_NS / 2) jtag_tck = ~jtag_tck;
 
   // check bookkeeping
   string names[$] = '{"idcode_reset", "idcode_tms_reset", "ir_capture", "bypass", "tdo_edge", "tdo_idle",
@@ -298,6 +258,7 @@ module own_tap_tb;
     logic [31:0] idcode_plusarg;
     tap_state origin;
 
+    wait (selected);
     void'($value$plusargs("break=%s", broken));
     if ($value$plusargs("idcode=%h", idcode_plusarg))
       idcode_expected = idcode_plusarg;
