@@ -792,23 +792,53 @@ transition up                     a cell cannot go from 0 to 1 (stuck-open write
                                   path, slow pull-up)
 transition down                   a cell cannot go from 1 to 0 (stuck-open or slow      M3 (r0 after M2's w0)
                                   pull-down)
-inversion coupling, up or down    a transition of the aggressor inverts the victim      M1, M2 (aggressor at a
-                                                                                        lower address), M2, M3
-                                                                                        (higher)
-idempotent coupling, four kinds   a transition of the aggressor forces the victim to    M1, M2, M4 or M5
-                                  0 or 1                                                (lower), M2, M3 or M4
-                                                                                        (higher)
-state coupling, four kinds        the victim is forced while the aggressor holds a      M1 or M2 (lower), M1,
-                                  value                                                 M2 or M3 (higher)
+inversion coupling, two kinds     a write that takes the aggressor to 1 (rising) or     table below
+                                  to 0 (falling) inverts the victim
+idempotent coupling, four kinds   the same write sets the victim to 0 or to 1           table below
+state coupling, four kinds        while the aggressor holds its state (0 or 1), the     table below
+                                  victim takes the forced value and writes to the
+                                  victim are blocked
 ================================= ===================================================== =========================
+
+The element that first detects each coupling in background 0 is:
+
+====================================== =============== ===============
+coupling                               aggressor below aggressor above
+====================================== =============== ===============
+inversion, rising                      M1              M2
+inversion, falling                     M2              M3
+idempotent, rising sets 0              M4              M2
+idempotent, rising sets 1              M1              M3
+idempotent, falling sets 0             M2              M4
+idempotent, falling sets 1             M5              M3
+state, aggressor at 0 forces 0         M2              M2
+state, aggressor at 0 forces 1         M1              M1
+state, aggressor at 1 forces 0         M2              M2
+state, aggressor at 1 forces 1         M1              M3
+====================================== =============== ===============
+
+The elements of both tables hold only if the aggressor and the victim hold 0 when M0 of background 0 starts. A cell
+that powers up at 1 can move the first detection to M1, because M0 cannot write a victim with a transition-down fault
+to 0, and an aggressor above its victim falls in M0 after the victim has been written. The netlist memory test shows
+this in its run transition_down_power_up_1.
+
+The macro model of the RTL testbench reads the victim of a state coupling as the forced value while the aggressor
+holds its state, and keeps the value last written to the victim. Inside a word the two readings agree, because the
+aggressor can leave its state only in a write that also writes the victim. Between words they can differ, and the
+table above follows the blocked writes, which the netlist memory test models.
 
 Coupling between cells of different words is covered with background 0, since the up elements M1 and M2 sensitize the
 aggressors below a victim and the down elements M3 and M4 those above it. Cells of one word are written together, so
 with background 0 two bits of a word always hold equal values. Backgrounds 1 to 6 give every pair of bits in a word
 opposite values in at least one run (bit n-1 of their indices differs). They add the bridging faults between bits of a
 word (a wired AND or OR shows only when the two bits differ) and the state coupling faults inside a word in which the
-victim is forced to the aggressor's own value. Transition-triggered coupling inside a word is not fully covered,
-because the aggressor and victim always change in the same write.
+victim is forced to the aggressor's own value.
+
+Transition-triggered coupling inside a word is detected only where the M0 write of a background changes the
+aggressor to its trigger value but not the victim, and the coupling changes the victim. M1 of that background then
+reads the victim wrong. Every other write of the March complements the whole word, so the victim changes in the same
+write as the aggressor and takes the written value. The other transition-triggered couplings inside a word escape the
+March.
 
 Test access port
 ----------------
