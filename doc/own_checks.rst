@@ -45,7 +45,7 @@ Checks
    * - ``bist_netlist``
      - Both final netlists in a netlist simulation, with macro models that take one injected fault, the memory
        test started and read through the TAP, once with good macros and once for each fault of
-       ``scripts/own/bist_faults.txt``
+       ``tests/cases/bist_faults.txt``
      - Good macros pass. Each fault run gives the first-failure record (macro, address, element, background)
        listed for it, or passes where none is listed, and is done at the same TAP poll as the good run.
      - A record, busy or done differs, the fault sits in no macro or in more than one, or a run is not done
@@ -81,13 +81,15 @@ Checks
 Memory test faults
 ------------------
 
-``bist_netlist`` builds the bench once and runs it for each line of ``scripts/own/bist_faults.txt``, four runs at a
-time. A line names the faulty macro instance, the fault, and the expected first-failure record, taken for each row of
-the fault list of the specification's Memory BIST section from the element that the table gives for that fault and
-aggressor position. The list covers every row with the aggressor below and above the victim, bridges between bits of
-one word that each background from 1 to 6 is the first to separate, and state couplings inside a word. Every one of
-the 16 macros fails in at least one run, and each read element from M1 to M5 is the first to detect at least one
-fault, so that a read element that no longer reads is seen.
+``bist_netlist`` and ``tap_netlist`` share one netlist bench, ``own_bist_tap_tb``, which holds both tests and runs the
+one that ``+test=bist`` or ``+test=tap`` names. It is built once from both final netlists, and a bench that fails to
+build leaves neither check a report. ``bist_netlist`` runs it for each line of ``tests/cases/bist_faults.txt``, four
+runs at a time. A line names the faulty macro instance, the fault, and the expected first-failure record, taken for
+each row of the fault list of the specification's Memory BIST section from the element that its tables give for that
+fault and aggressor position. The list covers every row with the aggressor below and above the victim, bridges between
+bits of one word that each background from 1 to 6 is the first to separate, and state couplings inside a word. Every
+one of the 16 macros fails in at least one run, and each read element from M1 to M5 is the first to detect at least
+one fault, so that a read element that no longer reads is seen.
 
 The faulty macro powers up with every cell at 0 (``+fault_power_up`` sets it), so that the first element to detect
 a fault does not rest on the power-up state. Good macros power up at random.
@@ -99,8 +101,8 @@ stuck        the victim bit is written and read as the fault value
 transition   the victim bit cannot change to the fault value (1 up, 0 down)
 inversion    a write that changes the aggressor bit to the trigger value (1 rising, 0 falling) inverts the victim bit
 idempotent   the same write sets the victim bit to the fault value
-state        while the aggressor bit holds the trigger value the victim bit holds the fault value, whatever is
-             written to it
+state        while the aggressor bit holds the trigger value the victim bit holds the fault value, and writes to
+             it are blocked (the fault list's definition, not the RTL testbench's read model)
 bridge_and   two bits of one word both take the AND of the values written to them
 bridge_or    the same with OR
 ============ =====================================================================================================
@@ -165,16 +167,14 @@ reports, not the timing of either, which ``flat_timing`` and the sign-off run co
 The skew in ``clock_figures`` is the timer's, which takes the clock pins of clock gates as capture points too, so
 it can be larger than the skew between registers.
 
-The expected records assume cells at 0 when the first March starts, as the specification's fault table does. A victim
-that powers up at 1 moves the first detection of a transition-down fault to M1, which the run
-``transition_down_power_up_1`` shows. An aggressor above its victim that powers up at 1 moves three couplings to M1 in
-the same way: inversion on a falling aggressor, idempotent with a falling aggressor setting 1, and state forcing 1
-while the aggressor holds 1.
+The expected records assume the power-up condition of the specification's fault list, cells at 0 when M0 of
+background 0 starts. The run ``transition_down_power_up_1`` shows a victim that powers up at 1 found in M1 instead.
+No coupling run powers up at 1, which would move three couplings with the aggressor above to M1 (inversion on a
+falling aggressor, idempotent with a falling aggressor setting 1, and state forcing 1 while the aggressor holds 1).
 
-Transition-triggered coupling inside a word is not fully covered. Only the first write of a background (M0) changes
-some bits of a word and not others. A coupling whose aggressor changes there while its victim does not, and whose
-effect changes the victim, is found in M1 of that background (run ``idempotent_up_1_in_word``). Every other coupling
-inside a word escapes, and the run ``inversion_up_in_word`` passes with the fault in place.
+Transition-triggered coupling inside a word is found only where the fault list says, after an M0 write that changes
+the aggressor but not the victim (run ``idempotent_up_1_in_word``). Every other such coupling escapes, and the run
+``inversion_up_in_word`` passes with the fault in place.
 
 Each fault sits at one cell of one macro for a run. The faults are models of cell behaviour, not of the macro's
 periphery (address decoder, sense amplifier or write driver), which the list does not cover.

@@ -3,17 +3,21 @@ Memory test on the final netlists (bist_netlist)
 
 The memory test ran through the TAP on the final netlists of the record run at commit bb339e7 (top-13 with the
 slice's third sign-off run, each level's ``layout/final.v`` as the sign-off run wrote it), with the faulty-macro
-models of ``scripts/own/fault_rams.sv``. One build of the netlist bench took 646 s at four threads. Each run of the
-March (17,920 commands after the drain, 18.4 us simulated) took 0.6 to 1.7 s, and the 37 runs took 8 s, four
-at a time. ``make own-bist_netlist`` regenerates the result. The table below is the file
-``build/own/bist_netlist_table.rst``, which ``scripts/own/bist_runs.py`` writes from the run list
-``scripts/own/bist_faults.txt`` and the logs of the runs, copied here unchanged.
+models of ``scripts/own/fault_rams.sv``. The bench of commit 473686d holds this test and the TAP test of
+``tap_netlist`` (``+test=bist`` selects this one), so the final netlists are built once for both checks. That build
+took 663 s at four threads, against 646 s and 634 s for the two separate benches before. Each run of the March
+(17,920 commands after the drain, 18.4 us simulated) took about 1 s, and the 37 runs took 11 s, four at a time.
+``make own-bist_netlist`` regenerates the result. The table below is the file ``build/own/bist_netlist_table.rst``,
+which ``scripts/own/bist_runs.py`` writes from the run list ``tests/cases/bist_faults.txt`` and the logs of the runs,
+copied here unchanged. It is the same, line for line, as the table of the separate bench.
 
 A record is the macro, address, element and background of the first failing read, as MBIST_STATUS gives them. The
-expected records follow the fault list of the specification's Memory BIST section, with the element that the list
-gives for each kind and aggressor position, and with the faulty macro's cells at 0 when the first March starts. The
-good run ends with fail at 0 and a record of 0, and every fault run is done at the same TAP poll as the good run
-(18.39 us after the start of simulation). The last line of the report is ``bist_netlist: PASS``.
+expected records follow the fault list of the specification's Memory BIST section, with the element that its tables
+give for each fault and aggressor position, and with the faulty macro's cells at 0 when M0 of background 0 starts,
+as the list requires. A state coupling forces the victim and blocks writes to it while the aggressor holds its
+state, as the list defines it. The good run ends with fail at 0 and a record of 0, and every fault run is done at
+the same TAP poll as the good run (18.39 us after the start of simulation). The last line of the report is
+``bist_netlist: PASS``.
 
 ==========================  ===========================  =====  ==========  ==========  ==============  ==============  =======
 Run                         Fault                        Macro  Victim      Aggressor   Expected        Recorded        Verdict
@@ -66,25 +70,26 @@ would therefore leave at least one run without its record. The six bridges are e
 that first gives their two bits opposite values (bits 0 and 63 in background 1, up to bits 31 and 63 in background
 6).
 
-Three runs lie outside the fault table or at its edge:
+Three runs test the limits that the fault list states:
 
 - ``transition_down_power_up_1`` powers the faulty macro up with every cell at 1. M0 then cannot write the victim to
-  0, and M1 finds it, not M3 as the table gives for a victim that starts at 0.
-- ``inversion_up_in_word`` is a transition-triggered coupling inside a word, which the specification lists as not
-  fully covered. Bit 0 of the word never changes in a write that leaves bit 1 unchanged, so the March passes with
-  the fault in place, as predicted.
+  0, and M1 finds it, not M3 as the table gives when the cells start at 0.
+- ``inversion_up_in_word`` is a transition-triggered coupling inside a word. Bit 0 is 0 in every background, so no M0
+  write takes it to 1, and the March passes with the fault in place, as the list predicts.
 - ``idempotent_up_1_in_word`` is of the same class and is found. M0 of background 1 changes bit 1 from 0 to 1 and
   leaves bit 0 at 0, so the coupling sets bit 0 and the first read of M1 in background 1 finds it.
 
-The check was seen to fail. In a copy of the run list, the expected element of ``transition_down`` was set to M2,
-that of ``idempotent_down_1_below`` to M4, and ``inversion_up_in_word`` was given a record. The same bench then gave:
+The check was seen to fail. In a copy of the run list, the expected element of ``transition_down`` was set to M2
+and that of ``idempotent_down_1_below`` to M4. The shared bench then gave (``make own-bist_netlist BIST_FAULTS=copy``):
 
 ::
 
    transition_down FAIL: bench did not pass; record differs: expected 12, 255, M2, 0, recorded 12, 255, M3, 0
    idempotent_down_1_below FAIL: bench did not pass; record differs: expected 10, 31, M4, 0, recorded 10, 31, M5, 0
-   inversion_up_in_word FAIL: bench did not pass; record differs: expected 4, 17, M1, 0, recorded none
-   bist_netlist: FAIL: 3 of 37 runs (transition_down, idempotent_down_1_below, inversion_up_in_word)
+   bist_netlist: FAIL: 2 of 37 runs (transition_down, idempotent_down_1_below)
+
+The shared bench without ``+test`` or with an unknown name stops with an error, and a bench that fails to build
+leaves neither check a report, so both fail.
 
 A run list whose instance names a slice that does not exist, or whose expected macro is not the instance's number,
 is refused before any run.
@@ -92,4 +97,6 @@ is refused before any run.
 Not checked: the netlist simulation has no delays, so the March's timing at 1.06 GHz rests on the sign-off run's
 mbist mode. The faults are cell faults, one cell or cell pair per run in one macro. Faults of the macros' address
 decoders, sense amplifiers and write drivers, and faults in two macros at once, are not modelled. The faulty macro
-powers up at 0 in every run but one, and the good macros power up at random from one seed.
+powers up at 0 in every run but one, and the good macros power up at random from one seed. State couplings between
+words are run with blocked writes alone, not with the read model of the RTL testbench, which the fault list
+says can differ there.

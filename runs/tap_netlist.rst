@@ -5,9 +5,11 @@ The TAP was driven through its pins alone (TCK at 20 ns, TMS and TDI changed on 
 rising one) on the final netlists of the record run at commit bb339e7 (top-13 with the slice's third sign-off run,
 each level's ``layout/final.v`` as the sign-off run wrote it), with the core clock running and the macro models of
 ``scripts/own/fault_rams.sv``. Macro 13 carries a state coupling (address 165, bit 0 forced to 0 while bit 16 holds
-0) whose first-failure record has no field at 0, so that MBIST_STATUS shows every field in its place. One build of
-the bench took 634 s at four threads, and each run of 80 us simulated took 2.6 to 3.7 s. ``make own-tap_netlist``
-regenerates the result. The table below is the file ``build/own/tap_netlist_table.rst``, which
+0) whose first-failure record has no field at 0, so that MBIST_STATUS shows every field in its place. The bench is
+the one that ``bist_netlist`` builds (commit 473686d, ``+test=tap`` selects this test), whose build took 663 s at
+four threads, against 634 s for the separate TAP bench before. A run of 80 us simulated took 4.4 s alone, and the ten
+runs took 15 s, four at a time. ``make own-tap_netlist`` regenerates the result, and its table is the same, line for
+line, as the separate bench's. The table below is the file ``build/own/tap_netlist_table.rst``, which
 ``scripts/own/tap_runs.py`` writes from the logs, copied here unchanged.
 
 The bench runs once as it stands and then once for each check with that check's expected value made wrong
@@ -53,7 +55,8 @@ reaches Shift-DR only if the controller stays in Test-Logic-Reset for exactly th
 (0010100 rejects a hold of one edge or none, 000100 a hold of three).
 
 The check was seen to fail: the column "With a wrong expected value" gives the errors of each check in its own
-wrong-value run. A wrong expected IDCODE by plusarg (``+idcode=1C0D0003``) failed ``idcode_reset``,
+wrong-value run. With the shared bench, a wrong expected element for the faulty macro (``TAP_FAULT`` with
+``+expect_element=3``) failed ``mbist_status`` and ``mbist_ctrl`` in every run and ended in ``tap_netlist: FAIL``. A wrong expected IDCODE by plusarg (``+idcode=1C0D0003``) failed ``idcode_reset``,
 ``idcode_tms_reset`` and ``trst_mid_shift``, the three checks that read IDCODE, and passed the rest:
 
 ::
