@@ -1,7 +1,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform_dir/lib/NLDM
 
-# slow is the sign-off corner (SS, 0.63 V, 100 C), fast the hold corner (FF, 0.77 V, 25 C);
+# slow is the sign-off corner (SS, 0.63 V, 100 C), fast the hold corner (FF, 0.77 V, 0 C);
 # a session that writes timing views loads one of them alone
 if {![info exists corner_process]} {
   set corner_process {slow SS fast FF}
