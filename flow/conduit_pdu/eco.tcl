@@ -7,79 +7,163 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_cell_limits
-extract_wires $build_dir/8_eco_before.spef
-
-# A repair round on extracted wires. The cells that stand stay locked while the new ones are
-# legalized, and every net whose pins changed is routed again.
 set design [ord::get_db_block]
-set before [dict create]
-foreach inst [$design getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-foreach inst [$design getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-
-# Slew on extracted wires: a repeater halfway between the driver and each load pin over the limit. The long nets
-# that break it run between the strips and the slices, where the placement estimate fell short of the route.
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set repeaters 0
-foreach line [split $slew_report \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
+file mkdir $build_dir/reports
+
+# Each round locks the cells that stand while new ones are legalized, and routes again every net whose pins changed.
+proc open_round {} {
+  global design masters
+  set masters [dict create]
+  foreach inst [$design getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    continue
+  remove_fillers
+  foreach inst [$design getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
-  lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
-  set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $slew_repeater -load_pins $pin -location $location \
-    -buffer_name slew_repeater_$repeaters -net_name slew_repeater_net_$repeaters
-  incr repeaters
+  global_route -start_incremental
 }
-puts "eco: $repeaters slew repeaters"
 
-repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
-detailed_placement
-
-set changed {}
-foreach inst [$design getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
+proc close_round {round} {
+  global design masters fill_cells build_dir
+  detailed_placement
+  set changed {}
+  foreach inst [$design getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "eco: round $round routes [dict size $changed] nets again"
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/reports/8_eco_drc_$round.rpt
 }
-puts "eco: [dict size $changed] nets routed again"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt
+
+# Loads over the slew limit on extracted wires, taken before an incremental route puts its estimates on the nets
+# that it takes up. scan_en is held by case analysis, under which the timer gives its tree no slew, so it is lifted
+# for the report.
+proc slew_report {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  return $report
+}
+
+# One repeater for the loads over the limit on each net, halfway between the driver and their centre.
+proc slew_repeaters {report round} {
+  global design dbu slew_repeater
+  set loads [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set count 0
+  dict for {net names} $loads {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {$driver ne ""} {
+      lassign [[$design findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+    } else {
+      set port [get_ports -quiet -of_objects [get_nets $net] -filter "direction == input"]
+      if {$port eq ""} {
+        continue
+      }
+      set box [[$design findBTerm [get_full_name $port]] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      lassign [[$design findITerm $name] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($sum_x / [llength $names] + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($sum_y / [llength $names] + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_repeater -load_pins [get_pins $names] -location [list $x $y] \
+      -buffer_name slew_repeater_${round}_$count -net_name slew_repeater_net_${round}_$count
+    incr count
+  }
+  puts "eco: round $round puts in $count slew repeaters"
+  return $count
+}
+
+# A buffer or inverter that drives a load over the slew limit becomes an x8 of its kind, in place; other drivers get a
+# repeater. Sizing moves no net, where a new repeater would have the incremental route take up its neighbours again.
+proc size_drivers {report round} {
+  global design
+  set sized 0
+  set others {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set master ""
+    if {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+    }
+    if {[regexp {^(INV|BUF)x[0-9p]+f?_ASAP7_75t_(L|SL|R)$} $master -> kind flavor]} {
+      set stronger [expr {$kind eq "INV" ? "INVx8_ASAP7_75t_$flavor" : "BUFx8_ASAP7_75t_$flavor"}]
+      if {$master ne $stronger && [replace_cell [get_full_name $cell] $stronger]} {
+        [$design findInst [get_full_name $cell]] setPlacementStatus PLACED
+        incr sized
+        continue
+      }
+    }
+    append others $line \n
+  }
+  puts "eco: round $round sizes $sized drivers"
+  return [expr {$sized + [slew_repeaters $others $round]}]
+}
+
+# round 1: timing on extracted wires, and the loads over the slew limit
+extract_wires $build_dir/8_eco_before.spef
+set slew_report [slew_report]
+open_round
+repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
+slew_repeaters $slew_report 1
+close_round 1
+
+# Round 2: the slew limit again on the wires of round 1. Its incremental route also moves nets that nothing
+# changed, and one such detour took a clock gate's enable from under the limit to 0.42 ns.
+extract_wires $build_dir/8_eco_round1.spef
+set slew_report [slew_report]
+if {[string match *VIOLATED* $slew_report]} {
+  open_round
+  size_drivers $slew_report 2
+  close_round 2
+}
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -22,8 +22,12 @@ if {$::env(SCAN) == 1} {
   global_placement -timing_driven -routability_driven -incremental -density $place_density
 }
 
-# every port that switches meets a buffer, not logic
+# Every port that switches meets a buffer, not logic. The kept reset selects would refuse one on the reset ports
+# (RSZ-0085), so they are free while the buffers go in.
+set reset_selects [get_cells {*reset_sync.u_reset_select *reset_sync.u_test_mode_inverter}]
+unset_dont_touch $reset_selects
 buffer_ports
+set_dont_touch $reset_selects
 estimate_parasitics -placement
 repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement

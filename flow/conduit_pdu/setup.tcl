@@ -60,9 +60,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 0
-# At global route, hold repair aims just under zero. At zero the repair also pads every end that meets narrowly,
-# 2,266 buffers on the estimated wires of top-14, and the ECO on extracted wires pads the fewer that still need it.
-set route_hold_margin -0.1
 set eco_hold_margin 0
 set slew_repeater BUFx6f_ASAP7_75t_L
 # setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route
