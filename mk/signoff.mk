@@ -30,14 +30,18 @@ ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
 	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --early $(BUILD)/pdu_slice/4_place.def --out $(BUILD)/signoff/early_pdu_slice
 	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --early $(BUILD)/conduit_pdu/synth/synth.v --out $(BUILD)/signoff/early_conduit_pdu
 
-# whole sign-off, slice first because the top reads its run
-signoff-pdu_slice: flow-gds
+# Whole sign-off, slice first because the top reads its run. The slice's run goes beside the top's flow, and the
+# own checks read both runs' netlists and parasitics.
+signoff-pdu_slice: $(BUILD)/pdu_slice/pdu_slice.gds
 	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --out $(BUILD)/signoff/pdu_slice
 
-signoff-conduit_pdu: flow-gds signoff-pdu_slice
+signoff-conduit_pdu: flow-gds
 	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --out $(BUILD)/signoff/conduit_pdu
 
-signoff: signoff-pdu_slice signoff-conduit_pdu own-checks
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-pdu_slice flow-gds
+	$(MAKE) --no-print-directory signoff-conduit_pdu
+	$(MAKE) --no-print-directory own-checks
 
 # the top's bump feed points follow its power grid
 .PHONY: bumps
