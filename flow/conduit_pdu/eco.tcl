@@ -115,7 +115,7 @@ proc slew_repeaters {report round} {
 
 # A buffer or inverter that drives a load over the slew limit becomes an x8 of its kind, in place; other drivers get a
 # repeater. Sizing moves no net, where a new repeater would have the incremental route take up its neighbours again.
-proc size_drivers {report round} {
+proc size_drivers {report round {repeaters 1}} {
   global design
   set sized 0
   set others {}
@@ -144,6 +144,9 @@ proc size_drivers {report round} {
     append others $line \n
   }
   puts "eco: round $round sizes $sized drivers"
+  if {!$repeaters} {
+    return $sized
+  }
   return [expr {$sized + [slew_repeaters $others $round]}]
 }
 
@@ -163,6 +166,15 @@ if {[string match *VIOLATED* $slew_report]} {
   open_round
   size_drivers $slew_report 2
   close_round 2
+}
+
+# round 3: drivers sized alone, on what round 2 left
+extract_wires $build_dir/8_eco_round2.spef
+set slew_report [slew_report]
+if {[string match *VIOLATED* $slew_report]} {
+  open_round
+  size_drivers $slew_report 3 0
+  close_round 3
 }
 check_placement
 check_power_grid -net VDD
