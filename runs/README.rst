@@ -20,4 +20,8 @@ record                                       runs                          subje
 `top-signoff-2.rst <top-signoff-2.rst>`_     top-signoff-2, top-12, top-13 slew on the scan-enable leaves
 `top-signoff-3.rst <top-signoff-3.rst>`_     top-signoff-3                 the top's third sign-off and own checks
 `rtl-freeze.rst <rtl-freeze.rst>`_                                         the RTL freeze and both outlines
+`flat-timing.rst <flat-timing.rst>`_         flat-1, flat-2                the flat-timing gap inside slice 4
+`top-14.rst <top-14.rst>`_                   top-14 to top-19              port skew, slew and hold buffers
+`bist_netlist.rst <bist_netlist.rst>`_       bist_netlist                  March C- with the fault list, netlists
+`tap_netlist.rst <tap_netlist.rst>`_         tap_netlist                   the TAP through its pins, netlists
 ============================================ ============================= ========================================

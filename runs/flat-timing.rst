@@ -49,18 +49,18 @@ Fixes
 
 flat-2 (the same netlists and parasitics, open timer, all four modes at SS and FF):
 
-====== ====== ================== ============
-mode   corner setup WNS (ps)     hold WNS (ps)
-====== ====== ================== ============
-func   SS     0.00               15.05
-func   FF     0.00               5.54
-shift  SS     0.00               23.11
-shift  FF     0.00               5.23
-capture SS    0.00               15.05
-capture FF    0.00               5.54
-mbist  SS     0.00               15.05
-mbist  FF     0.00               5.54
-====== ====== ================== ============
+======= ====== ================== =============
+mode    corner setup WNS (ps)     hold WNS (ps)
+======= ====== ================== =============
+func    SS     0.00               15.05
+func    FF     0.00               5.54
+shift   SS     0.00               23.11
+shift   FF     0.00               5.23
+capture SS     0.00               15.05
+capture FF     0.00               5.54
+mbist   SS     0.00               15.05
+mbist   FF     0.00               5.54
+======= ====== ================== =============
 
 The setup figure of 0.00 is the lockup latch scan_lockup_9, which borrows from the TAP's negative edge as the
 sign-off run also reports it. Among flip-flops the worst setup slack in func at SS is 38.3 ps, at

@@ -18,9 +18,19 @@ top-8,2026-12-24,conduit_pdu,clock tree,-150.7,-15235,,,,,module fences for the 
 top-9,2026-12-24,conduit_pdu,global route,-108.5,-681.6,,20000,,,fences held during placement only: load-splitting buffers crowd the vertical channels
 top-10,2026-12-24,conduit_pdu,global route,0.0,0,+2.8,286,,,top-5 routed with a 10% reserve: 348 gcell edges over the reduced capacity and all with free tracks
 top-11,2026-12-24,conduit_pdu,eco (GDS),0.0,0,+7.5,0,0,42449,top-5 routed with no reserve: no overflow; detailed route and ECO route without violations; 7733 hold buffers
-top-signoff-1,2026-12-24,conduit_pdu,sign-off,0.0,0,+6.8,0,0,4741,SIGNOFF FAIL on the top-11 layout: 24 checks pass (slack in all modes, DRC, LVS, IR); crossings, electrical, equiv, rtl, levels and record fail
+top-signoff-1,2026-12-24,conduit_pdu,sign-off,0.0,0,+6.8,0,0,4741,"SIGNOFF FAIL on the top-11 layout: 24 checks pass (slack in all modes, DRC, LVS, IR); crossings, electrical, equiv, rtl, levels and record fail"
 slice-signoff-3,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,SIGNOFF PASS: 28 checks pass; mutants 100% of 30 and 95% of 20; coverage 100% of lines and branches
 top-12,2026-12-24,conduit_pdu,eco (GDS),-17.5,-105.2,+2.6,0,0,,reset selects of kit cells; chains keep synchronizer pairs; case-analysis nets repaired; 15 ps setup in hand; the detailed route moved paths by up to 45 ps
 top-13,2026-12-24,conduit_pdu,eco (GDS),0.0,0,+6.0,0,0,,cloned gates' test enables on the nearest scan_en leaf: 4 pins over the slew limit in the flow's check instead of 55
 top-signoff-2,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.5,0,0,4978,SIGNOFF FAIL on the top-12 layout: 27 checks pass; electrical (55 scan-enable pins over the slew limit) and levels fail
-top-signoff-3,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.5,0,0,4779,SIGNOFF FAIL on the top-13 layout: 26 checks pass; electrical (4 pins), clocks (port skew 50.1 ps) and levels fail; flat timing -29.8 ps
+top-signoff-3,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.5,0,0,4779,"SIGNOFF FAIL on the top-13 layout: 26 checks pass; electrical (4 pins), clocks (port skew 50.1 ps) and levels fail; flat timing -29.8 ps"
+flat-1,2026-12-24,flat,own check,-29.8,-1500,+5.5,,,,top-signoff-3 and slice-signoff-3 netlists in the router's timer: the same AO221 arc 33.2 ps in three slice copies and 47.2 to 50.4 ps in five
+flat-2,2026-12-24,flat,own check,0.0,0,+5.2,,,,the same netlists and parasitics in the open timer with the slice's derates: met in four modes at SS and FF; the u_slice4 path +96.9 ps as the slice alone
+top-14,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+7.2,0,0,43065,chains by clock net within each column; tree of x8 and x12 buffers; 20% slew margin in design repair: port registers -17/+16 ps; 4203 hold buffers
+top-15,2026-12-24,conduit_pdu,global route,,,,790,,,top-14 with a 15% global-route reserve: the middle channel overflows horizontally
+top-16,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+7.2,0,0,42972,hold at global route aimed at -0.1 ps: 2630 hold buffers; the ECO routed 1513 nets again; 2 enables over the slew limit
+top-17,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+7.2,0,0,42972,a second ECO round of repeaters on top-16; top-quick-1: 90 pins over the slew limit on the scan_en tree; port_buffers fails; slack met
+top-18,2026-12-24,conduit_pdu,eco (DEF),,,,0,0,43010,reset ports buffered; scan_en and test_mode case analysis lifted for the ECO's slew report; top-quick-2: 11 pins over; setup -91.8 ps
+top-19,2026-12-24,conduit_pdu,eco (DEF),,,,0,0,43089,hold padded at global route again; only scan_en lifted; top-quick-3: 1 pin over (0.385 ns); setup -98.9 ps on a scan path through a second-round repeater
+top-20,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+5.9,0,0,43089,second ECO round sizes drivers; top-quick-4: 2 pins over (0.341 ns); slack and port skew met; 4326 hold buffers
+top-21,2026-12-24,conduit_pdu,eco (DEF),-5.4,,+5.9,0,0,43089,repeaters a quarter of the way from the driver; top-quick-5: 3 pins over (0.687 ns); slack met; dropped
