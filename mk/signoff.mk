@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 LEVELS := pdu_slice conduit_pdu
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -33,10 +35,11 @@ ci-early: $(BUILD)/pdu_slice/4_place.odb $(BUILD)/conduit_pdu/synth/synth.v
 # Whole sign-off, slice first because the top reads its run. The slice's run goes beside the top's flow, and the
 # own checks read both runs' netlists and parasitics.
 signoff-pdu_slice: $(BUILD)/pdu_slice/pdu_slice.gds
-	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --out $(BUILD)/signoff/pdu_slice
+	$(SIGNOFF) run signoff/pdu_slice.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdu_slice
 
-signoff-conduit_pdu: flow-gds
-	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) --out $(BUILD)/signoff/conduit_pdu
+# the top is timed with the slice's view of each corner, the typical one included, which its flow does not read
+signoff-conduit_pdu: flow-gds $(foreach corner,slow fast typical,$(SLICE_VIEWS)/pdu_slice_$(corner).lib)
+	$(SIGNOFF) run signoff/conduit_pdu.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/conduit_pdu
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-pdu_slice flow-gds
