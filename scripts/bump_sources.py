@@ -4,7 +4,7 @@ import re
 import sys
 
 BUMP_PITCH = 50.0
-BUMP_OFFSET = {"VDD": 25.0, "VSS": 50.0}
+BUMP_OFFSET = {"VDD": 12.5, "VSS": 37.5}
 PAD = 16.0
 STEP = 2.0
 
