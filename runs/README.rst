@@ -24,4 +24,5 @@ record                                       runs                          subje
 `top-14.rst <top-14.rst>`_                   top-14 to top-19              port skew, slew and hold buffers
 `bist_netlist.rst <bist_netlist.rst>`_       bist_netlist                  March C- with the fault list, netlists
 `tap_netlist.rst <tap_netlist.rst>`_         tap_netlist                   the TAP through its pins, netlists
+`top-signoff-6.rst <top-signoff-6.rst>`_     top-signoff-4 to 6            the release runs and the IR drop
 ============================================ ============================= ========================================

@@ -34,3 +34,8 @@ top-18,2026-12-24,conduit_pdu,eco (DEF),,,,0,0,43010,reset ports buffered; scan_
 top-19,2026-12-24,conduit_pdu,eco (DEF),,,,0,0,43089,hold padded at global route again; only scan_en lifted; top-quick-3: 1 pin over (0.385 ns); setup -98.9 ps on a scan path through a second-round repeater
 top-20,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+5.9,0,0,43089,second ECO round sizes drivers; top-quick-4: 2 pins over (0.341 ns); slack and port skew met; 4326 hold buffers
 top-21,2026-12-24,conduit_pdu,eco (DEF),-5.4,,+5.9,0,0,43089,repeaters a quarter of the way from the driver; top-quick-5: 3 pins over (0.687 ns); slack met; dropped
+slice-signoff-4,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,"SIGNOFF PASS from make signoff on a clean clone of 8f181d1; the release run (--release) also passes"
+top-signoff-4,2026-12-24,conduit_pdu,sign-off,,,,0,0,,"stopped on the slice's typical view, which make signoff did not build; fixed in 0ecb98e"
+top-signoff-5,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL on the same build at 0ecb98e: 27 checks pass (slack, clocks with port skew 25.6 ps, levels, DRC, LVS); ir fails (VSS 2.93%, VDD 1.91%) with the slices' power counted for the first time; electrical open (2 pins)"
+top-signoff-6,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL at 9bf92ec with 25 bumps a rail, recorded: 27 checks pass; ir fails (VDD 2.63%, VSS 1.82%); electrical open (2 pins, 0.341 ns)"
+own-release,2026-12-24,both,own checks,,,,,,,"on the release netlists: all pass but ir_scaled (VDD 3.64% from top-signoff-6); flat timing met in every mode and corner, hold +5.7 ps"

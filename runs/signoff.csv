@@ -1,19 +1,19 @@
 name,figure,value
 conduit_pdu,bench_fill_to_marks_cycles,10
 conduit_pdu,bench_lines_per_cycle,1
-conduit_pdu,cell_area_um2,4778.65
+conduit_pdu,cell_area_um2,4628.22
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
 conduit_pdu,excepted_endpoints,2349
 conduit_pdu,exceptions,32
-conduit_pdu,hold_slack_ns,0.005536
+conduit_pdu,hold_slack_ns,0.005661
 conduit_pdu,max_delays_ns,62.8302
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,14.2676
+conduit_pdu,power_mw,158.081
 conduit_pdu,setup_slack_ns,0
 conduit_pdu,synth_cells,18715
-conduit_pdu,timed_endpoints,66454
-conduit_pdu,wire_length_um,591183
+conduit_pdu,timed_endpoints,66438
+conduit_pdu,wire_length_um,606011
 pdu_slice,bench_fill_to_marks_cycles,10
 pdu_slice,bench_lines_per_cycle,1
 pdu_slice,cell_area_um2,2047.97
