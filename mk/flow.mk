@@ -155,6 +155,9 @@ $(BUILD)/%/reports/check_floorplan.rpt: $(BUILD)/%/4_place.odb scripts/check_flo
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SLICE := $(BUILD)/pdu_slice/handoff
+# a block's constraints, one file for each mode at each corner
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(BUILD)/$(1)/constraints/$(1)_$(mode)_$(corner).sdc))
 handoff_below.pdu_slice :=
 handoff_below.conduit_pdu := pdu_slice-handoff
 
@@ -164,24 +167,26 @@ $(BUILD)/conduit_pdu/views/conduit_pdu_typical.lib: $(SLICE_VIEWS)/pdu_slice_typ
 define handoff_block
 $(BUILD)/$(1)/views/view_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
 
-$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/views/view_slow.spef \
-    $(BUILD)/$(1)/views/view_fast.spef scripts/handoff_sdc.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) \
-    constraints/$(1)/%.sdc $(sdc_files.$(1)) $(block_inputs.$(1))
+# constraints of one mode at one corner (the stem is MODE_CORNER), with the port budgets of that corner
+$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/8_eco.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/view_$(corner).spef) scripts/handoff_sdc.tcl \
+    flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) $(block_inputs.$(1))
 	@mkdir -p $$(@D)
-	HANDOFF_BLOCK=$(1) HANDOFF_SDC=$$@ BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/$$*.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+	HANDOFF_BLOCK=$(1) HANDOFF_SDC=$$@ HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) BLOCK_BUILD=$(BUILD)/$(1) \
+	FLOW_SDC=constraints/$(1)/$$(firstword $$(subst _, ,$$*)).sdc SLICE_VIEWS=$(SLICE_VIEWS) \
 	$(PNR) -exit scripts/handoff_sdc.tcl > $$(@D)/$$*.log 2>&1 || { tail -n 30 $$(@D)/$$*.log; exit 1; }
 
 .PHONY: $(1)-handoff $(1)-handoff-check
 $(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/8_eco.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/view_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc)
+    $(call HANDOFF_SDC,$(1))
 	rm -rf $(BUILD)/$(1)/handoff
 	mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/handoff/ && \
 	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
-	cp $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc) $(BUILD)/$(1)/handoff/
+	cp $(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/handoff/
 	cd $(BUILD)/$(1)/handoff && sha256sum * > SHA256SUMS
 	$$(MAKE) --no-print-directory $(1)-handoff-check
 

@@ -95,7 +95,9 @@ foreach corner $corners {
   need $handoff/${block}_$corner.spef
 }
 foreach mode $modes {
-  need $handoff/${block}_$mode.sdc
+  foreach corner $corners {
+    need $handoff/${block}_${mode}_$corner.sdc
+  }
 }
 
 # layout: the stream's top cell against the abstract
@@ -288,16 +290,24 @@ foreach finder $finders {
     return $found
   }]
 }
-set sdc_failed [catch {read_sdc $handoff/${block}_$mode.sdc} sdc_message]
+set sdc_file $handoff/${block}_${mode}_$corner.sdc
+set sdc_failed [catch {read_sdc $sdc_file} sdc_message]
 foreach finder $finders {
   rename $finder {}
   rename sdc_$finder $finder
 }
 verdict constraints [expr {!$sdc_failed && ![llength $empty_matches]}] \
-  "${block}_$mode.sdc [expr {$sdc_failed ? "stopped: $sdc_message" : "read"}], names matching nothing: [first $empty_matches]"
+  "[file tail $sdc_file] [expr {$sdc_failed ? "stopped: $sdc_message" : "read"}], names matching nothing: [first $empty_matches]"
 if {$sdc_failed} {
   finish
 }
+
+# A port delay against a reference register is timed from its early arrival by one timer and its late by another,
+# so the hand-off gives every budget against the clock edge.
+set stream [open $sdc_file]
+set referenced [regexp -all -line {^set_(?:input|output)_delay .*-reference_pin} [read $stream]]
+close $stream
+verdict budgets [expr {!$referenced}] "[file tail $sdc_file]: $referenced port delays against a reference register"
 
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay}
 set gaps {}
