@@ -39,3 +39,4 @@ top-signoff-4,2026-12-24,conduit_pdu,sign-off,,,,0,0,,"stopped on the slice's ty
 top-signoff-5,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL on the same build at 0ecb98e: 27 checks pass (slack, clocks with port skew 25.6 ps, levels, DRC, LVS); ir fails (VSS 2.93%, VDD 1.91%) with the slices' power counted for the first time; electrical open (2 pins)"
 top-signoff-6,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL at 9bf92ec with 25 bumps a rail, recorded: 27 checks pass; ir fails (VDD 2.63%, VSS 1.82%); electrical open (2 pins, 0.341 ns)"
 own-release,2026-12-24,both,own checks,,,,,,,"on the release netlists: all pass but ir_scaled (VDD 3.64% from top-signoff-6); flat timing met in every mode and corner, hold +5.7 ps"
+handoff-view,2026-12-24,pdu_slice,hand-off read-back,+22.5,0,+23.9,,,,"release slice views with each mode's constraints written at each corner and the budgets against the clock edge; the read-back had +0.5 and +17.1 with reference registers (sign-off +23.6 and +23.0); the top's read-back passes (+15.5, hold +5.9)"
