@@ -456,10 +456,23 @@ namespace eval scan_stitch {
     set north {}
     set apb {}
     set tap {}
+    # a synchronizer's second stage joins the half of its first stage, behind which the chain takes it
+    set first_stage_y [dict create]
     foreach element $all {
+      set name [dict get $element name]
+      if {[string match *sync_first* $name]} {
+        dict set first_stage_y [string map {sync_first sync_second} [lindex [split $name $] 0]] [dict get $element y]
+      }
+    }
+    foreach element $all {
+      set y [dict get $element y]
+      set base [lindex [split [dict get $element name] $] 0]
+      if {[dict exists $first_stage_y $base]} {
+        set y [dict get $first_stage_y $base]
+      }
       switch -- [dict get $element domain] {
         clk {
-          if {[dict get $element y] < $middle} {
+          if {$y < $middle} {
             lappend south $element
           } else {
             lappend north $element
