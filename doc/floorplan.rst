@@ -192,8 +192,14 @@ channel beside it, 58.9, for 288 south pins on M5 and M7 at 2 tracks or more (61
 Power grid
 ~~~~~~~~~~
 
-The top routes signals on M1 to M7 and carries its grid on M8 and M9. The bumps of each rail lie on a
-50 grid and the two rails are 25 apart: VDD at (25 + 50i, 25 + 50j), VSS at (50 + 50i, 50 + 50j).
+The top routes signals on M1 to M7 and carries its grid on M8 and M9. The bumps of each rail lie on a 50
+grid and the two rails are 25 apart: VDD at (12.5 + 50i, 12.5 + 50j) and VSS at (37.5 + 50i, 37.5 + 50j), 25
+of each over the die. Each bump is modelled as a 16 pad over the M9 straps of its rail beneath it
+(scripts/bump_sources.py, which writes the sign-off's feed points from the routed DEF).
+
+The grid is sized from the current it carries. The workload power is 158 mW with the eight slices (17.9 mW
+each), so each rail carries 251 mA, 10.0 mA a bump. The sign-off's sheet resistance is 0.40 ohm a square on
+M7 to M9 and 0.38 on M6, a V6 cut is 8.2 ohm. The top's share of the static drop is 1.9% (12.0 mV).
 
 =====  ===========================  ================================================================
 Layer  Shape                        Note
@@ -201,11 +207,55 @@ Layer  Shape                        Note
 M1/M2  0.018 rails                  the top's own rows
 M5     0.12 pairs every 5.4         top cells; cut around the slices
 M6     0.288 pairs every 5.4        top cells; cut around the slices
-M7     0.544 straps every 10        over the whole die; crosses the slices' M6 supply pins
-M8     1.6 straps every 10          VDD at 25 + 10n, VSS 5 further, so a strap of each rail runs
-                                    under every bump row
-M9     1.6 straps every 10          as M8, along the bump columns; supply pins of the top
+M7     0.544 straps every 10        over the strips and channels
+M7     0.544 pairs every 10         over each slice, 0.2 apart, VDD just west and VSS just east of the
+                                    slice's centre line; they cross every M6 supply pin of the slice
+M8     2.0 straps every 6           VDD at 3 + 6n, VSS at 6 + 6n, over the whole die
+M9     2.0 straps every 6           as M8, vertical; supply pins of the top
 =====  ===========================  ================================================================
+
+M8 and M9 take the widest strap that the rules allow (2.0) at the wide-metal spacing (1.0). The effective
+sheet resistance of one layer in its own direction is then 0.40 x 6 / 2.0 = 1.2 ohm a square, against 2.5
+for the earlier 1.6 straps every 10, and each bump pad covers two or three straps of its rail. The power
+analysis feeds each slice's current into every one of its 18 M6 supply pins at the slice's centre, 1.4 to
+1.8 mA a pin. The M6 pin has 1.32 ohm a micrometre, so the M7 pair stands at the centre line: 0.37 of M6
+costs 0.9 mV, where the nearest strap of the regular M7 grid, 2.9 away, cost 4.1 mV. The 3 by 2 via array
+at the crossing (1.4 ohm) then takes 2.3 mV, the largest single term.
+
+Split of the worst VDD drop, at the centre of u_slice0, from the sign-off's current report (top-signoff-6
+with the earlier grid, ir-grid-1 with this one). The first two terms are the report's branch currents times
+their resistances, the third is the rest of the drop:
+
+===========================================  ===================  ===================
+Term                                         earlier grid (VDD)   this grid (VDD)
+===========================================  ===================  ===================
+M6 pin, slice centre to the nearest M7       4.1 mV               0.9 mV
+V6 array onto the M7 strap                   1.4 mV               2.3 mV
+M7, M8, M9 and their vias up to the bumps    11.1 mV              2.2 mV
+worst drop                                   16.6 mV (2.63%)      5.4 mV (0.86%)
+===========================================  ===================  ===================
+
+Worst drop by region, VDD and VSS, in the same two runs:
+
+======================  ===============  ===============
+Region                  earlier grid     this grid
+======================  ===============  ===============
+u_slice0 (south-west)   2.63%, 0.91%     0.85%, 0.56%
+u_slice3 (south-east)   0.91%, 1.82%     0.58%, 0.86%
+u_slice4 (north-east)   0.80%, 1.72%     0.58%, 0.84%
+u_slice7 (north-west)   2.38%, 1.14%     0.86%, 0.57%
+south strip             2.52%, 1.47%     0.51%, 0.56%
+middle channel          2.02%, 0.81%     0.47%, 0.53%
+north strip             1.44%, 0.61%     0.64%, 0.41%
+======================  ===============  ===============
+
+In the earlier grid the M8 and M9 straps began 24 in from the core's west and south edges, so the column of
+VDD bumps at x = 12.5 fell on no strap and VDD had 20 bumps; the slice in the south-west corner (u_slice0)
+drew its current from bumps 26 to 75 away. VSS, with all 25, dropped 1.82%.
+
+The pairs over the slices take as many M7 tracks as the single straps every 5 did before: about 21 of the
+156 tracks in each 10, 13%. M8 and M9 carry no signals, so their width costs no routing; the M7 to M8 vias
+come every 6 along each M7 strap.
 
 The vias from M6 to M7 take a cut pitch of 0.34 by 0.08 and those from M8 to M9 one of 0.114, because the
 default arrays break the cut spacing of the kit's rules.

@@ -26,15 +26,27 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# the slices bring their supply on M6 straps, which the M7 straps cross
+# the slices bring their supply on M6 straps across their whole width; the pairs of M7 straps over
+# each slice cross all of them, with the VDD strap just west of the centre line and VSS just east
 set slice_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend slice_masters [[$inst getMaster] getName]
+    lappend slice_masters [$inst getMaster]
   }
 }
-define_pdn_grid -name slices -macro -cells [lsort -unique $slice_masters] -voltage_domains CORE -halo $slice_halo
+set slice_masters [lsort -unique $slice_masters]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_width [expr {double([[lindex $slice_masters 0] getWidth]) / $dbu}]
+set pair_pitch [dict get $slice_strap_m7 pitch]
+set pair_half [expr {([dict get $slice_strap_m7 width] + [dict get $slice_strap_m7 spacing]) / 2}]
+# a macro grid's offset counts from the slice's own edge to the first strap's centre
+set slice_strap_offset [expr {fmod($slice_width / 2 - $pair_half, $pair_pitch)}]
+
+define_pdn_grid -name slices -macro -cells [lmap master $slice_masters {$master getName}] \
+  -voltage_domains CORE -halo $slice_halo -starts_with POWER
+add_pdn_stripe -grid slices -layer M7 {*}[dict_options $slice_strap_m7] -offset $slice_strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -28,14 +28,20 @@ set slice_halo 1.08
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
-# power grid: rails, M5/M6 mesh for the top's own cells, M7 over everything,
-# M8 and M9 under the bumps (each rail on a 50 um grid, the two 25 um apart)
+# power grid: rails, M5/M6 mesh for the top's own cells, M7 over the strips and channels, pairs of M7
+# straps over each slice, M8 and M9 under the bumps (VDD bumps at 12.5 + 50n, VSS at 37.5 + 50n in both
+# axes). M8 and M9 take the widest strap that the rules allow, 2 um, at the wide-metal spacing of 1 um:
+# VDD centres at 3 + 6n and VSS at 6 + 6n (1.08, the core margin, past the offset), so every 16 um bump
+# pad covers two or three straps of its rail. doc/floorplan.rst derives the sizes.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 4.456 pitch 10.0 offset 2.5}
-set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 24.2}
-set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 24.2}
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 1.92}
+set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 1.92}
+# The power analysis feeds a slice's current into each of its M6 supply pins at the slice's centre, so a
+# VDD and a VSS strap on M7 stand either side of the centre line, and the others every 10 um from them.
+set slice_strap_m7 {width 0.544 spacing 0.2 pitch 10.0}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
