@@ -7,3 +7,13 @@ proc router_settings {} {
     source $::env(PNR_SETTINGS)
   }
 }
+
+# The flow's functional constraints hold scan_en and test_mode at 0, and nets under case analysis get no slew,
+# so design repair would leave the scan-enable and test nets unrepaired. Their case analysis is lifted while it
+# runs, and set back to the functional value after.
+proc repair_design_in_every_mode {ports args} {
+  set held [get_ports $ports]
+  unset_case_analysis $held
+  repair_design {*}$args
+  set_case_analysis 0 $held
+}

@@ -119,7 +119,7 @@ detailed_placement
 
 # the clones lengthen the test-enable nets, which case analysis would leave unbuffered
 estimate_parasitics -placement
-repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # every load of the core clock joins the tap of its column; the west end joins column 0

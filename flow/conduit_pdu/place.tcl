@@ -29,7 +29,7 @@ unset_dont_touch $reset_selects
 buffer_ports
 set_dont_touch $reset_selects
 estimate_parasitics -placement
-repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 improve_placement
 check_placement

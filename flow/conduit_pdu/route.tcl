@@ -16,7 +16,7 @@ file delete -force $build_dir/reports/6_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -57,6 +57,8 @@ set route_adjustment 0.0
 # Design repair keeps a fifth of each slew limit in hand: on routed wires, nets of 260 to 290 um between the
 # strips and the slices came out up to 37% over the placement estimate.
 set slew_margin 20
+# ports that the functional constraints hold, whose nets design repair still takes
+set test_ports {scan_en test_mode}
 set cap_margin 10
 
 # clock tree
