@@ -773,7 +773,9 @@ events by one edge.
 
 Result. A run completes whatever fails, and only a core reset abandons it. The first failing compare is recorded:
 macro (4 bits, the lowest failing macro if several fail on one compare), address (8), element (3) and background (3),
-all of the failing read command. Busy, done, fail and the record hold until the next start or a core reset.
+all of the failing read command. Busy, done, fail and the record hold until the next start or a core reset. A read
+command never writes the macro, so a cell that reads wrong at the end of a run still holds that value when the next
+run starts.
 
 Fault list. The reference documents classify the faults that the March must cover. Fault diagnosis and reliability
 design of digital systems, section 1.2, defines the stuck-at faults and the bridging faults, including the feedback
@@ -917,8 +919,9 @@ reset_all      all three resets together from a random start state, a core reset
                BIST start transfers, and an APB reset in each cycle of the STATUS transfer
 bist           a run through the TAP on good macros started with traffic in flight, the March length, an ignored
                second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB; then
-               seven runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
-               and mark macros), each checking the first-failure record (macro, address, element, background)
+               eight runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
+               and mark macros), each checking the first-failure record (macro, address, element, background); a
+               transition-down fault follows a coupling that left its cell at 1, so M1 finds it
 apb            every register, reset values, read-only and unmapped addresses, pslverr
 test_mode      test_mode set and cleared under all three resets; with it set, each reset port drives its domain with
                no synchronizer delay (readies after the first clk edge and a fill accepted at the second, apb_pready

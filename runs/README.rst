@@ -26,4 +26,5 @@ record                                       runs                          subje
 `tap_netlist.rst <tap_netlist.rst>`_         tap_netlist                   the TAP through its pins, netlists
 `top-signoff-6.rst <top-signoff-6.rst>`_     top-signoff-4 to 6            the release runs and the IR drop
 `handoff-view.rst <handoff-view.rst>`_       handoff-view                  the slice's hand-off budgets
+`mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-1, -2           the slice's surviving BIST mutant
 ============================================ ============================= ========================================

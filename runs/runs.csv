@@ -40,3 +40,5 @@ top-signoff-5,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL 
 top-signoff-6,2026-12-24,conduit_pdu,sign-off,0.0,0,+5.7,0,0,4628,"SIGNOFF FAIL at 9bf92ec with 25 bumps a rail, recorded: 27 checks pass; ir fails (VDD 2.63%, VSS 1.82%); electrical open (2 pins, 0.341 ns)"
 own-release,2026-12-24,both,own checks,,,,,,,"on the release netlists: all pass but ir_scaled (VDD 3.64% from top-signoff-6); flat timing met in every mode and corner, hold +5.7 ps"
 handoff-view,2026-12-24,pdu_slice,hand-off read-back,+22.5,0,+23.9,,,,"release slice views with each mode's constraints written at each corner and the budgets against the clock edge; the read-back had +0.5 and +17.1 with reference registers (sign-off +23.6 and +23.0); the top's read-back passes (+15.5, hold +5.9)"
+mutants-slice-1,2026-12-24,pdu_slice,mutants check,,,,,,,"mutants alone on the release checkout: 93.3% of 30 and 95% of 20; control mutant 97 (mark wrapper's BIST write bit stuck at 1) survives"
+mutants-slice-2,2026-12-24,pdu_slice,mutants check,,,,,,,"a transition-down run after the coupling run in slice 1's mark macro: 97 caught by test=bist; 96.7% of 30 and 100% of 20; top-mutants-1 100% and 100% as in top-signoff-6"
