@@ -289,12 +289,32 @@ enable from the leaf of the scan_en tree nearest to it, since the original gate'
 Routing
 -------
 
+Every slice pin but the neighbour buses lies on the slice's inner edge, so the middle channel is where the top
+meets all eight slices. Within that edge each bus keeps to a narrow band that the slice's own placement chose:
+the 64 read-data pins span 7.2, the 64 fill-data pins 10.6 and the 32 exit bounds 4.4 of the 48.87. The top's
+logic for a bus gathers at its band, and the horizontal tracks of the channel (M2, M4 and M6, 614 in its 12 at
+a tenth in reserve) are the limit.
+
+Three placement measures follow from the data flow.
+
+- Each of the 256 unpacked-marks registers drives one slice pin. Before the timed placement each is placed in
+  the row beside its slice's edge at the pin that it drives, and held there through both global placements.
+  Left free, they gathered west of the centre with the mark decoder, and their nets ran up to 150 along the
+  channel.
+- The spill buffer's 2,304 entry registers and their 1,152 read multiplexers get three free sites either side
+  in placement, which spreads them along their columns. They stand next to the read-data bands, where their
+  local density reached 61% and used up the channel's tracks.
+- The target density of global placement is 0.45. The top's cells fill about a third of the free area, so the
+  lower target only spreads the clusters.
+
 Global placement is driven by routability as well as timing, with the router's congestion estimate keeping a
-quarter of the tracks in reserve. Global routing keeps no reserve. With a quarter the middle channel overflowed
-(2,636 gcells, almost all horizontal), and with a tenth or a twentieth 286 and 54 gcells stayed over the reduced
-capacity while all of them still had free tracks. With no reserve the global route has no overflow and the
-detailed route finishes without violations. Hold repair aims at zero slack rather than at a margin, since the
-specification's hold uncertainty of 8 ps already stands in every check, and the margin of 10 ps had the repair
-pad thousands of endpoints that met. The router's own repair of nets that switching neighbours might
-disturb is turned off (tools/), because no limit of the specification asks for it and its buffers stood in the
-middle channel.
+quarter of the tracks in reserve, and the global route keeps a tenth. The route stage goes on to the detailed
+route only where every gcell has its tracks: a gcell over the reduced capacity still has the tracks of the
+reserve, and the stage reports how many there are. runs/top-22.rst gives the demand along the channel and the
+runs that led here. Hold repair aims at zero slack rather than at a margin, since the specification's hold
+uncertainty of 8 ps already stands in every check, and the margin of 10 ps had the repair pad thousands of
+endpoints that met. The router's own repair of nets that switching neighbours might disturb is turned off
+(tools/), because no limit of the specification asks for it and its buffers stood in the middle channel.
+
+The ECO on extracted wires opens a round only for a setup, hold or slew miss. A round routes its nets again, and
+the router then moves some of their neighbours as well.

@@ -36,6 +36,22 @@ proc global_route_overflow {report} {
   return $count
 }
 
+# gcells whose usage exceeds their tracks even without the reserve that the adjustment holds back
+proc global_route_shortfall {report reserve} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $stream]] {
+    if {$usage > $capacity / (1.0 - $reserve)} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
 # the flow stops on an unconstrained endpoint or an unclocked register
 proc check_constraints {report} {
   file mkdir [file dirname $report]

@@ -19,15 +19,19 @@ global_route -start_incremental
 repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+file delete -force $build_dir/reports/6_congestion.rpt
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_stage $build_dir 6_1_global_route
 write_stage $build_dir 6_1_global_route
 
-# detailed routing only on a clean global route
+# Detailed routing only where every gcell has its tracks. A gcell over the reduced capacity still has the tracks
+# of the reserve, and is counted.
 set overflow [global_route_overflow $build_dir/reports/6_congestion.rpt]
-if {$overflow > 0} {
-  error "global route has $overflow overflowing gcells; see $build_dir/reports/6_congestion.rpt"
+set shortfall [global_route_shortfall $build_dir/reports/6_congestion.rpt $route_adjustment]
+puts "route: $overflow gcells over the capacity less the reserve, $shortfall over their tracks"
+if {$shortfall > 0} {
+  error "global route has $shortfall gcells over their tracks; see $build_dir/reports/6_congestion.rpt"
 }
 
 # fill and decap go in before the detailed route, which then keeps its spacing to them

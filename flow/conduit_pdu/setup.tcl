@@ -48,12 +48,14 @@ set cut_pitch_m8_m9 0.114
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.55
-# The placer's congestion estimate keeps a quarter of the tracks in reserve. The global route keeps none: with a
-# reserve it overflowed the middle channel's reduced capacity while every gcell still had free tracks, and with
-# none it has no overflow and the detailed route has no violations.
+# The top's cells fill about a third of the free area. A target of 0.45 rather than 0.55 spreads the clusters that
+# form at each slice's pin bands in the middle channel, whose horizontal tracks they used up.
+set place_density 0.45
+# sites kept free either side of each spill-buffer entry register and read multiplexer
+set spill_padding 3
+# The placer's congestion estimate keeps a quarter of the tracks in reserve, the global route a tenth.
 set routing_adjustment 0.25
-set route_adjustment 0.0
+set route_adjustment 0.10
 # Design repair keeps a fifth of each slew limit in hand: on routed wires, nets of 260 to 290 um between the
 # strips and the slices came out up to 37% over the placement estimate.
 set slew_margin 20
