@@ -150,13 +150,18 @@ proc size_drivers {report round {repeaters 1}} {
   return [expr {$sized + [slew_repeaters $others $round]}]
 }
 
-# round 1: timing on extracted wires, and the loads over the slew limit
+# Round 1: timing on extracted wires, and the loads over the slew limit. A round routes its nets again and the
+# router then moves some neighbours too, so a layout that meets both is left as routed.
 extract_wires $build_dir/8_eco_before.spef
 set slew_report [slew_report]
-open_round
-repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
-slew_repeaters $slew_report 1
-close_round 1
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string match *VIOLATED* $slew_report]} {
+  open_round
+  repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
+  slew_repeaters $slew_report 1
+  close_round 1
+} else {
+  puts "eco: round 1 finds no setup, hold or slew miss"
+}
 
 # Round 2: the slew limit again on the wires of round 1. Its incremental route also moves nets that nothing
 # changed, and one such detour took a clock gate's enable from under the limit to 0.42 ns.
