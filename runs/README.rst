@@ -27,4 +27,5 @@ record                                       runs                          subje
 `top-signoff-6.rst <top-signoff-6.rst>`_     top-signoff-4 to 6            the release runs and the IR drop
 `handoff-view.rst <handoff-view.rst>`_       handoff-view                  the slice's hand-off budgets
 `mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-1, -2           the slice's surviving BIST mutant
+`top-22.rst <top-22.rst>`_                   ir-grid-1, top-22 to top-36   IR grid, middle channel, slew, ECO
 ============================================ ============================= ========================================

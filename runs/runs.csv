@@ -42,3 +42,19 @@ own-release,2026-12-24,both,own checks,,,,,,,"on the release netlists: all pass 
 handoff-view,2026-12-24,pdu_slice,hand-off read-back,+22.5,0,+23.9,,,,"release slice views with each mode's constraints written at each corner and the budgets against the clock edge; the read-back had +0.5 and +17.1 with reference registers (sign-off +23.6 and +23.0); the top's read-back passes (+15.5, hold +5.9)"
 mutants-slice-1,2026-12-24,pdu_slice,mutants check,,,,,,,"mutants alone on the release checkout: 93.3% of 30 and 95% of 20; control mutant 97 (mark wrapper's BIST write bit stuck at 1) survives"
 mutants-slice-2,2026-12-24,pdu_slice,mutants check,,,,,,,"a transition-down run after the coupling run in slice 1's mark macro: 97 caught by test=bist; 96.7% of 30 and 100% of 20; top-mutants-1 100% and 100% as in top-signoff-6"
+ir-grid-1,2026-12-24,conduit_pdu,sign-off ir only,,,,,,,"the new grid's special nets spliced into the release routing: VDD 0.86% and VSS 0.86% against 1.9% (top-signoff-6 2.63% and 1.82%); 25 VDD bumps fed, from 20"
+top-22,2026-12-24,conduit_pdu,global route (10%),,,,372,,,"release placement at a 10% reserve: 1297 tracks over on 1034 edges, worst cut x = 72 um 637 of 614 tracks"
+top-23,2026-12-24,conduit_pdu,global route (10%),,,,628,,,new grid and test nets repaired: 2607 tracks over on 2104 edges
+top-24,2026-12-24,conduit_pdu,global route (10%),,,,,,,"spill and marks registers fenced by column: 120507 tracks over; the fill stage was pushed out of the south strip"
+top-25,2026-12-24,conduit_pdu,global route (10%),,,,,,,"fences over both the strip and the channel: 204723 tracks over"
+top-26,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+6.9,162,0,43083,"marks registers at their slice pins: 382 tracks over on 326 edges at 10%; routed at no reserve; quick run: electrical and slack pass"
+top-27,2026-12-24,conduit_pdu,global route (10%),,,,,,,"spill entries stacked above their ports: 25597 tracks over; dropped"
+top-28,2026-12-24,conduit_pdu,placement,,,,,,,"partial blockage over the channel: legalization stopped on taps under it"
+top-29,2026-12-24,conduit_pdu,global route (10%),,,,34,,,two free sites beside each spill entry register: 124 tracks over on 124 edges
+top-30,2026-12-24,conduit_pdu,placement,,,,,,,"vertical channels blocked for placement: legalization stopped on taps under the blockage"
+top-31,2026-12-24,conduit_pdu,global route (10%),,,,336,,,"no rows in the vertical channels: repair buffers moved to the die's ends, 1497 tracks over"
+top-32,2026-12-24,conduit_pdu,global route (10%),,,,68,,,three free sites beside each entry register: 81 tracks over on 76 edges with free tracks
+top-33,2026-12-24,conduit_pdu,global route (10%),,,,68,,,four free sites: 81 tracks over on 81 edges
+top-34,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+6.2,34,0,43162,"three free sites beside entry registers and read multiplexers: 11 tracks over on 11 edges at 10%; the route stage 34 gcells over the reduced capacity, none over their tracks"
+top-35,2026-12-24,conduit_pdu,global route (10%),,,,68,,,four free sites beside both: 81 tracks over
+top-36,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+6.7,8,0,43144,"top-34 at placement density 0.45: 1 track over at 10% after the tree; the route stage 8 gcells over the reduced capacity, none over their tracks; 0 violations; the ECO changes nothing; quick run: electrical and slack pass; 4421 hold buffers"
