@@ -100,6 +100,9 @@ with 8 gcells over the reduced capacity and none over their tracks; the detailed
   [INFO DRT-0199]   Number of violations = 0.
   eco: round 1 finds no setup, hold or slew miss
 
+The route stage's count was seen to fail on a made-up report: of two gcells with a capacity of 31 after the
+reserve, the one with 36 wires (over the 34.4 tracks) is counted as short and the one with 33 is not.
+
 doc/images/top_congestion_top-22.png and doc/images/top_congestion_top-36.png show the overflowing gcells of
 top-22 (at the reserve) and of top-36's route stage, drawn by scripts/congestion_map.py from the congestion
 reports. On top-36's placement the channel's worst cut is x = 142 um with 532 of 614 tracks.
