@@ -169,21 +169,21 @@ overflowed there.
 Pins
 ~~~~
 
-=========================================================  =====  ========  ================================
-Pins                                                       Count  Edge      Place
-=========================================================  =====  ========  ================================
-``l2_fill_data``, ``l2_fill_check``, ``l2_spill_data``,     1,152  south     under the column of the slice
-``l2_spill_check``                                                          that holds the byte, 288 a
-                                                                            column
-other ``l2_*``                                             36     south     anywhere on the edge
-``fetch_rsp_bytes``, ``fetch_rsp_marks``, ``fetch_rsp_sel``  832    north     under the column of the slice,
-                                                                            208 a column
-other ``fetch_*``                                          12     north     anywhere on the edge
-``clk``                                                    1      west      at the height of the middle
-                                                                            channel
-``apb_*``, ``jtag_*``, ``rst_n``, ``test_mode``,           108    west      anywhere on the edge
+============================================================  =====  ========  ================================
+Pins                                                          Count  Edge      Place
+============================================================  =====  ========  ================================
+``l2_fill_data``, ``l2_fill_check``, ``l2_spill_data``,       1,152  south     under the column of the slice
+``l2_spill_check``                                                             that holds the byte, 288 a
+                                                                               column
+other ``l2_*``                                                36     south     anywhere on the edge
+``fetch_rsp_bytes``, ``fetch_rsp_marks``, ``fetch_rsp_sel``   832    north     under the column of the slice,
+                                                                               208 a column
+other ``fetch_*``                                             12     north     anywhere on the edge
+``clk``                                                       1      west      at the height of the middle
+                                                                               channel
+``apb_*``, ``jtag_*``, ``rst_n``, ``test_mode``,              108    west      anywhere on the edge
 ``scan_en``, ``scan_in``, ``scan_out``
-=========================================================  =====  ========  ================================
+============================================================  =====  ========  ================================
 
 Byte 8k to 8k + 7 of a line belongs to slice k, and check byte k to the word of slice k, so the A0 and
 spill registers of a slice's bytes stand below its column. A column spans its slice and half of each

@@ -6,10 +6,10 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the layouts of the record run at commit bb339e7 (top layout top-13, judged by sign-off
-run top-signoff-3, and the slice of sign-off run slice-signoff-3). The hand-off views were written and read back from
-those databases by ``make conduit_pdu-handoff`` with the scripts of commit 3a657bd. The block is not signed off at the
-top level, and the open items are listed under Estimates and open items.
+The figures below come from the release 1.1 layouts, built by ``make signoff`` on a clean clone of commit de4a595
+(top layout top-36, judged by sign-off run top-signoff-7, and the slice of sign-off run slice-signoff-5). The hand-off
+views were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run
+handoff-2). Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
 
 Outline
 -------
@@ -29,7 +29,7 @@ slices (section Top).
 Pins
 ----
 
-The abstract has 2,140 signal pins, read from the LEF and DEF of the record run.
+The abstract has 2,140 signal pins, read from the LEF and DEF of the release run.
 
 ====== ====== ================ =========================================================================
 edge   pins   layers           ports, at um from the south or west end of the edge
@@ -56,17 +56,18 @@ Power
 The chip feeds the block through bumps that land on its M9 supply pins. The bumps of each rail stand on a 50 um grid,
 and the two rails are 25 um apart. Coordinates are from the block's origin.
 
-===== ============================== ======== ================================================================
-rail  bump centres (um)              bumps    M9 supply pins under them
-===== ============================== ======== ================================================================
-VDD   (25 + 50i, 25 + 50j), i, j 0-4  25       23 straps 1.6 wide, x = 25.28 + 10n, y 1.07 to 246.25
-VSS   (50 + 50i, 50 + 50j), i, j 0-3  16       22 straps 1.6 wide, x = 30.28 + 10n, y 1.07 to 246.25
-===== ============================== ======== ================================================================
+===== ======================================== ====== ======================================================
+rail  bump centres (um)                        bumps  M9 supply pins under them
+===== ======================================== ====== ======================================================
+VDD   (12.5 + 50i, 12.5 + 50j), i, j 0 to 4     25     41 straps 2.0 wide, x = 3 + 6n, y 1.07 to 246.25
+VSS   (37.5 + 50i, 37.5 + 50j), i, j 0 to 4     25     41 straps 2.0 wide, x = 6 + 6n, y 1.07 to 246.25
+===== ======================================== ====== ======================================================
 
-Below M9 the M8 straps run east to west on the same pitch, M7 straps cross the slices' M6 supply pins, and M5 and M6
-meshes feed the top's own cells (floorplan document, section Top, Power grid). The IR-drop limit of 3% per rail at
-1.25 times the workload power is measured from the bumps, each modelled as a 16 um pad over the M9 straps of its
-rail. The record run gives 1.73% (VSS: top 1.10% plus slice 0.28%, times 1.25). The drop in the package, the bumps
+Below M9 the M8 straps run east to west on the same pitch, pairs of M7 straps cross the slices' M6 supply pins at
+each slice's centre line and every 10 um from it, and M5 and M6 meshes feed the top's own cells (floorplan document,
+section Top, Power grid). The IR-drop limit of 3% per rail at 1.25 times the workload power is measured from the
+bumps, each modelled as a 16 um pad over the M9 straps of its rail. The release run gives 1.42% (VSS: top 0.86% plus
+slice 0.28%, times 1.25; VDD the same to 0.01%). The drop in the package, the bumps
 and the chip's own grid lies outside that figure, so the chip must hold the supply at the bumps.
 
 Clocks
@@ -83,29 +84,29 @@ apb_pclk    10 ns                      10 ns    as clk
 jtag_tck    20 ns                      10 ns    as clk
 =========== ========================== ======== ========================================================
 
-Port budgets are measured from the clock's arrival at the block's own port registers, not from the clock port. In
-each mode's constraints the delays name a reference register (``-reference_pin``) whose arrival is nearest the mean
-of the block's registers at SS and FF. A chip must therefore time its side of each interface against the insertion
+Port budgets are measured from the clock's arrival at the block's own port registers, not from the clock port. Each
+hand-off constraint file holds one mode at one corner, and gives every delay against the clock edge with that
+corner's arrival at the reference register (the port register nearest the mean) added in. A chip must therefore time its side of each interface against the insertion
 delays below, which the hand-off check measured on the delivered netlist and wires at each corner, midway between the
 early and late arrival of the clock's rising edge.
 
 =================== ========== ========== ========================== ==========================
 port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
 =================== ========== ========== ========================== ==========================
-L2 inputs           clk        606        351.4 to 393.0 (366.2)     216.3 to 243.6 (227.4)
-L2 outputs          clk        587        352.5 to 388.8 (369.2)     221.0 to 250.3 (237.7)
-fetch inputs        clk        18         355.3 to 355.9 (355.6)     220.4 to 221.2 (220.9)
-fetch outputs       clk        835        351.8 to 387.4 (366.1)     218.1 to 245.0 (232.0)
-APB inputs          apb_pclk   66         81.7 to 83.6 (82.2)        45.9 to 49.1 (48.2)
-APB outputs         apb_pclk   34         81.7 to 83.6 (82.1)        45.9 to 49.1 (48.2)
-TAP inputs          jtag_tck   8          58.7 to 59.2 (59.1)        33.9 to 34.5 (34.1)
-``jtag_tdo``        jtag_tck   1          57.6                       33.5
-``scan_in``         clk        7          357.2 to 387.1 (363.7)     221.5 to 243.1 (232.3)
-``scan_in``         apb_pclk   1          83.6                       47.7
-``scan_out``        clk        8          355.1 to 416.8 (378.9)     224.1 to 274.9 (245.7)
+L2 inputs           clk        606        348.0 to 386.9 (370.8)     219.5 to 242.8 (234.2)
+L2 outputs          clk        587        358.2 to 398.2 (379.0)     229.8 to 267.1 (249.8)
+fetch inputs        clk        18         375.9 to 377.6 (376.6)     237.9 to 239.4 (238.9)
+fetch outputs       clk        835        355.3 to 399.2 (381.5)     225.3 to 257.7 (246.7)
+APB inputs          apb_pclk   66         82.9 to 86.4 (83.5)        48.7 to 53.2 (49.5)
+APB outputs         apb_pclk   34         82.9 to 86.4 (83.5)        49.0 to 53.2 (49.6)
+TAP inputs          jtag_tck   8          60.5 to 60.8 (60.7)        35.7 to 36.8 (36.5)
+``jtag_tdo``        jtag_tck   1          57.9                       33.1
+``scan_in``         clk        7          350.0 to 402.5 (384.1)     223.1 to 288.8 (254.4)
+``scan_in``         apb_pclk   1          86.4                       53.2
+``scan_out``        clk        8          358.8 to 390.2 (383.5)     229.5 to 259.2 (249.1)
 =================== ========== ========== ========================== ==========================
 
-At TT the L2 and fetch registers see 265.0 to 300.2 ps. The budgets themselves are the interface specification's
+At TT the L2 and fetch registers see 265.4 to 313.2 ps. The budgets themselves are the interface specification's
 (section Ports) and are restated here once, with the time that they leave inside the block.
 
 =================== ====================================== ============================================================
@@ -122,15 +123,15 @@ clock and test      50% of the mode's clock period         ``test_mode``, ``scan
 every port in shift 50% of 10 ns, the TAP's as above
 =================== ====================================== ============================================================
 
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-3 measured a port
-skew of 50.1 ps against its limit of 47.2 ps at 2 of the 2,052 port registers (``u_unpack.marks_inverse[161]`` the
-worst), which is open.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-7 measured a port
+skew of 45.1 ps at FF (30.8 ps at SS) against its limit of 47.2 ps over the 2,054 ``clk`` port registers, the worst
+at ``u_spill_buffer.g_entry[1].line_data[362]``.
 
 Constraints
 -----------
 
-The hand-off holds one constraint file per mode, ``conduit_pdu_<mode>.sdc``, for ``func``, ``shift``, ``capture`` and
-``mbist``. Each is the project's constraint file of that mode read on the final netlist with its extracted wires and
+The hand-off holds one constraint file per mode and corner, ``conduit_pdu_<mode>_<corner>.sdc``, for ``func``,
+``shift``, ``capture`` and ``mbist`` at ``slow``, ``fast`` and ``typical``, each valid at its corner only. Each is the project's constraint file of that mode read on the final netlist with its extracted wires and
 written out again, so it is plain SDC that names only objects of the delivered netlist and needs no other file. The
 project's own files source their neighbours (clocks, derates, interfaces) and take the reference register of the port
 budgets from a helper of the sign-off command, which a chip's timer does not have, so they are kept in the repository
@@ -217,19 +218,19 @@ the clock of the element before them is low. The six reset synchronizer flops ar
 ====== ============ ============ ============ ======== ========== ========== ===============
 chain  top, south   each slice   top, north   flops    latches    inverted   shift cycles
 ====== ============ ============ ============ ======== ========== ========== ===============
-0      509          264          230          2,851    2 + 8      yes        2,851
-1      505          264          229          2,846    1 + 8      no         2,846
-2      505          264          228          2,845    1 + 8      yes        2,845
-3      505          265          229          2,854    1 + 8      no         2,854
-4      505          264          229          2,846    1 + 8      no         2,846
-5      505          264          228          2,845    1 + 8      yes        2,845
-6      505          264          229          2,846    1 + 8      no         2,846
-7      507          265          229          2,856    2 + 8      no         2,855
+0      461          264          277          2,850    2 + 8      no         2,850
+1      456          264          279          2,847    1 + 8      yes        2,847
+2      456          264          277          2,845    1 + 8      yes        2,845
+3      456          265          278          2,854    1 + 8      no         2,854
+4      456          264          277          2,845    1 + 8      yes        2,845
+5      456          264          278          2,846    1 + 8      no         2,846
+6      456          264          277          2,845    1 + 8      yes        2,845
+7      459          265          278          2,857    2 + 8      yes        2,856
 ====== ============ ============ ============ ======== ========== ========== ===============
 
-The segment lengths are those of the scan stitch of the record run, and the totals, inversion and shift cycles are
+The segment lengths are those of the scan stitch of the release run, and the totals, inversion and shift cycles are
 those of the project's own chain count and scan-shift simulation on its final netlists. The latch column counts the
-top's latches and then the slices' eight. Chains 0, 2 and 5 return their input inverted, because the scan flops shift
+top's latches and then the slices' eight. Chains 1, 2, 4, 6 and 7 return their input inverted, because the scan flops shift
 from QN. Chain 7 takes one cycle fewer than its length, because ``u_tap.tdo_q`` on it captures on the falling edge.
 
 Memory BIST is started and read through the TAP. The instruction register has 4 bits and is set to IDCODE in
@@ -264,7 +265,7 @@ file (``<level>`` is the block name)   content
                                        ``pdu_slice`` and the slice the two SRAM cells
 ``<level>_<corner>.lib``               timing model of the block, written with the func constraints
 ``<level>_<corner>.spef``              extracted wires of the level's own nets, from the final database
-``<level>_<mode>.sdc``                 constraints of each mode, as above
+``<level>_<mode>_<corner>.sdc``        constraints of each mode at each corner, as above
 ``<level>_check.rpt``                  the read-back below, line by line
 ====================================== ===============================================================================
 
@@ -286,29 +287,31 @@ abstract, and then at each corner in each mode the LEF and Liberty of the level 
 linked, the corner's SPEF and the mode's constraints. It fails on a missing view, a LEF that does not parse, a cell
 without a master or timing model, a driver with loads and no wire, a constraint that stops or names nothing, and an
 unclocked register, unconstrained endpoint or port without a delay. A truncated LEF, a missing SPEF, a net taken out of
-a SPEF, a constraint naming a missing port and clock, and an unknown cell in the netlist were each seen to fail it.
-On the record run every check passes. Drivers without loads have no wire and are listed apart: 1,082 at the top (701
+a SPEF, a constraint naming a missing port and clock, an unknown cell in the netlist and a port delay given against a
+reference register were each seen to fail it.
+On the release run every check passes (87 at each level). Drivers without loads have no wire and are listed apart: 1,078 at the top (701
 full-adder carry outputs, one sum, and slice outputs that nothing reads: ``la_out`` of slice 0, ``carry_out`` of slice
 7 and 60 bits of ``bound_exit`` of slices 0 and 7) and one in the slice. ``apb_paddr[1:0]`` end no timing path.
 
 Worst slack of the read-back, in ps. The top is timed with the slices' views, so it does not see paths inside a slice.
 Func, capture and mbist give the same figures at both levels. Setup is the worst over flop, macro and port endpoints.
-At the top, the lockup latches that borrow (1 in func, 3 in shift) have zero slack at D and are timed on from Q.
+At the top, the lockup latches that borrow (1 in func, 4 in shift) have zero slack at D and are timed on from Q.
 
 ============ ======== ======================= ============== =============
 level        corner   setup, func to mbist    setup, shift   hold, every mode
 ============ ======== ======================= ============== =============
-conduit_pdu  SS       +25.8                   +736.3         +14.8
-conduit_pdu  FF       +150.6                  +834.2         +5.6
-conduit_pdu  TT       +110.8                  +801.2         +10.3
-pdu_slice    SS       +0.5                    +1,449.6       +42.6
-pdu_slice    FF       +56.0                   +1,505.1       +17.1
-pdu_slice    TT       +37.3                   +1,486.4       +26.6
+conduit_pdu  SS       +26.6                   +736.4         +26.1
+conduit_pdu  FF       +148.7                  +834.2         +6.5
+conduit_pdu  TT       +109.4                  +800.8         +15.0
+pdu_slice    SS       +22.5                   +1,471.6       +47.1
+pdu_slice    FF       +68.9                   +1,518.0       +23.9
+pdu_slice    TT       +53.1                   +1,502.1       +31.3
 ============ ======== ======================= ============== =============
 
 These are the views' own figures and not sign-off figures. Sign-off times the levels with its own extraction and gave
-the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-3), where the read-back finds +0.5 ps at ``la_out[38]``
-against its 84% output budget. The difference was not traced.
+the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-5), and the top 0.0 ps setup at a borrowing lockup latch and
++1.9 ps hold at FF (top-signoff-7). The slice's read-back is within 1.1 ps of sign-off, the rest being the hand-off
+SPEF's 9% more wire capacitance (runs/handoff-view.rst).
 
 Estimates and open items
 ------------------------
@@ -321,8 +324,9 @@ Estimates and open items
   ``-through`` or ``-to``, so the views may be tighter than the block.
 - The LEF carries no antenna data for the pins, so the chip's antenna check does not see the block's gates and
   diodes behind them.
-- The top is not signed off: sign-off run top-signoff-3 fails on clocks (the port-register spread above),
-  electrical (4 pins over the slew limit at SS, worst 0.439 ns against 0.32 ns) and levels. Flat timing across the
-  hierarchy misses by 29.8 ps at SS inside ``u_slice4``, which the slice's views do not show.
-- Power figures (slice 17.9 mW, the top's own logic 14.3 mW at the workload) are estimates.
+- Both levels give SIGNOFF PASS (slice-signoff-5, top-signoff-7) and pass ``signoff run --release``. Flat timing
+  across the hierarchy, in the open timer, meets setup in every mode and hold by +0.44 ps at FF, where the top's
+  sign-off with the slice views gives +1.9 ps: a chip that times the block flat has that little hold margin on the
+  read data from the slices into the spill buffer.
+- Power figures (each slice 17.9 mW, the block 157.8 mW with its slices at the workload) are estimates.
 - Merging into a chip's constraints, the bumps' current and the package were not checked, since there is no chip.

@@ -28,4 +28,5 @@ record                                       runs                          subje
 `handoff-view.rst <handoff-view.rst>`_       handoff-view                  the slice's hand-off budgets
 `mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-1, -2           the slice's surviving BIST mutant
 `top-22.rst <top-22.rst>`_                   ir-grid-1, top-22 to top-36   IR grid, middle channel, slew, ECO
+`top-signoff-7.rst <top-signoff-7.rst>`_     slice-signoff-5 to handoff-2  release 1.1
 ============================================ ============================= ========================================

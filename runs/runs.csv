@@ -58,3 +58,7 @@ top-33,2026-12-24,conduit_pdu,global route (10%),,,,68,,,four free sites: 81 tra
 top-34,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+6.2,34,0,43162,"three free sites beside entry registers and read multiplexers: 11 tracks over on 11 edges at 10%; the route stage 34 gcells over the reduced capacity, none over their tracks"
 top-35,2026-12-24,conduit_pdu,global route (10%),,,,68,,,four free sites beside both: 81 tracks over
 top-36,2026-12-24,conduit_pdu,eco (DEF),0.0,0,+6.7,8,0,43144,"top-34 at placement density 0.45: 1 track over at 10% after the tree; the route stage 8 gcells over the reduced capacity, none over their tracks; 0 violations; the ECO changes nothing; quick run: electrical and slack pass; 4421 hold buffers"
+slice-signoff-5,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,"SIGNOFF PASS from make signoff on a clean clone of de4a595, the same layout as slice-signoff-4; mutants 100% and 100%; the release run (--release) passes too"
+top-signoff-7,2026-12-24,conduit_pdu,sign-off,0.0,0,+1.9,0,0,4683,"SIGNOFF PASS from the same make signoff, recorded: IR VDD 0.86% and VSS 0.86%; 0 pins over a slew limit; port skew 45.1 ps at FF; the top-36 layout"
+own-1.1,2026-12-24,both,own checks,,,,,,,"on the release 1.1 netlists: all pass; ir_scaled 1.42%; flat timing met, hold +0.44 ps at FF (slice 2 read data into a spill-buffer entry); 160738 cells, SLVT 7.60%"
+handoff-2,2026-12-24,both,hand-off read-back,+26.6,0,+6.5,,,,"release 1.1 views: every check passes at both levels; slice +22.5 ps setup and +23.9 ps hold at FF as in handoff-view"

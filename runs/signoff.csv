@@ -1,19 +1,19 @@
 name,figure,value
 conduit_pdu,bench_fill_to_marks_cycles,10
 conduit_pdu,bench_lines_per_cycle,1
-conduit_pdu,cell_area_um2,4628.22
+conduit_pdu,cell_area_um2,4682.79
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
 conduit_pdu,excepted_endpoints,2349
 conduit_pdu,exceptions,32
-conduit_pdu,hold_slack_ns,0.005661
+conduit_pdu,hold_slack_ns,0.001903
 conduit_pdu,max_delays_ns,62.8302
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,158.081
+conduit_pdu,power_mw,157.758
 conduit_pdu,setup_slack_ns,0
 conduit_pdu,synth_cells,18715
-conduit_pdu,timed_endpoints,66438
-conduit_pdu,wire_length_um,606011
+conduit_pdu,timed_endpoints,66454
+conduit_pdu,wire_length_um,671291
 pdu_slice,bench_fill_to_marks_cycles,10
 pdu_slice,bench_lines_per_cycle,1
 pdu_slice,cell_area_um2,2047.97
@@ -23,7 +23,7 @@ pdu_slice,excepted_endpoints,0
 pdu_slice,exceptions,5
 pdu_slice,hold_slack_ns,0.023019
 pdu_slice,period_ns,0.9434
-pdu_slice,power_mw,17.8872
+pdu_slice,power_mw,17.912
 pdu_slice,setup_slack_ns,0.02356
 pdu_slice,synth_cells,12553
 pdu_slice,timed_endpoints,19268

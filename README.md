@@ -14,7 +14,7 @@ chip integration, and doc/own_checks.rst the project's own sign-off checks. Runs
 
 <img src="doc/images/conduit_pdu_layout.png" width="300" alt="routed conduit_pdu with its eight slices">
 
-The routed top (247.48 um square) of the release run, drawn by scripts/layout_picture.tcl with the power grid
+The routed top (247.48 um square) of release 1.1, drawn by scripts/layout_picture.tcl with the power grid
 hidden: slices 0 to 3 in the south row and 4 to 7 in the north row, each with its 256x64 SRAM (yellow) and 256x32
 SRAM (magenta), the south and north strips and the middle channel between the rows. The fill and spill pins are on
 the south edge, the fetch pins on the north edge, the APB, TAP and test pins on the west edge. The slice alone is in
@@ -22,65 +22,57 @@ doc/images/pdu_slice_layout.png.
 
 ## Targets and results
 
-Release 1.0 is the commit that adds this text, with the layout of commit 9bf92ec. Its figures come from `make signoff` on a clean clone, which rebuilt
-both levels from RTL to GDS (see Status for how the run was completed): slice-signoff-4 and top-signoff-6 in runs/runs.csv (runs/signoff.csv holds the top's
-recorded figures), and the own checks on those runs' netlists (own-release). Figures that involve the SRAMs rest on
-their typical-only timing views and are estimates.
+Release 1.1 is the commit that adds this text, with the layout and flow of commit de4a595. Its figures come from one
+uninterrupted `make signoff` on a clean clone of de4a595, which rebuilt both levels from RTL to GDS and ran the whole
+sign-off of both and the own checks (slice-signoff-5, top-signoff-7 and own-1.1 in runs/runs.csv, recorded in
+runs/signoff.csv; runs/top-signoff-7.rst). Figures that involve the SRAMs rest on their typical-only timing views and
+are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock, setup and hold, four modes, SS, TT and FF, 5% OCV, slice | 943.4 ps | setup +23.6 ps, hold +23.0 ps | met |
-| core clock, top (slices by their timing views) | 943.4 ps | setup met in four modes at SS, TT and FF (0.0 ps at a lockup latch that borrows), hold +5.7 ps | met |
-| flat timing across the hierarchy, four modes, SS and FF | 943.4 ps | setup met in every mode (0.0 ps at the borrowing lockup latch, flip-flops +38 ps and more in func), hold +5.7 ps at FF, in the open timer | met |
-| port skew at the port registers, top | 47.2 ps | 25.6 ps at SS (2,054 port registers) | met |
+| core clock, top (slices by their timing views) | 943.4 ps | setup met in four modes at SS, TT and FF (0.0 ps at a lockup latch that borrows), hold +1.9 ps at FF | met |
+| flat timing across the hierarchy, four modes, SS and FF | 943.4 ps | setup met in every mode (0.0 ps at the borrowing lockup latch), hold +0.44 ps at FF, in the open timer | met |
+| port skew at the port registers, top | 47.2 ps | 45.1 ps at FF, 30.8 ps at SS (2,054 port registers) | met |
 | throughput | 1 line per cycle | 1.000 (bench workload run) | met |
 | fill to marks on the fetch port | 10 cycles at most | 10 (bench) | met |
-| SLVT share | at most 28% of cells | 7.6% (12,218 of 159,931 cells) | met |
+| SLVT share | at most 28% of cells | 7.60% (12,213 of 160,738 cells) | met |
 | slice outline | 1:2, 54% at the start | 48.87 x 97.74 um, 53.9% | met |
 | top outline | square, channels at most 12 um | 247.48 um square, channels 10 and 12 um | met |
-| IR drop at 1.25 times the workload power, both levels | 3% per rail | VDD 3.64% (top 2.63% + slice 0.28%, times 1.25), VSS 2.62%; the top alone 2.63% against its 1.9% share | open |
-| scan chains | 8, lengths within 5% | 8 chains of 2,845 to 2,856 flops, 0.39% apart, lockup latches at every crossing | met |
+| IR drop at 1.25 times the workload power, both levels | 3% per rail | VDD 1.42%, VSS 1.42% (top 0.86% + slice 0.28%, times 1.25); the top alone 0.86% against its 1.9% share | met |
+| scan chains | 8, lengths within 5% | 8 chains of 2,845 to 2,857 flops, 0.42% apart, lockup latches at every crossing | met |
 | scan shift through every chain, final netlists | every chain returns its input | pass (own check) | met |
 | BIST on the final netlists | good macros pass, a failing macro is reported | good run and 36 fault runs over all 16 macros, every first-failure record (macro, address, element, background) as the fault list gives it; one in-word coupling undetected as specified | met |
 | TAP on the final netlist | IEEE 1149.1, MBIST_CTRL and MBIST_STATUS | 9 checks pass (IDCODE, IR capture, BYPASS, TDO timing, MBIST_CTRL and MBIST_STATUS, TRST in mid-shift), each seen to fail on a wrong expected value | met |
 | DRC and LVS, both levels | no error beyond a stock block's | pass (sign-off) | met |
-| electrical (slew, capacitance), top | Liberty limits | 2 pins over the slew limit at SS, worst 0.341 ns against 0.32 ns | open |
-| placed cells | about 188,000 planned | 159,931 (8 x 15,932 + 32,475), 0.85 of the plan | below plan; see runs/synth-2.rst |
-| mutants caught | 85% all, 70% control | slice 100% / 95%, top 100% / 100% | met |
-| clock-pin slew, both levels | 60 ps | slice 26.1 ps, top 27.5 ps | met |
-| power (workload) | | slice 17.9 mW each, top 158.1 mW with the eight slices (estimates) | recorded |
-| landing checks (CI) | about 20 minutes | 19 min 48 s in a dry run on a clean clone, with other runs on the machine | met |
+| electrical (slew, capacitance), both levels | Liberty limits | 0 pins over in every mode and corner; top worst 0.260 ns against 0.32 ns | met |
+| global route of the top | no overflow at a 10% reserve | 8 gcells over the reduced capacity by one track, none over their tracks; 0 detailed-route violations | open (runs/top-22.rst) |
+| placed cells | about 188,000 planned | 160,738 (8 x 15,932 + 33,282), 0.85 of the plan | below plan; see runs/synth-2.rst |
+| mutants caught | 85% all, 70% control | slice 100% / 100%, top 100% / 100% | met |
+| clock-pin slew, both levels | 60 ps | slice 26.1 ps, top 33.1 ps | met |
+| power (workload) | | slice 17.9 mW each, top 157.8 mW with the eight slices (estimates) | recorded |
+| landing checks (CI) | about 20 minutes | 15 min 55 s in a dry run of .ci/run on a clean clone of commit 0806884, with the top's release run on the machine | met |
 
 ## Status
 
-The block is not signed off. The slice is: slice-signoff-4 gives SIGNOFF PASS, and its release run (signoff
-run --release) passes too. The top's whole run, top-signoff-6, gives SIGNOFF FAIL with 27 checks passed, among them
-slack in every mode and corner, port skew, clocks, DRC, LVS, crossings, equivalence, gate-level simulation, mutants
-and levels. It fails ir and leaves electrical open. All own checks pass but ir_scaled. The top's release run was not
-made, because it can only fail while these stay open. The misses stand in signoff/pending with their figures.
+The block is signed off. Both levels give SIGNOFF PASS in the one `make signoff` run above, and `signoff run
+--release` passes at both levels on the same build. All own checks pass, and signoff/pending is empty.
 
 Open:
 
-- Top IR drop: VDD drops 2.63% at u_slice0 against the top's share of 1.9% (VSS 1.82%). Since the top's run now
-  finds the slice's own run, each slice counts with its 17.9 mW, 143 mW in all, which the earlier runs left out.
-  Moving each rail's bumps so that both get 25 over the block brought VSS from 2.93% to 1.82% and took VDD from 1.91%
-  to 2.63%. The top's M8 and M9 grid over the slices needs more strength, which was not tried.
-- Top electrical: 2 pins over the slew limit at SS (worst 0.341 ns against 0.32 ns) on one net in the middle channel,
-  left by the ECO's three rounds (runs/top-14.rst).
-- The middle channel routes only without a global-route reserve (790 overflowing gcells with 15%).
-- The top's 4,326 hold buffers are mostly on the fill registers behind the L2 ports, whose minimum input delay of
-  0 ps faces about 390 ps of clock insertion.
+- The top's global route at a 10% reserve ends with 8 gcells over the reduced capacity by one track each, all with
+  free tracks. Fifteen placements were tried (runs/top-22.rst); the last steps move by tens of tracks from one
+  placement to the next. The route stage stops only on a gcell over its tracks.
+- Hold margins fell: +1.9 ps at the top and +0.44 ps in flat timing (release 1.0: +5.7 ps in both), on the read
+  data from slice 2 into a spill-buffer entry register that the placement padding moved. Port skew rose to 45.1 ps
+  against 47.2 ps on the same registers. Both are met.
+- The top's 4,421 hold buffers (4,326 in release 1.0) are mostly on the fill registers behind the L2 ports, whose
+  minimum input delay of 0 ps faces about 390 ps of clock insertion, on the spill buffer, and on output ports whose
+  registers are clocked before the reference register of their budgets (runs/top-22.rst).
 - The bench's test_mode run checks the reset bypass of every domain and that scan_en opens the fetch-response and
-  spill-output gates, not what shift loads (the own scan-shift check covers the chains). The slice's control
-  mutants stand at 19 of 20: survivor 97 (a BIST read turned into a write) is not caught by the RTL bench, while the
-  memory test on the netlists gives every March read element a fault that it detects first.
-
-How the release run was made: `make signoff` on a clean clone of commit 8f181d1 built both levels from RTL to GDS
-and ran slice-signoff-4. The top's run (top-signoff-4) stopped because make had not built the slice's typical view,
-which commit 0ecb98e fixed. On the same build (nothing was rebuilt) `make signoff-conduit_pdu` and `make own-checks`
-then ran at that commit (top-signoff-5), and after the bump change of commit 9bf92ec the top's whole run was repeated
-with --record (top-signoff-6) and ir_scaled read from it. RTL freeze is at commit 8af4bae (runs/rtl-freeze.rst).
-
+  spill-output gates, not what shift loads (the own scan-shift check covers the chains). The slice's mutant 8 (a clock
+  gate's test enable stuck at 1) is set aside by the sign-off's rule in this run and survived the RTL bench when
+  it was drawn before (runs/mutants-slice.rst).
 
 ## Building
 
