@@ -122,8 +122,9 @@ APB registers
 ========= ======== ======= ============= ============================================================================
 address   name     access  reset         bits
 ========= ======== ======= ============= ============================================================================
-0x000     PDU_ID   RO      0x50445501    [31:0] identification
-0x004     CTRL     RW      0x00000001    [0] PACK_EN, 1 packs the marks of evicted lines that fit, other bits read 0
+0x000     PDU_ID   RO      0x50445502    [31:8] 0x504455, identification; [7:0] revision, 0x02
+0x004     CTRL     RW      0x00000001    [0] PACK_EN, 1 packs the marks of evicted lines that fit; [1] FWD_DIS, 1 turns
+                                         off forwarding from WR and WR_prev (reset 0); other bits read 0
 0x008     STATUS   RO      0x00000000    [0] BIST_BUSY, [1] BIST_DONE, [2] BIST_FAIL, [3] FILL_CHECK_ERROR, other
                                          bits read 0
 0x00C     SCRATCH  RW      0x00000000    [31:0] read and write, no effect
@@ -132,7 +133,20 @@ address   name     access  reset         bits
 Every other address, 0x010 to 0xFFC, completes with apb_pslverr = 1 and apb_prdata = 0, and a write to it is ignored.
 A write to PDU_ID or STATUS is ignored and completes with apb_pslverr = 0. STATUS bits are synchronized from clk, each
 through its own two-flop synchronizer, so they follow the core by up to three apb_pclk edges. PACK_EN reaches the core
-through a two-flop synchronizer and is sampled at pack stage 2 of each eviction.
+through a two-flop synchronizer and is sampled at pack stage 2 of each eviction. FWD_DIS reaches the core through a
+two-flop synchronizer of its own, and a fetch accepted at clk edge Q takes the value that its second flop loaded at Q.
+A fetch accepted at the second clk edge after the write (or after the APB reset edge P0) may take either value, one
+accepted at the third or later the new value. With FWD_DIS at 1 the first fetch served after a fill of its index is one
+accepted 8 edges after the fill, and the core sees the new marks 12 cycles after the fill instead of 10.
+
+Revision. PDU_ID[7:0] and the version field of IDCODE ([31:28]) give the block's revision, 2 for this one.
+
+========= =========== ============ ===============================================================================
+revision  PDU_ID      IDCODE       change
+========= =========== ============ ===============================================================================
+1         0x50445501  32'h1C0D0001 first release
+2         0x50445502  32'h2C0D0001 CTRL.FWD_DIS
+========= =========== ============ ===============================================================================
 
 TAP instructions and data registers
 -----------------------------------
@@ -142,7 +156,7 @@ The instruction register has 4 bits, captures 4'b0001 and is set to IDCODE in Te
 ============= ======== ===========================================================================================
 instruction   code     data register
 ============= ======== ===========================================================================================
-IDCODE        4'b0001  32 bits, captures 32'h1C0D0001 (version 1, part 16'hC0D0, manufacturer field 0, bit 0 = 1)
+IDCODE        4'b0001  32 bits, captures 32'h2C0D0001 (version 2, part 16'hC0D0, manufacturer field 0, bit 0 = 1)
 MBIST_CTRL    4'b0100  1 bit, captures the start level, Update-DR sets the start level to the shifted bit
 MBIST_STATUS  4'b0101  21 bits, captured as below, Update-DR has no effect
 BYPASS        4'b1111  1 bit, captures 0, also selected by every other code
@@ -189,6 +203,16 @@ fetch of X at E+7 (age 7)                        F's line, from WR_prev if anoth
 fetch of X at E+8 (age 8)                        F's line from an array read in slot E+9, written at E+8
 fetch of X at E+9 (age 9)                        F's line from an array read in slot E+10
 fetch of another index at E+7                    retry counted as a loss, because F owns slot E+8
+FWD_DIS = 1: fetch of X at E+6, no eviction      retry, not counted as a loss (F is written in slot E+8 and read
+at E-1                                           from the array from E+8)
+FWD_DIS = 1: fetch of X at E+6, eviction at E-1  retry counted as a loss, as with FWD_DIS = 0
+FWD_DIS = 1: fetch of X at E+7                   retry, not counted as a loss, with or without another fill at E+1
+FWD_DIS = 1: fetch of X at E+8                   F's line from an array read in slot E+9, the first fetch served
+FWD_DIS = 1: fills to X at E and E+1             a fetch at E+1 to E+8 gets a retry that is not counted, at E+9 or
+                                                 later G from the array
+FWD_DIS written in mid-traffic                   a fetch accepted at the first clk edge after the write or earlier
+                                                 takes the old value, at the second either value, at the third or
+                                                 later the new value; each fetch gets one table's row in full
 fills F at E and G at E+1, both to X             G writes last and the array holds G. A fetch at E+1 to E+6 gets a
                                                  retry, at E+7 G from WR, at E+8 G from WR (or WR_prev if a fill
                                                  was accepted at E+2), at E+9 or later G from the array
@@ -234,7 +258,9 @@ apb_presetn alone in mid-traffic                 with P0 the first apb_pclk edge
                                                  the release. CTRL returns to 1 and SCRATCH to 0 at P0. The core
                                                  runs on. An eviction whose pack stage 2 falls within three clk
                                                  edges of the PACK_EN change may take either value (the order is
-                                                 free), and either code is a correct spill
+                                                 free), and either code is a correct spill. If FWD_DIS was 1,
+                                                 forwarding resumes: a fetch accepted at the third clk edge after
+                                                 P0 or later is forwarded as in the reset configuration
 jtag_trst_n alone in mid-traffic                 the TAP goes to Test-Logic-Reset with no TCK edge and the start
                                                  level falls. A running BIST continues to its end, and the core and
                                                  APB run on

@@ -12,7 +12,8 @@ instruction length at each of its byte positions with 14 bytes of lookahead from
 bytes and marks in two single-ported SRAM macros. The top level resolves the true instruction boundaries across the
 eight slices, schedules the array, forwards a line that is still being written, builds the branch selectors for each
 fetch response and packs the marks of evicted lines. Throughput is one line predecoded per cycle, and a fetch of a line
-can see its new marks 10 cycles after the fill was accepted.
+can see its new marks 10 cycles after the fill was accepted. CTRL.FWD_DIS turns the forwarding off as a fallback: a
+fetch then sees the new marks 12 cycles after the fill.
 
 Levels and sizes
 ----------------
@@ -62,6 +63,8 @@ Signals cross between the domains only at these points:
 signal                          from        to         crossing
 =============================== =========== ========== =====================================================================
 PACK_EN                         apb_pclk    clk        pdu_sync, two flops, reset value 1
+FWD_DIS                         apb_pclk    clk        pdu_sync of its own, two flops, reset value 0; a static configuration
+                                                       level, one bit, so no two bits need to arrive together
 STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
 start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
 busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
@@ -90,13 +93,16 @@ rst_n       clk       16 clk cycles           Clears the fill, fetch and evictio
                                               accepted before the reset and not yet transferred are dropped, and fetch
                                               responses not yet given are never given. The macros keep their contents,
                                               but no index is valid afterwards. APB registers and the TAP keep their
-                                              state, and the core takes PACK_EN again through its synchronizer.
-apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 and SCRATCH to 0 and clears the STATUS synchronizers.
+                                              state, and the core takes PACK_EN and FWD_DIS again through their
+                                              synchronizers.
+apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 (PACK_EN 1, FWD_DIS 0) and SCRATCH to 0 and clears the
+                                              STATUS synchronizers.
                                               apb_pready falls at the first apb_pclk edge of the reset, so a write
                                               ending at that edge is lost and no later transfer completes until the
-                                              release. The core keeps running and receives PACK_EN = 1 through its
-                                              synchronizer. FILL_CHECK_ERROR and the BIST status are kept and show
-                                              again in STATUS after the reset.
+                                              release. The core keeps running and receives PACK_EN = 1 and
+                                              FWD_DIS = 0 through their synchronizers, so forwarding resumes if it
+                                              was off. FILL_CHECK_ERROR and the BIST status are kept and show again
+                                              in STATUS after the reset.
 jtag_trst_n jtag_tck  2 jtag_tck periods      Puts the TAP controller in Test-Logic-Reset and the instruction register
                       (40 ns), no TCK edge    at IDCODE asynchronously, with no TCK edge. The start level is low from
                       needed                  the assertion. A BIST run in progress runs to its end, and the core keeps
@@ -142,7 +148,8 @@ A6     top, slice      top: boundary resolution across the eight walk tables int
                        marks of a packed line. Slice: crossing records and own-mark rows into the A6 registers
 A7     slice           final 32 mark bits, and the write register WR loads (WR_prev takes WR's old value)
 A8     every macro     array write
-A9     top             response register of a fetch accepted at A6 (forwarded from WR)
+A9     top             response register of a fetch accepted at A6 (forwarded from WR; with FWD_DIS at 1, of a fetch at
+                       A8, read from the array, at A11)
 ====== =============== ======================================================================================
 
 Lookahead. Slice k gives la_out[63:0] = its own A1 bytes and la_out[111:64] = la_in[47:0], a combinational relay.
@@ -637,6 +644,43 @@ no match, slot Q+1 owned (acceptance at Q-7) retry, counted as a loss
 no match, slot Q+1 free                      served by an array read in slot Q+1
 ============================================ ================================================================
 
+Forwarding off. CTRL bit 1, FWD_DIS, turns forwarding off. It reaches the core through its own two-flop pdu_sync, as
+PACK_EN does, and the arbiter reads the synchronizer's second flop. While that flop is 1, no fetch is served from WR or
+WR_prev, array_fwd stays 0, and the table reads:
+
+============================================ ================================================================
+case, with the synchronized FWD_DIS at 1     outcome
+============================================ ================================================================
+youngest match at age 1 to 5                 retry, not counted as a loss (unchanged)
+youngest match at age 6, eviction at Q-7     retry, counted as a loss (unchanged: the eviction owns slot Q+1)
+youngest match at age 6, no eviction at Q-7  retry, not counted as a loss: the line is written in slot Q+2 and
+                                             can be read from the array only by a fetch at age 8 or later, so
+                                             for an array read it is not yet final, as at ages 1 to 5
+youngest match at age 7                      retry, not counted as a loss: the line's own write owns slot Q+1,
+                                             and the line can be read from age 8, as for age 6
+no match, slot Q+1 owned (acceptance at Q-7) retry, counted as a loss (unchanged)
+no match, slot Q+1 free                      served by an array read in slot Q+1 (unchanged)
+============================================ ================================================================
+
+A fetch with a match at age 6 and no eviction makes no array read in slot Q+1, with the bit at 0 or at 1, and a fetch
+with a match at age 7 finds slot Q+1 owned, so turning forwarding off adds no read and no load of RR.
+
+Which value applies. A fetch accepted at edge Q is decided at edge Q+1 from the value that the synchronizer's second
+flop loaded at edge Q, and every part of its outcome (array_fwd, retry, loss count) uses that one value. So each fetch
+gets a row of one table or of the other, never a mix. Let W be the apb_pclk edge at which a write to CTRL completes (or
+the edge P0 of an APB reset), and C1, C2 and C3 the first three clk edges after W, an edge at the same instant as W
+counting as after it. A fetch accepted at C1 or earlier uses the old value, one accepted at C2 may use either, and one
+accepted at C3 or later uses the new value. After a core reset the synchronizer holds 0 until R3 and loads CTRL's
+FWD_DIS at R3 and R4, so a fetch accepted at R4, the first possible, uses the value in CTRL.
+
+Why a fetch cannot starve with the bit set. The bit changes only rows whose youngest match is the fetched index's own
+fill at age 6 or 7, and these retries are not counted, as for ages 1 to 5: they end when that line is in the array at
+age 8, and they do not come from other requests. Every loss to another request is counted exactly as with the bit at 0,
+so the starvation rule holds unchanged: after the 8th consecutive loss the kept slot Q+10 is free, and a fetch
+presented at Q+9 is read in it unless its own index was filled at Q+3 to Q+8 (with the bit at 0, at Q+4 to Q+8). In
+that case it waits only for its own line, which is in the array 8 edges after that fill. A fetch is kept out for
+longer only while the L2 fills the fetched index again within every 7 edges.
+
 The slice read register RR loads at Q+2, from the macro output after a read in slot Q+1, or from WR or WR_prev as
 array_fwd selects (array_fwd = 1 WR, 2 WR_prev, 0 none). The response register loads at Q+3 and fetch_rsp_valid is high
 for exactly the one cycle after Q+3, with fetch_rsp_retry. A served response loads bytes, marks and selectors. A retry
@@ -691,6 +735,11 @@ Latency is counted port to port. A fill accepted at edge A0 and a fetch of its i
 register load at A9, and the core samples the response with the new marks at edge A0 + 10. That is the 10-cycle limit,
 so no stage can be added to the fill or fetch path. Without contention a fetch at A8 or later is served from the array,
 and a fetch at A1 to A5 gets a retry.
+
+The 10-cycle figure is that of the reset configuration, FWD_DIS = 0. With FWD_DIS at 1 a fetch at A6 or A7 gets a
+retry that is not counted, the first fetch served is one accepted at A8 and read from the array in slot A9 (when no L2
+acceptance at A1 owns it), its response register loads at A11 and the core samples the new marks at A0 + 12, so the
+latency from fill to marks is 12 cycles.
 
 Timing budgets
 --------------
@@ -851,7 +900,7 @@ Shifting is LSB first. jtag_tdo changes on the falling edge of jtag_tck and is 0
 ============= ======== ======== ==================================================================================
 instruction   code     DR bits  DR
 ============= ======== ======== ==================================================================================
-IDCODE        4'b0001  32       captures 32'h1C0D0001, selected in Test-Logic-Reset
+IDCODE        4'b0001  32       captures 32'h2C0D0001 (version 2), selected in Test-Logic-Reset
 BYPASS        4'b1111  1        captures 0, also every code not listed
 MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the start level to the shifted bit
 MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
@@ -864,7 +913,10 @@ APB registers
 -------------
 
 The APB interface has no wait states and four registers (PDU_ID, CTRL, STATUS, SCRATCH). Their bits, reset values and
-access are in the interface specification.
+access are in the interface specification. CTRL has two control bits, PACK_EN (bit 0, reset 1) and FWD_DIS (bit 1,
+reset 0), each taken into the core clock by its own two-flop pdu_sync. PDU_ID reads 0x50445502: its upper three bytes
+are 0x504455 and its low byte is the revision of the block, 0x02 for this revision. The revision is also the version
+field of IDCODE, bits [31:28], which reads 2.
 
 Scan and test
 -------------
