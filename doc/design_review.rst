@@ -201,3 +201,84 @@ Specification review
      - Fixed: that fetch gets a retry counted as a loss, ahead of the age-6 forward.
      - ordering, pdu_pipeline model (counterexample read_register_shared)
      - pass
+
+Review of revision 2
+--------------------
+
+Revision 2 adds CTRL.FWD_DIS, which turns forwarding from WR and WR_prev off, and the revision byte of PDU_ID and
+IDCODE. It was reviewed as the plan was, against the requirements and the specification only, with the change to the
+RTL beside them, by working cases at the limits, errors and mode changes (the bit changing in mid-traffic, an APB
+reset alone during a forwarded fetch, core reset with the bit set, BIST and scan with the new flops). Suspected faults
+were confirmed by simulating the arbiter alone. The status column gives the result of the covering runs at the time
+of writing; the records of the release name the final runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - F1
+     - serious
+     - With FWD_DIS at 1 a fetch can starve. The L2 fills other lines on every edge and the core presents a fetch of X on every edge. After the 8th loss at Q the L2 fills X at Q+3, so the fetch at Q+9 finds it at age 6 and at Q+10 at age 7, both retries that are not counted, and the kept slot passes unused. The counter restarted at Q, so eight more losses follow, and one fill of X in each round keeps the fetch out for ever (over 2,000 edges it was served once with the bit at 1 and 223 times at 0). The specification claimed that the fetch waits only for its own line.
+     - Fixed in the RTL and the specification: when the 8th loss took FWD_DIS = 1, both L2 readies are low at Q+2 to Q+8, so the fetch at Q+9 has no match younger than age 8 and is read in the free slot Q+10. The bit is taken once, with that loss, for the whole window. With the bit at 0 nothing changes.
+     - fwd_dis (L2 held out of the window over several rounds), random, pdu_pipeline model (kept-slot check, counterexample)
+     - pass
+   * - F2
+     - minor
+     - The interface specification's rows for one index carried no FWD_DIS condition, so its forwarding rows contradicted the new ones with the bit at 1, and the case of fills to X at E and E+3 had no row for it.
+     - Fixed in the interface specification: rows that name no value are those of FWD_DIS = 0, and the E and E+3 case and the 8th loss have rows of their own for FWD_DIS = 1.
+     - fwd_dis (fills one and three edges apart)
+     - pass
+   * - F3
+     - minor
+     - "The first fetch served" at E+8 with the bit set left out the slot rule: with a fill of Y at E+1, which owns slot E+9, the fetch of X at E+8 is a counted loss.
+     - Fixed: "at the earliest", with the slot condition, in both specifications.
+     - fwd_dis
+     - pass
+   * - F4
+     - minor
+     - With the bit set the latency from fill to marks is 12 cycles, over the 10-cycle limit of the requirements.
+     - Accepted: FWD_DIS = 1 is a fallback that gives up that limit, and the specification says so. The limit holds in the reset configuration. Under back-to-back fills of other lines the fill waits for a kept slot, as any fetch does.
+     - workload (FIGURE fill_to_marks_cycles 10), fwd_dis (FIGURE fill_to_marks_cycles_fwd_dis 12)
+     - pass
+   * - F5
+     - minor
+     - The crossing table called FWD_DIS a static configuration level, while the interface specification allows writing it in mid-traffic.
+     - Fixed: the crossing is safe because it is one bit, read once by each fetch and once by the loss that opens a window, so every fetch gets one value. The same reason stands in the crossing list of the sign-off configuration.
+     - fwd_dis_change, sign-off crossings check
+     - pass
+   * - F6
+     - minor
+     - "While that flop is 1, array_fwd stays 0" is one edge off, since array_fwd loads at Q+1 from the value of Q. "A fetch at R4 takes CTRL's value" did not cover a write that completes near R3.
+     - Fixed: the rule is stated per fetch, and the R4 sentence defers to the C1 to C3 rule for a write in the three edges before R4.
+     - fwd_dis_change, reset_all
+     - pass
+   * - F7
+     - note
+     - A comment in the arbiter said that age-6 and age-7 retries are never counted, which is wrong with an eviction at Q-7, and the pipeline table's A9 row described an event at A11.
+     - Fixed: the comment and the row.
+     - none needed
+     - done
+   * - F8
+     - note
+     - The change needs more than the RTL: shift-mode constraints for the new synchronizer, a crossing entry, the two synchronizer flops next to each other on their chain, the chain table, the IDCODE in the documents and the TAP check, bench runs for the bit, and a core reset in each cycle of the new transfer.
+     - Done: each item is in the constraints, the sign-off configuration, the patch stage's stitching, the documents and the bench.
+     - crossings, chains, tap_netlist, reset_all
+     - pass
+   * - F9
+     - note
+     - Software written for revision 1 that sets CTRL bit 1 (which read 0 there) now turns forwarding off.
+     - The register table tells software to write bit 1 as 0 unless it means to turn forwarding off.
+     - apb
+     - pass
+   * - F10
+     - minor
+     - Found by the pipeline model's kept-slot check, in revision 1's rule: with FWD_DIS at 0 the L2 readies are low only at Q+2, so a fill of the fetched index at Q+4 to Q+8 makes the fetch at Q+9 a retry that is not counted and the kept slot passes unused. The specification said that the reissued fetch is served in the kept slot. Fills of the fetched index repeated before every reissue keep a fetch out with either value of the bit.
+     - Not changed in the RTL, because the behaviour with the bit at 0 is revision 1's and the fetch is then served by forwarding at age 6 or 7. The specification now states the exception and that the starvation rule bounds only losses to other requests.
+     - pdu_pipeline model (counterexample kept_slot_lost_with_fwd_dis_0, listed as a known case), starve
+     - open

@@ -124,7 +124,8 @@ address   name     access  reset         bits
 ========= ======== ======= ============= ============================================================================
 0x000     PDU_ID   RO      0x50445502    [31:8] 0x504455, identification; [7:0] revision, 0x02
 0x004     CTRL     RW      0x00000001    [0] PACK_EN, 1 packs the marks of evicted lines that fit; [1] FWD_DIS, 1 turns
-                                         off forwarding from WR and WR_prev (reset 0); other bits read 0
+                                         off forwarding from WR and WR_prev (reset 0); other bits read 0.
+                                         Software written for revision 1 must write bit 1 as 0
 0x008     STATUS   RO      0x00000000    [0] BIST_BUSY, [1] BIST_DONE, [2] BIST_FAIL, [3] FILL_CHECK_ERROR, other
                                          bits read 0
 0x00C     SCRATCH  RW      0x00000000    [31:0] read and write, no effect
@@ -136,8 +137,9 @@ through its own two-flop synchronizer, so they follow the core by up to three ap
 through a two-flop synchronizer and is sampled at pack stage 2 of each eviction. FWD_DIS reaches the core through a
 two-flop synchronizer of its own, and a fetch accepted at clk edge Q takes the value that its second flop loaded at Q.
 A fetch accepted at the second clk edge after the write (or after the APB reset edge P0) may take either value, one
-accepted at the third or later the new value. With FWD_DIS at 1 the first fetch served after a fill of its index is one
-accepted 8 edges after the fill, and the core sees the new marks 12 cycles after the fill instead of 10.
+accepted at the third or later the new value. With FWD_DIS at 1 the first fetch served after a fill of its index is at
+the earliest one accepted 8 edges after the fill, and the core sees the new marks 12 cycles after the fill instead of
+10. The 10-cycle latency of the requirements is that of FWD_DIS = 0; the bit is a fallback that gives it up.
 
 Revision. PDU_ID[7:0] and the version field of IDCODE ([31:28]) give the block's revision, 2 for this one.
 
@@ -185,7 +187,8 @@ Requests on one index or slot, and resets
 
 The fill F is to index X and accepted at edge E. "Old line" is the line of the last fill to X accepted before E, or
 zero bytes, marks and selectors if there is none since the last core reset or BIST run. A served fetch or eviction
-whose slot rule is not stated below needs its own slot free, as in the specification.
+whose slot rule is not stated below needs its own slot free, as in the specification. Rows that name no FWD_DIS value
+are those of the reset configuration, FWD_DIS = 0, and a fetch that takes FWD_DIS = 1 follows the rows that name it.
 
 ================================================ ===================================================================
 case                                             outcome
@@ -207,9 +210,16 @@ FWD_DIS = 1: fetch of X at E+6, no eviction      retry, not counted as a loss (F
 at E-1                                           from the array from E+8)
 FWD_DIS = 1: fetch of X at E+6, eviction at E-1  retry counted as a loss, as with FWD_DIS = 0
 FWD_DIS = 1: fetch of X at E+7                   retry, not counted as a loss, with or without another fill at E+1
-FWD_DIS = 1: fetch of X at E+8                   F's line from an array read in slot E+9, the first fetch served
+FWD_DIS = 1: fetch of X at E+8                   F's line from an array read in slot E+9, the first fetch that can
+                                                 be served; a retry counted as a loss if an L2 acceptance at E+1
+                                                 owns slot E+9
 FWD_DIS = 1: fills to X at E and E+1             a fetch at E+1 to E+8 gets a retry that is not counted, at E+9 or
                                                  later G from the array
+FWD_DIS = 1: fills to X at E and E+3             a fetch at E+1 to E+10 gets a retry that is not counted (unless
+                                                 an eviction at E+2 owns the slot of the one at E+9), at E+11 or
+                                                 later the younger line from the array
+FWD_DIS = 1: 8th consecutive loss at Q           both L2 readies low at Q+2 to Q+8, fetch_ready low at Q+2 to Q+8,
+                                                 a fetch accepted at Q+9 is read from the array in slot Q+10
 FWD_DIS written in mid-traffic                   a fetch accepted at the first clk edge after the write or earlier
                                                  takes the old value, at the second either value, at the third or
                                                  later the new value; each fetch gets one table's row in full
@@ -236,7 +246,8 @@ fetch of an index never written                  zero bytes, marks and selectors
                                                  free, a retry counted as a loss when it is not
 eviction of an index never written               zero data and zero check bits
 8th consecutive loss at Q                        both L2 readies low at Q+2, fetch_ready low at Q+2 to Q+8, a fetch
-                                                 accepted at Q+9 is served in slot Q+10
+                                                 accepted at Q+9 is served in slot Q+10, unless a fill of its own
+                                                 index at Q+4 to Q+8 makes it a retry that is not counted
 BIST started in traffic                          bist_active rises at edge B, two edges after the start
                                                  synchronizer first samples the start level high. Every ready is
                                                  low at B+2 and after. Transfers accepted at B+1 or before

@@ -63,8 +63,8 @@ Signals cross between the domains only at these points:
 signal                          from        to         crossing
 =============================== =========== ========== =====================================================================
 PACK_EN                         apb_pclk    clk        pdu_sync, two flops, reset value 1
-FWD_DIS                         apb_pclk    clk        pdu_sync of its own, two flops, reset value 0; a static configuration
-                                                       level, one bit, so no two bits need to arrive together
+FWD_DIS                         apb_pclk    clk        pdu_sync of its own, two flops, reset value 0. One bit, read once by
+                                                       each fetch and once by the loss that opens a starvation window
 STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
 start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
 busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
@@ -148,8 +148,7 @@ A6     top, slice      top: boundary resolution across the eight walk tables int
                        marks of a packed line. Slice: crossing records and own-mark rows into the A6 registers
 A7     slice           final 32 mark bits, and the write register WR loads (WR_prev takes WR's old value)
 A8     every macro     array write
-A9     top             response register of a fetch accepted at A6 (forwarded from WR; with FWD_DIS at 1, of a fetch at
-                       A8, read from the array, at A11)
+A9     top             response register of a fetch accepted at A6 (forwarded from WR)
 ====== =============== ======================================================================================
 
 Lookahead. Slice k gives la_out[63:0] = its own A1 bytes and la_out[111:64] = la_in[47:0], a combinational relay.
@@ -645,8 +644,8 @@ no match, slot Q+1 free                      served by an array read in slot Q+1
 ============================================ ================================================================
 
 Forwarding off. CTRL bit 1, FWD_DIS, turns forwarding off. It reaches the core through its own two-flop pdu_sync, as
-PACK_EN does, and the arbiter reads the synchronizer's second flop. While that flop is 1, no fetch is served from WR or
-WR_prev, array_fwd stays 0, and the table reads:
+PACK_EN does, and the arbiter reads the synchronizer's second flop. A fetch that takes the value 1 (see Which value
+applies) is never served from WR or WR_prev, and the array_fwd that it loads is 0. Its outcome follows this table:
 
 ============================================ ================================================================
 case, with the synchronized FWD_DIS at 1     outcome
@@ -671,15 +670,20 @@ gets a row of one table or of the other, never a mix. Let W be the apb_pclk edge
 the edge P0 of an APB reset), and C1, C2 and C3 the first three clk edges after W, an edge at the same instant as W
 counting as after it. A fetch accepted at C1 or earlier uses the old value, one accepted at C2 may use either, and one
 accepted at C3 or later uses the new value. After a core reset the synchronizer holds 0 until R3 and loads CTRL's
-FWD_DIS at R3 and R4, so a fetch accepted at R4, the first possible, uses the value in CTRL.
+FWD_DIS at R3 and R4, so a fetch accepted at R4, the first possible, uses the value in CTRL, unless a write to CTRL
+completed within the three clk edges before R4, in which case the rule above for C1 to C3 applies.
 
 Why a fetch cannot starve with the bit set. The bit changes only rows whose youngest match is the fetched index's own
-fill at age 6 or 7, and these retries are not counted, as for ages 1 to 5: they end when that line is in the array at
-age 8, and they do not come from other requests. Every loss to another request is counted exactly as with the bit at 0,
-so the starvation rule holds unchanged: after the 8th consecutive loss the kept slot Q+10 is free, and a fetch
-presented at Q+9 is read in it unless its own index was filled at Q+3 to Q+8 (with the bit at 0, at Q+4 to Q+8). In
-that case it waits only for its own line, which is in the array 8 edges after that fill. A fetch is kept out for
-longer only while the L2 fills the fetched index again within every 7 edges.
+fill at age 6 or 7, and these retries are not counted, as for ages 1 to 5. Every loss to another request is counted
+exactly as with the bit at 0. Without more, a fill of the fetched index accepted between the 8th loss and the kept slot
+would make the fetch at Q+9 a retry that is not counted, the kept slot would pass unused, and the L2 could repeat this
+in every window. So with the bit at 1 the starvation window also keeps the L2 out: when the 8th loss occurs at edge Q
+and the fetch that made it took FWD_DIS = 1, l2_fill_ready and l2_evict_ready are low at edges Q+2 to Q+8, not only at
+Q+2. A fetch accepted at Q+9 then has no match younger than age 8, and slot Q+10 is free, so it is read from the array
+in that slot and served. The value of the bit that decides this is the one that the 8th loss took, held from Q+1
+until the window ends, so a change of the bit during the window does not shorten or lengthen it. With the bit at 0 the
+L2 stays free in the window, as in revision 1, and a fill of the fetched index at Q+4 to Q+8 costs the fetch the kept
+slot, but the line is then forwarded to it at age 6 or 7.
 
 The slice read register RR loads at Q+2, from the macro output after a read in slot Q+1, or from WR or WR_prev as
 array_fwd selects (array_fwd = 1 WR, 2 WR_prev, 0 none). The response register loads at Q+3 and fetch_rsp_valid is high
@@ -693,14 +697,21 @@ and leaves it, and its valid bit, in place.
 
 Starvation. A counter holds the number of consecutive counted losses and is cleared by every served fetch. A retry
 that is not counted leaves it unchanged. When the 8th loss occurs at edge Q, l2_fill_ready and l2_evict_ready are both
-low at edge Q+2, so slot Q+10 is free. fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at
+low at edge Q+2 (at edges Q+2 to Q+8 if that loss took FWD_DIS = 1, as described under Forwarding off), so slot Q+10
+is free. fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at
 Q+9 reads in slot Q+10. The counter then restarts at 0. The retry of the 8th loss is on the port in the cycle after
 Q+3 and the core sees it at Q+4, so a core that presents its fetch again by edge Q+9, within 5 edges of seeing the
-retry, is served in the kept slot. A core that reissues later finds the slot gone.
+retry, is served in the kept slot, unless the 8th loss took FWD_DIS = 0 and the fetched index was filled again at
+Q+4 to Q+8 (or at Q+3, if the fetch at Q+9 takes FWD_DIS = 1), when it gets a retry that is not counted and waits for
+that line. A core that reissues
+later finds the slot gone. The counter and the window bound the losses of a fetch to other requests. Fills of the
+fetched index itself keep a fetch out for as long as the L2 repeats them, with either value of FWD_DIS, and no rule of
+the block bounds that.
 
 Readies. All three readies are registers. At edge t+1, l2_evict_ready is high if l2_evict_valid was high and not
 accepted at edge t and a credit is free, and otherwise l2_fill_ready is high. An eviction is therefore never accepted on
-two consecutive edges. Both L2 readies are low in core reset, while BIST is active and at the starvation edge.
+two consecutive edges. Both L2 readies are low in core reset, while BIST is active and at the starvation edge, and through the starvation
+window when the loss that opened it took FWD_DIS = 1.
 fetch_ready is low in core reset, while BIST is active and in the starvation window. The readies never depend on the
 same cycle's valid inputs, because 613 ps in and 613 ps out leave no time for a path from port to port.
 
@@ -736,10 +747,11 @@ register load at A9, and the core samples the response with the new marks at edg
 so no stage can be added to the fill or fetch path. Without contention a fetch at A8 or later is served from the array,
 and a fetch at A1 to A5 gets a retry.
 
-The 10-cycle figure is that of the reset configuration, FWD_DIS = 0. With FWD_DIS at 1 a fetch at A6 or A7 gets a
-retry that is not counted, the first fetch served is one accepted at A8 and read from the array in slot A9 (when no L2
-acceptance at A1 owns it), its response register loads at A11 and the core samples the new marks at A0 + 12, so the
-latency from fill to marks is 12 cycles.
+The 10-cycle figure is that of the reset configuration, FWD_DIS = 0, and the latency limit of the requirements holds
+only there. FWD_DIS = 1 is a fallback that gives up that limit. With it a fetch at A6 or A7 gets a retry that is not
+counted, the first fetch served is at the earliest one accepted at A8 and read from the array in slot A9 (when no L2
+acceptance at A1 owns that slot), its response register loads at A11 and the core samples the new marks at A0 + 12,
+so the latency from fill to marks is 12 cycles.
 
 Timing budgets
 --------------
@@ -948,16 +960,16 @@ Bench runs
 
 The self-checking testbench pdu_tb checks the ports against the case files of the reference model (1024 cases in
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
-BENCH FAIL. A second test can follow in the same run with +then=NAME. The run list uses this once, to run test_mode
-before apb, because the sign-off takes at most twelve runs.
+BENCH FAIL. A second test can follow in the same run with +then=NAME, because the sign-off takes at most twelve runs.
+The run list uses this to run test_mode before apb, and each FWD_DIS run after the run named with it below.
 
 ============== =====================================================================================================
 run            checks
 ============== =====================================================================================================
-workload       back-to-back fills with a forwarded fetch every cycle, prints FIGURE lines_per_cycle (target 1) and
-               FIGURE fill_to_marks_cycles (limit 10)
-random         8,000 edges of fills, fetches and evictions in changing mixes, with PACK_EN changed between them,
-               against the model's marks, selectors and spill check bits
+workload       back-to-back fills with a forwarded fetch every cycle and FWD_DIS at 0, prints FIGURE lines_per_cycle
+               (target 1) and FIGURE fill_to_marks_cycles (limit 10)
+random         8,000 edges of fills, fetches and evictions in changing mixes, with PACK_EN changed between them and
+               FWD_DIS changed in mid-traffic, against the model's marks, selectors and spill check bits
 ordering       fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev, an
                eviction at Q-7 under an age-6 forward, fills three edges apart and repeated evictions
 starve         fetches of other lines under fills and evictions, the starvation window, the kept slot and a reissue
@@ -967,19 +979,35 @@ refill         a second fill to an index replaces the first (bytes and marks)
 backpressure   l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
 reset_core     rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
 reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset
-reset_all      all three resets together from a random start state, a core reset in each cycle of the PACK_EN and
-               BIST start transfers, and an APB reset in each cycle of the STATUS transfer
+reset_all      all three resets together from a random start state, a core reset in each cycle of the PACK_EN,
+               FWD_DIS and BIST start transfers, and an APB reset in each cycle of the STATUS transfer. For FWD_DIS,
+               D1 falls at C0 to C6 for each value, and the fetches at R4 and at age 6 of a fill at R4 show CTRL's
+               value
 bist           a run through the TAP on good macros started with traffic in flight, the March length, an ignored
                second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB; then
                eight runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
                and mark macros), each checking the first-failure record (macro, address, element, background); a
                transition-down fault follows a coupling that left its cell at 1, so M1 finds it
-apb            every register, reset values, read-only and unmapped addresses, pslverr
+apb            every register, reset values, both CTRL bits, read-only and unmapped addresses, pslverr
 test_mode      test_mode set and cleared under all three resets; with it set, each reset port drives its domain with
                no synchronizer delay (readies after the first clk edge and a fill accepted at the second, apb_pready
                after the first apb_pclk edge, the TAP out of Test-Logic-Reset at the first TCK edge), also in
                mid-traffic and during a shift; with scan_en high and no transfer, the eight fetch response lanes and
                the spill output register load; after the return to func, fills, fetches and evictions
+fwd_dis        after ordering, with FWD_DIS at 1: a fetch at ages 0 to 9 of a lone fill and one at age 8 after those
+               at ages 6 and 7; ages 6 and 7 with and without an eviction at Q-7 or a fill at Q-6, each after seven
+               counted losses and before one more, so that the starvation window shows whether it counted; fills
+               to one index one and three edges apart with a fetch on every edge; prints FIGURE
+               fill_to_marks_cycles_fwd_dis (12). Then fills on every edge and a fetch of one index on every edge,
+               with a fill of that index presented from Q+2 of each starvation window: with the bit at 1 both L2
+               readies are low at Q+2 to Q+8, the fill waits to Q+9 and the fetch at Q+9 is served, over six
+               windows; the same traffic with the bit at 0 (readies low at Q+2 only, the fill at Q+3 forwarded
+               to the fetch at Q+9); and the bit cleared and set with C1 at Q+3 to Q+5, which leaves that window
+               as its 8th loss took it
+fwd_dis_change after refill, FWD_DIS set and cleared eight times under fetches at age 6 or 7 on every edge: a fetch
+               at C1 or earlier takes the old value's row, at C3 or later the new one's, at C2 either row in full
+fwd_dis_reset  after reset_apb_tap, apb_presetn alone with FWD_DIS at 1 under age-6 fetches on every edge: retries to
+               C1 after P0, forwarding from C3, and CTRL read as 0x1 in the first cycle after the reset
 ============== =====================================================================================================
 
 With scan_en high the RTL loads each gated register from its functional input, while a netlist with stitched chains
@@ -999,26 +1027,46 @@ an error on a message that its state does not expect. The model checks that a fe
 accepted before it, that spills leave in eviction order, that the spill FIFO is never written while full and that the
 credits match the evictions held. It also checks for deadlock and that every state can still finish its run.
 
-pdu_pipeline steps one clk edge per rule with the slot, write register, forwarding, read register, starvation, ready
-and credit rules of this specification, and with a core that presents a retried fetch again within 5 edges. Besides the
-line checks, it checks that a fetch reads only a free slot, that RR is never loaded by a read and a forward at one edge,
-that the two L2 readies are never high together, and that a reissued fetch never gets more consecutive counted retries
-than the loss limit.
+pdu_pipeline steps one clk edge per rule with the slot, write register, forwarding, read register, starvation, ready and
+credit rules of this specification, and with a core that presents a retried fetch again within 5 edges. It takes the
+synchronized FWD_DIS as an input that may change at any edge, and a fetch uses the value loaded at its acceptance edge
+for its whole outcome. So one run covers the bit held at 0, held at 1 and every change between. Besides the line checks,
+it checks that a fetch reads only a free slot, that RR is never loaded by a read and a forward at one edge, that a fetch
+that took FWD_DIS = 1 is never forwarded (array_fwd stays 0 for it) and that the two L2 readies are never high together.
+It also checks two liveness properties. The first fetch after a starvation window is never a counted loss, and when the
+loss that opened the window took FWD_DIS = 1 it is read from the array in the kept slot, whatever the L2 offers and
+whatever value of the bit that fetch takes. A fetch also gets no more retries for taken slots than the loss limit before
+it is served. A retry that a fill of the fetched index explains leaves that count unchanged, as it leaves the arbiter's
+counter, and the model finds these retries from its own acceptance history. The count restarts only at a retry of the
+first fetch after a window opened with the bit at 0.
 
-============ ======================================================== ========== ========
-model        size                                                     states     result
-============ ======================================================== ========== ========
-pdu_messages 4 fills (versions) and 5 evictions a run, 2 fills in     1,538,700  no error
-             flight, 4 credits, 2 fetches outstanding
-pdu_pipeline loss limit 4, 2 credits, 2 fills of the fetched index in 6,118,422  no error
-             flight, 1 fetch in flight, no spill output register
-============ ======================================================== ========== ========
+That restart covers a gap in the rule under Starvation. With the bit at 0 the L2 readies are low only at Q+2, so a fill
+of the fetched index at Q+4 to Q+8 (or at Q+3, when the fetch at Q+9 takes the bit at 1) makes the fetch at Q+9 a retry
+that is not counted, and the L2 can repeat this after every window. That contradicts the statement that such a fetch is
+served in the kept slot. It stays listed below as kept_slot_lost_with_fwd_dis_0 until the rule is settled. Neither
+model limits retries that fills of the fetched index explain. An L2 that fills that index again before every reissue
+keeps the fetch out with no counted loss and no window, with the bit at 0 or at 1.
+
+The figures are from one ``make model`` with MODEL_THREADS=4 on the 15-core development machine at a load of about 11.
+
+============ ============================================ ============ ========== ======= ========
+model        size                                         FWD_DIS      states     time    result
+============ ============================================ ============ ========== ======= ========
+pdu_messages 4 fills (versions) and 5 evictions a run, 2  not modelled 1,538,700  35 s    no error
+             fills in flight, 4 credits, 2 fetches
+             outstanding
+pdu_pipeline loss limit 4, 2 credits, 2 fills of the      0 or 1, free 4,004,921  106 s   no error
+             fetched index in flight, 1 fetch in flight,  at any edge
+             no spill output register
+============ ============================================ ============ ========== ======= ========
 
 At full size the pipeline model did not finish within five minutes, so it runs cut down. It leaves out the eighth loss
 itself, a third and fourth eviction in flight, three or more fills of the fetched index within 8 edges, back-to-back
 fetches sharing RR and the response register, and l2_spill_ready with the spill output register. The starve,
-backpressure, ordering and workload runs cover these. Neither model covers resets, BIST, the valid table, the fill
-kinds or PACK_EN, and only the pipeline model has the forwarding ages and the read register.
+backpressure, ordering and workload runs cover these. Nothing more was cut for FWD_DIS or for the L2 readies in its
+window, because the pipeline model with the bit free finishes within the five minutes. Neither model covers resets,
+BIST, the valid table, the fill kinds, PACK_EN or the FWD_DIS synchronizer, and only the pipeline model has the
+forwarding ages, the read register and FWD_DIS.
 
 These points were decided for the models, and the rules above agree with each:
 
@@ -1031,31 +1079,48 @@ These points were decided for the models, and the rules above agree with each:
 - An eviction never needs forwarding, because every older fill has written by E+8. The models check this through the
   data instead of assuming it.
 - A younger fill may become final before an older eviction has read, as the edge timing allows.
+- With FWD_DIS at 1 a retry at age 6 without an eviction at Q-7, or at age 7, is explained by the fill, as ages 1 to 5
+  are. A bound that took only ages 1 to 5 as explained reached 5 after such a retry and four counted losses, while the
+  arbiter had counted 4.
+- An explained retry leaves the bound on retries unchanged instead of restarting it, as it leaves the counter, so the
+  bound reaches the loss limit exactly when the window opens.
+- The bit that decides whether a window keeps the L2 out is the one that the 8th loss took. It is held from Q+1 until
+  the fetch at Q+9, and a fetch at Q+9 that takes the other value is still read in the kept slot, because the window
+  leaves no L2 acceptance at Q+2 to Q+8.
 
-Only read_register_shared was found against the specification as first written, and it gave the age-6 rule. Each of
-the others comes from changing one rule of a model, to show that the check fails. Each counterexample is a case in the
-bench run named beside it.
+read_register_shared was found against the specification as first written, and it gave the age-6 rule.
+kept_slot_lost_with_fwd_dis_0 stands against the specification as it is now and is open, so no bench run checks it
+yet. Each of the others comes from changing one rule of a model, to show that the check fails, and each counterexample
+is a case in the bench run named beside it.
 
-============================ ============================================================================ ============
-counterexample               failing sequence                                                             bench run
-============================ ============================================================================ ============
-read_register_shared         eviction at E, fill of X at E+1, fetch of X at E+7 forwarded from WR, while  ordering
-                             the eviction's read in slot E+8 also loads RR at E+9
-no_wr_prev                   fills of X at E and of Y at E+1, fetch of X at E+7 from WR, which holds      ordering
-                             Y's line by then
-reissue_after_6_edges        after the last loss at Q the core presents at Q+10, and slot Q+11 belongs    starve
-                             to the fill accepted at Q+3
-window_ends_at_q8            fetch_ready high at Q+8, so the fetch reads slot Q+9, which belongs to the   starve
-                             fill accepted at Q+1
-eviction_losses_uncounted    losses to eviction slots not counted, so fills and evictions on every        starve
-                             edge keep the fetch out forever
-credit_counted_late          a third eviction accepted with both credits taken                            backpressure
-eviction_reads_at_acceptance the eviction reads at acceptance, so an eviction of X accepted before the    ordering
-                             slot of an older fill of X spills the line before that fill
-fill_overtakes_eviction      eviction of X at E and fill of X at E+1, the fill writes first and the       ordering
-                             spill carries the new line
-oldest_match_decides         two fills of X in flight, the fetch answered from the older one              ordering
-fifo_shorter_than_credits    a 3-entry FIFO behind 4 credits with the spill register held                 backpressure
-spill_waits_for_full_fifo    the spill register loads only from a full FIFO, so a lone eviction never     backpressure
-                             leaves
-============================ ============================================================================ ============
+============================= ============================================================================ ============
+counterexample                failing sequence                                                             bench run
+============================= ============================================================================ ============
+read_register_shared          eviction at E, fill of X at E+1, fetch of X at E+7 forwarded from WR, while  ordering
+                              the eviction's read in slot E+8 also loads RR at E+9
+no_wr_prev                    fills of X at E and of Y at E+1, fetch of X at E+7 from WR, which holds Y's  ordering
+                              line by then
+reissue_after_6_edges         after the last loss at Q the core presents at Q+10, and slot Q+11 belongs to starve
+                              the fill accepted at Q+3
+window_ends_at_q8             fetch_ready high at Q+8, so the fetch reads slot Q+9, which belongs to the   starve
+                              fill accepted at Q+1
+eviction_losses_uncounted     losses to eviction slots not counted, so fills and evictions on every edge   starve
+                              keep the fetch out forever
+credit_counted_late           a third eviction accepted with both credits taken                            backpressure
+eviction_reads_at_acceptance  the eviction reads at acceptance, so an eviction of X accepted before the    ordering
+                              slot of an older fill of X spills the line before that fill
+fill_overtakes_eviction       eviction of X at E and fill of X at E+1, the fill writes first and the spill ordering
+                              carries the new line
+oldest_match_decides          two fills of X in flight, the fetch answered from the older one              ordering
+fifo_shorter_than_credits     a 3-entry FIFO behind 4 credits with the spill register held                 backpressure
+spill_waits_for_full_fifo     the spill register loads only from a full FIFO, so a lone eviction never     backpressure
+                              leaves
+age_7_forwarded_with_fwd_dis  the age-7 row keeps its forward with FWD_DIS at 1, so a fill of X at E and a fwd_dis
+                              fetch of X at E+7 with the bit set load RR from WR at E+9
+fwd_dis_window_opens_l2       the L2 readies low only at Q+2 after the last loss with FWD_DIS at 1, a fill fwd_dis
+                              of X at Q+8 is accepted, and the fetch of X at Q+9 with the bit at 1 gets a
+                              retry that is not counted (age 1), so slot Q+10 passes unused
+kept_slot_lost_with_fwd_dis_0 (open) last loss at Q with FWD_DIS at 0, the L2 readies low only at Q+2, a   none yet
+                              fill of X at Q+8 is accepted, and the fetch of X at Q+9 gets a retry that is
+                              not counted (age 1), so slot Q+10 passes unused
+============================= ============================================================================ ============

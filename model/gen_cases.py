@@ -468,8 +468,11 @@ def expected(data, check, start):
 README = """Fill cases
 ==========
 
-These files were made by model/gen_cases.py from the reference model (model/pdu_model.py) with a fixed seed, and
-``make cases`` makes them again and fails when they differ. They are not edited by hand.
+The fill cases below were made by model/gen_cases.py from the reference model (model/pdu_model.py) with a fixed seed,
+and ``make cases`` makes them again and fails when they differ. They are not edited by hand.
+
+bist_faults.txt is written by hand: the memory-test runs of the own check bist_netlist, one faulty macro and the
+first-failure record that the specification's fault list gives for it on each line (doc/own_checks.rst).
 
 Each file holds one hexadecimal word per line, most significant digit first, and case n is on line n (0 to 1023), so
 that the testbench reads every file with $readmemh.

@@ -34,6 +34,7 @@ type
     stage: fetch_stage;
     action: fetch_action;
     expected: boolean;
+    forwarding_off: boolean;
   end;
   core_state: enum { IDLE, PRESENT, WAIT, REISSUE };
 
@@ -57,6 +58,7 @@ var
   losses: 0..LOSS_LIMIT - 1;
   starve_edge: boolean;
   window: 0..WINDOW_EDGES;
+  window_closes_l2: boolean;
 
   evict_waiting: boolean;
   fetch: fetch_record;
@@ -70,7 +72,7 @@ begin
   return kind = FILL | kind = FILL_OTHER;
 end;
 
-function decide(): fetch_action;
+function decide(forwarding_off: boolean): fetch_action;
 begin
   for age: 1..7 do
     if history[age].kind = FILL then
@@ -81,7 +83,12 @@ begin
         if history[7].kind = EVICT then
           return LOSS;
         end;
+        if forwarding_off then
+          return NOT_FINAL;
+        end;
         return FROM_WR;
+      elsif forwarding_off then
+        return NOT_FINAL;
       elsif is_fill(history[6].kind) then
         return FROM_WR_PREV;
       end;
@@ -94,9 +101,14 @@ begin
   return FROM_ARRAY;
 end;
 
-function young_fill(): boolean;
+-- retries that a fill of the fetched index explains: its age is 1 to 5, or with forwarding off 6 or 7, unless an
+-- eviction owns slot Q+1
+function line_not_final(forwarding_off: boolean): boolean;
 begin
-  return exists age: 1..5 do history[age].kind = FILL end;
+  if exists age: 1..5 do history[age].kind = FILL end then
+    return true;
+  end;
+  return forwarding_off & (history[7].kind = FILL | (history[6].kind = FILL & history[7].kind != EVICT));
 end;
 
 function fills_in_flight(): 0..WRITE_AGE;
@@ -179,6 +191,7 @@ begin
   undefine fetch.stage;
   undefine fetch.action;
   undefine fetch.expected;
+  undefine fetch.forwarding_off;
 end;
 
 startstate "reset"
@@ -204,6 +217,7 @@ begin
   losses := 0;
   starve_edge := false;
   window := 0;
+  undefine window_closes_l2;
   evict_waiting := false;
   clear_fetch();
   core := IDLE;
@@ -212,8 +226,11 @@ begin
   last_marked := false;
 end;
 
+-- forwarding_off is the synchronized FWD_DIS that the arbiter's flop loads at this edge, and a fetch accepted at this
+-- edge takes it. It may change at every edge, more often than the synchronizer allows. Nothing else reads it, so it is
+-- set only at an edge that can accept a fetch, to avoid firing each edge twice.
 ruleset offer: fill_offer; other_fill: boolean; evict_raise: boolean; credit_return: boolean;
-        present: boolean do
+        present: boolean; forwarding_off: boolean do
 rule "edge"
   (!other_fill | history[5].kind = OPEN)
   & (!credit_return | spilled > 0)
@@ -222,6 +239,7 @@ rule "edge"
   & ((core = REISSUE & since_retry = REISSUE_EDGES) -> present)
   & (offer = NO_FILL | fill_count < FILLS_IN_FLIGHT)
   & (offer != OFFER_MARKED | !marked_alive())
+  & (!forwarding_off | (fetch_ready & (core = PRESENT | present)))
 ==>
 var
   fill_accepted: boolean;
@@ -238,6 +256,7 @@ var
   entry: acceptance;
   core_before: core_state;
   open_edge: boolean;
+  l2_open: boolean;
   credits_used: 0..WRITE_AGE + 3 + CREDITS;
   fifo_now: boolean;
 begin
@@ -251,7 +270,7 @@ begin
   fetch_valid := core = PRESENT | present;
   fetch_accepted := fetch_valid & fetch_ready;
   if fetch_accepted then
-    action := decide();
+    action := decide(forwarding_off);
   end;
 
   -- array slot
@@ -278,6 +297,7 @@ begin
     rr_loads := 1;
   end;
   if fetch.active & fetch.stage = LOAD & (fetch.action = FROM_WR | fetch.action = FROM_WR_PREV) then
+    assert !fetch.forwarding_off "fetch forwarded with FWD_DIS set";
     if rr_loads = 0 then
       rr_next := fetch.action = FROM_WR ? wr_line : wr_prev_line;
     end;
@@ -351,20 +371,39 @@ begin
   -- fetch pipeline, starvation counter and core
   starve_next := false;
   if fetch.active then
-    fetch.stage := fetch.stage = SLOT ? LOAD : RESPOND;
+    if fetch.stage = SLOT then
+      fetch.stage := LOAD;
+    else
+      fetch.stage := RESPOND;
+      undefine fetch.forwarding_off;
+    end;
   end;
   if fetch_accepted then
     fetch.active := true;
     fetch.stage := SLOT;
     fetch.action := action;
     fetch.expected := last_marked;
+    fetch.forwarding_off := forwarding_off;
     core := WAIT;
     undefine since_retry;
 
-    -- retries of this request, apart from those for a line that is not final yet
-    if isundefined(retries) | young_fill() then
+    if isundefined(retries) then
       retries := 0;
-    elsif action = LOSS | action = NOT_FINAL then
+    end;
+
+    -- kept slot, which with FWD_DIS at 0 a fill of the fetched index in the window can still cost, so the bound
+    -- below restarts there
+    if !isundefined(window_closes_l2) then
+      assert action != LOSS & (!window_closes_l2 | action = FROM_ARRAY)
+        "fetch after a starvation window missed the kept slot";
+      if action = NOT_FINAL then
+        retries := 0;
+      end;
+      undefine window_closes_l2;
+    end;
+
+    -- retries of this request for taken slots, which a retry for a line that is not final leaves unchanged
+    if (action = LOSS | action = NOT_FINAL) & !line_not_final(forwarding_off) then
       assert retries < LOSS_LIMIT "fetch retried for taken slots past the starvation limit";
       retries := retries + 1;
     end;
@@ -394,9 +433,13 @@ begin
     fill_ready := false;
     fetch_ready := false;
     window := WINDOW_EDGES - 1;
+
+    -- the bit of the loss that opened the window holds until the kept slot
+    window_closes_l2 := fetch.forwarding_off;
   else
-    evict_ready := evict_waiting & !evict_accepted & credits_used < CREDITS;
-    fill_ready := !evict_ready;
+    l2_open := !(window > 0 & window_closes_l2);
+    evict_ready := l2_open & evict_waiting & !evict_accepted & credits_used < CREDITS;
+    fill_ready := l2_open & !evict_ready;
     fetch_ready := window = 0;
     if window > 0 then
       window := window - 1;
