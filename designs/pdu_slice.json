@@ -59,13 +59,13 @@
   "plusargs": [
    "+test=workload",
    "+test=random +seed=1",
-   "+test=ordering",
+   "+test=ordering +then=fwd_dis",
    "+test=starve",
    "+test=lines",
-   "+test=refill",
+   "+test=refill +then=fwd_dis_change",
    "+test=backpressure",
    "+test=reset_core",
-   "+test=reset_apb_tap",
+   "+test=reset_apb_tap +then=fwd_dis_reset",
    "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
    "+test=bist",
    "+test=test_mode +then=apb"

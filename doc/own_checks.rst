@@ -123,7 +123,7 @@ rising edge after ``jtag_trst_n`` rises. Every instruction load also checks the 
 check              compares
 ================== ================================================================================================
 idcode_reset       40 bits shifted from the data register after ``jtag_trst_n`` with no instruction load, which are
-                   32'h1C0D0001 and then the first 8 bits of TDI
+                   32'h2C0D0001 and then the first 8 bits of TDI
 idcode_tms_reset   IDCODE read after five rising edges with TMS high, from each of the 16 controller states entered
                    with BYPASS loaded
 ir_capture         4'b0001 at every instruction load, and 8 bits through Shift-IR giving the capture and then the
