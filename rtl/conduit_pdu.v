@@ -86,6 +86,19 @@ module conduit_pdu (
         .q(pack_enable)
     );
 
+    wire fwd_disable_apb;
+    wire fwd_disable;
+
+    pdu_sync #(
+        .WIDTH(1),
+        .RESET_VALUE(0)
+    ) u_fwd_disable_sync (
+        .clk(clk),
+        .rst_n(core_rst_n),
+        .d(fwd_disable_apb),
+        .q(fwd_disable)
+    );
+
     // control
     wire bist_busy;
     wire bist_done;
@@ -119,6 +132,7 @@ module conduit_pdu (
         .apb_pready(apb_pready),
         .apb_pslverr(apb_pslverr),
         .pack_enable(pack_enable_apb),
+        .fwd_disable(fwd_disable_apb),
         .core_status({fill_check_error, bist_failed, bist_done, bist_busy})
     );
 
@@ -233,6 +247,7 @@ module conduit_pdu (
         .credit_return(credit_return),
         .pack_busy(pack_busy),
         .spill_idle(spill_idle),
+        .fwd_disable(fwd_disable),
         .l2_fill_ready(l2_fill_ready),
         .l2_evict_ready(l2_evict_ready),
         .fetch_ready(fetch_ready),

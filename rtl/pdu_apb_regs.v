@@ -10,6 +10,7 @@ module pdu_apb_regs (
     output        apb_pready,
     output        apb_pslverr,
     output        pack_enable,
+    output        fwd_disable,
     input  [3:0]  core_status
 );
 
@@ -18,12 +19,14 @@ module pdu_apb_regs (
     localparam [9:0] STATUS = 10'd2;
     localparam [9:0] SCRATCH = 10'd3;
 
-    localparam [31:0] PDU_ID_VALUE = 32'h50445501;
+    // the low byte is the revision
+    localparam [31:0] PDU_ID_VALUE = 32'h50445502;
 
     reg [31:0] prdata_q;
     reg pready_q;
     reg pslverr_q;
     reg pack_enable_q;
+    reg fwd_disable_q;
     reg [31:0] scratch;
     reg [31:0] read_data;
     reg address_valid;
@@ -50,7 +53,7 @@ module pdu_apb_regs (
         address_valid = 1'b1;
         case (register_index)
             PDU_ID: read_data = PDU_ID_VALUE;
-            CTRL: read_data = {31'd0, pack_enable_q};
+            CTRL: read_data = {30'd0, fwd_disable_q, pack_enable_q};
             STATUS: read_data = {28'd0, status_sync};
             SCRATCH: read_data = scratch;
             default: begin
@@ -83,8 +86,10 @@ module pdu_apb_regs (
     always @(posedge apb_pclk) begin
         if (!apb_rst_n) begin
             pack_enable_q <= 1'b1;
+            fwd_disable_q <= 1'b0;
         end else if (write_access && register_index == CTRL) begin
             pack_enable_q <= apb_pwdata[0];
+            fwd_disable_q <= apb_pwdata[1];
         end
     end
 
@@ -97,5 +102,6 @@ module pdu_apb_regs (
     end
 
     assign pack_enable = pack_enable_q;
+    assign fwd_disable = fwd_disable_q;
 
 endmodule

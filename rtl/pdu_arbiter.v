@@ -12,6 +12,7 @@ module pdu_arbiter (
     input credit_return,
     input pack_busy,
     input spill_idle,
+    input fwd_disable,
     output l2_fill_ready,
     output l2_evict_ready,
     output fetch_ready,
@@ -163,8 +164,9 @@ module pdu_arbiter (
     end
 
     wire in_flight = |age_hit[5:1];
-    wire forward_young = ~in_flight & age_hit[6] & ~array_evict;
-    wire forward_old = ~in_flight & ~age_hit[6] & age_hit[7];
+    // with forwarding off, a fetch that would be forwarded gets a retry
+    wire forward_young = ~in_flight & age_hit[6] & ~array_evict & ~fwd_disable;
+    wire forward_old = ~in_flight & ~age_hit[6] & age_hit[7] & ~fwd_disable;
     wire forward_current = forward_young | (forward_old & ~owner_fill[6]);
     wire forward_previous = forward_old & owner_fill[6];
     wire slot_taken = array_we | array_evict;
@@ -250,9 +252,21 @@ module pdu_arbiter (
     assign l2_evict_ready = ~evict_ready_inverse;
     assign fetch_ready = ~fetch_ready_inverse;
 
+    // With forwarding off, the window also keeps the L2 out, so that no fill of the fetched index is in flight at
+    // the kept slot. The bit is taken once, with the loss that opens the window.
+    reg window_closes_l2;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            window_closes_l2 <= 1'b0;
+        else if (starve)
+            window_closes_l2 <= fwd_disable;
+    end
+
     wire ports_open = ~bist_active & ~starve;
-    wire evict_next = ports_open & l2_evict_valid & ~evict_ready_copy & credit_free;
-    wire fill_next = ports_open & ~evict_next;
+    wire l2_open = ports_open & ~(window_closes_l2 & (window != 3'd0));
+    wire evict_next = l2_open & l2_evict_valid & ~evict_ready_copy & credit_free;
+    wire fill_next = l2_open & ~evict_next;
     wire fetch_next = ports_open & (window == 3'd0);
 
     always @(posedge clk) begin

@@ -15,6 +15,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] 
 # PACK_EN synchronizer, no hold check
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins {u_pack_enable_sync.sync_first*/D}]
 
+# the FWD_DIS synchronizer from APB
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] -to [get_pins {u_fwd_disable_sync.sync_first*/D}]
+# FWD_DIS synchronizer, no hold check
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins {u_fwd_disable_sync.sync_first*/D}]
+
 # the STATUS synchronizers into APB
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_pins {u_apb_regs.u_status_sync.sync_first*/D}]
 # STATUS synchronizers, no hold check
