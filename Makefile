@@ -14,6 +14,7 @@ all: views
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/flow.mk
+-include mk/eco.mk
 -include mk/own.mk
 -include mk/signoff.mk
 

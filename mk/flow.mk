@@ -20,6 +20,14 @@ stage_number.cts := 5
 stage_number.route := 6
 stage_number.finish := 7
 stage_number.eco := 8
+stage_number.patch := 9
+
+# The top's layout is release 1.1's, built from the release RTL, and the functional patch of eco/ goes into it by
+# the patch stage. The slice is unchanged, and its last stage is its ECO.
+final_stage.pdu_slice := 8_eco
+final_stage.conduit_pdu := 9_patch
+layout_netlist.pdu_slice := $(BUILD)/pdu_slice/synth/synth.v
+layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/base/synth/synth.v
 
 # the top places the slice from the views of this slice stage
 SLICE_VIEW_STAGE ?= 8_eco
@@ -46,7 +54,7 @@ block_gds.conduit_pdu := $(CELL_GDS) $(BUILD)/pdu_slice/pdu_slice.gds
 .SECONDEXPANSION:
 .PHONY: flow flow-ci flow-views flow-gds flow-pictures flow-check flow-check-top FORCE
 
-flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/8_eco.odb)
+flow: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(final_stage.$(block)).odb)
 flow-ci: $(BUILD)/pdu_slice/4_place.odb flow-check
 flow-views: $(foreach block,$(FLOW_BLOCKS),$(foreach corner,slow fast typical,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 flow-gds: $(foreach block,$(FLOW_BLOCKS),$(BUILD)/$(block)/$(block).gds)
@@ -66,7 +74,7 @@ define run_stage
 	@mkdir -p $(dir $@)logs
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=$(FLOW_SDC.$(1)) \
+	BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(layout_netlist.$(1)) FLOW_SDC=$(FLOW_SDC.$(1)) \
 	SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) PNR_SETTINGS=$(PNR_SETTINGS) \
 	$(PNR) -exit flow/$(1)/$(2).tcl > $(dir $@)logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(dir $@)logs/$(2).log; exit 1; }; \
@@ -87,7 +95,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(stage_number.$(2))_$(2).odb
 endef
 
 define flow_block
-$(call flow_stage,$(1),floorplan,$(BUILD)/$(1)/synth/synth.v)
+$(call flow_stage,$(1),floorplan,$(layout_netlist.$(1)))
 $(call flow_stage,$(1),pdn,$(BUILD)/$(1)/2_floorplan.odb)
 $(call flow_stage,$(1),place,$(BUILD)/$(1)/3_pdn.odb)
 $(call flow_stage,$(1),cts,$(BUILD)/$(1)/4_place.odb)
@@ -98,12 +106,13 @@ $(call flow_stage,$(1),eco,$(BUILD)/$(1)/7_finish.odb)
 $(BUILD)/$(1)/7_finish.def $(BUILD)/$(1)/7_finish.v $(BUILD)/$(1)/7_finish.spef $(BUILD)/$(1)/7_finish.sdc: \
     $(BUILD)/$(1)/7_finish.odb
 $(BUILD)/$(1)/8_eco.def $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/8_eco.spef $(BUILD)/$(1)/8_eco.sdc: $(BUILD)/$(1)/8_eco.odb
+$(BUILD)/$(1)/9_patch.def $(BUILD)/$(1)/9_patch.v $(BUILD)/$(1)/9_patch.spef $(BUILD)/$(1)/9_patch.sdc: $(BUILD)/$(1)/9_patch.odb
 
 # timing views, one corner to a session, and the abstract with the slow one
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha256
 	@mkdir -p $$(@D)
 	@VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$$(VIEW_STAGE.$(1)).odb \
-	VIEW_PARASITICS=$$(if $$(filter 6_% 7_% 8_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
+	VIEW_PARASITICS=$$(if $$(filter 6_% 7_% 8_% 9_%,$$(VIEW_STAGE.$(1))),extracted,placement) \
 	BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) SCAN=$(FLOW_SCAN) \
 	$(PNR) -exit flow/common/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -n 30 $$(@D)/views_$$*.log; exit 1; }
 
@@ -117,10 +126,10 @@ $(BUILD)/$(1)/stamps/views.sha256: flow/common/views.tcl flow/$(1)/setup.tcl $(F
 
 # GDS: the DEF streamed by KLayout with the platform's layer map; LEF paths in the
 # technology file count from the DEF's folder, or the vias are lost
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_eco.odb $(block_gds.$(1)) $(block_lefs.$(1))
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(final_stage.$(1)).odb $(block_gds.$(1)) $(block_lefs.$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/$(1).lyt --lef-files $(abspath $(block_lefs.$(1))) --reference-dir $(BUILD)/$(1)
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_eco.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/$(final_stage.$(1)).def \
 	  -rd in_files="$(abspath $(block_gds.$(1)))" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(BUILD)/$(1)/$(1).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
@@ -133,11 +142,16 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layou
 endef
 
 VIEW_STAGE.pdu_slice ?= $(SLICE_VIEW_STAGE)
-VIEW_STAGE.conduit_pdu ?= 8_eco
-PICTURE_STAGE.pdu_slice ?= 8_eco
-PICTURE_STAGE.conduit_pdu ?= 8_eco
+VIEW_STAGE.conduit_pdu ?= $(final_stage.conduit_pdu)
+PICTURE_STAGE.pdu_slice ?= $(final_stage.pdu_slice)
+PICTURE_STAGE.conduit_pdu ?= $(final_stage.conduit_pdu)
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
+
+# The patch reads the routed base, the edits that scripts/eco_patch.py finds between the base's synthesis and the new
+# RTL's, and nothing else of the base's flow.
+PATCH_DIR := $(BUILD)/conduit_pdu/patch
+$(eval $(call flow_stage,conduit_pdu,patch,$(BUILD)/conduit_pdu/8_eco.odb $(PATCH_DIR)/edits.tcl))
 
 # floorplan and scan targets on the placed design; the top reads the slice's segment lengths
 check_inputs.pdu_slice :=
@@ -168,22 +182,22 @@ define handoff_block
 $(BUILD)/$(1)/views/view_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
 
 # constraints of one mode at one corner (the stem is MODE_CORNER), with the port budgets of that corner
-$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/8_eco.odb \
+$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/$(final_stage.$(1)).odb \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/view_$(corner).spef) scripts/handoff_sdc.tcl \
     flow/$(1)/setup.tcl $(FLOW_COMMON) $(FLOW_SDC.$(1)) $(sdc_files.$(1)) $(block_inputs.$(1))
 	@mkdir -p $$(@D)
-	HANDOFF_BLOCK=$(1) HANDOFF_SDC=$$@ HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) BLOCK_BUILD=$(BUILD)/$(1) \
+	HANDOFF_BLOCK=$(1) HANDOFF_DB=$(BUILD)/$(1)/$(final_stage.$(1)).odb HANDOFF_SDC=$$@ HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) BLOCK_BUILD=$(BUILD)/$(1) \
 	FLOW_SDC=constraints/$(1)/$$(firstword $$(subst _, ,$$*)).sdc SLICE_VIEWS=$(SLICE_VIEWS) \
 	$(PNR) -exit scripts/handoff_sdc.tcl > $$(@D)/$$*.log 2>&1 || { tail -n 30 $$(@D)/$$*.log; exit 1; }
 
 .PHONY: $(1)-handoff $(1)-handoff-check
-$(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/8_eco.v \
+$(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/$(final_stage.$(1)).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/view_$(corner).spef) \
     $(call HANDOFF_SDC,$(1))
 	rm -rf $(BUILD)/$(1)/handoff
 	mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/
-	cp $(BUILD)/$(1)/8_eco.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/$(final_stage.$(1)).v $(BUILD)/$(1)/handoff/$(1).v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/handoff/ && \
 	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
 	cp $(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/handoff/

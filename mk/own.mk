@@ -22,13 +22,12 @@ OWN_LEVELS := pdu_slice conduit_pdu
 # final netlists and parasitics as the sign-off run wrote them, final layouts as the flow wrote them
 final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
-FINAL_STAGE ?= 8_eco
-final_db = $(BUILD)/$(1)/$(FINAL_STAGE).odb
-final_def = $(BUILD)/$(1)/$(FINAL_STAGE).def
-final_wires = $(BUILD)/$(1)/$(FINAL_STAGE).spef
+final_db = $(BUILD)/$(1)/$(final_stage.$(1)).odb
+final_def = $(BUILD)/$(1)/$(final_stage.$(1)).def
+final_wires = $(BUILD)/$(1)/$(final_stage.$(1)).spef
 
 # the latest placed database of each level, for the cell count
-PLACED_STAGES ?= 8_eco 7_finish 6_route 5_cts 4_place
+PLACED_STAGES ?= 9_patch 8_eco 7_finish 6_route 5_cts 4_place
 placed_db = $(firstword $(wildcard $(foreach stage,$(PLACED_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

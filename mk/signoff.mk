@@ -48,5 +48,5 @@ signoff:
 
 # the top's bump feed points follow its power grid
 .PHONY: bumps
-bumps: $(BUILD)/conduit_pdu/8_eco.def
+bumps: $(BUILD)/conduit_pdu/$(final_stage.conduit_pdu).def
 	python3 scripts/bump_sources.py $< signoff/conduit_pdu_bumps.toml

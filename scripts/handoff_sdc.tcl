@@ -5,7 +5,7 @@ set corner_process [dict create $corner [dict get {slow SS fast FF typical TT} $
 source flow/$::env(HANDOFF_BLOCK)/setup.tcl
 set output $::env(HANDOFF_SDC)
 
-read_db $build_dir/8_eco.odb
+read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
 set_parasitics
 read_spef -corner $corner $build_dir/views/view_$corner.spef
