@@ -27,12 +27,16 @@ def main():
                 figures = dict(zip(words[4::2], map(float, words[5::2])))
                 row = [mode, corner] + [figures[name] for name in
                                         ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "partial",
-                                         "instances")]
+                                         "instances", "unannotated_unread_input", "unannotated_spare_output",
+                                         "unannotated_unloaded", "unannotated_tie", "unannotated_slice_output",
+                                         "unannotated_loaded")]
             except (OSError, KeyError, ValueError, IndexError) as error:
                 problems.append(f"{mode} {corner}: no result ({error})")
                 continue
             rows.append(row)
             # a netlist and parasitics whose names differ leave most drivers unannotated, and slack then looks good
+            if row[14] > 0:
+                problems.append(f"{mode} {corner}: {row[14]:.0f} drivers with loads have no parasitics")
             if row[6] > UNANNOTATED_SHARE * row[8]:
                 problems.append(f"{mode} {corner}: {row[6]:.0f} drivers without parasitics, over "
                                 f"{100 * UNANNOTATED_SHARE:g}% of {row[8]:.0f} instances")
@@ -41,11 +45,16 @@ def main():
                     problems.append(f"{mode} {corner}: {side} slack {slack:.2f} ps")
 
     lines = [f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12} "
-             f"{'unannotated':>11} {'partial':>7}"]
-    for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, partial, _ in rows:
+             f"{'unannotated':>11} {'partial':>7} {'input':>5} {'spare':>5} {'unloaded':>8} {'tie':>3} {'slice':>5} "
+             f"{'loaded':>6}"]
+    for (mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, partial, _, unread_input, spare_output,
+         unloaded, tie, slice_output, loaded) in rows:
         lines.append(f"{mode:8} {corner:6} {setup_wns:10.2f} {setup_tns:12.2f} {hold_wns:10.2f} {hold_tns:12.2f} "
-                     f"{unannotated:11.0f} {partial:7.0f}")
-    lines.append("slack in ps; unannotated and partial count drivers without full parasitics")
+                     f"{unannotated:11.0f} {partial:7.0f} {unread_input:5.0f} {spare_output:5.0f} {unloaded:8.0f} "
+                     f"{tie:3.0f} {slice_output:5.0f} {loaded:6.0f}")
+    lines.append("slack in ps; unannotated and partial count drivers without full parasitics, and the unannotated ones "
+                 "are split into unread input ports, spare outputs of cells with two outputs, other drivers of no "
+                 "load, tie cells and slice outputs of no load, and drivers with loads (which fail)")
     verdict = "FAIL" if problems else "PASS"
     lines += [f"flat_timing: {problem}" for problem in problems] + [f"flat_timing: {verdict}"]
     with open(args.out, "w") as stream:

@@ -51,8 +51,65 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
   fail "$mode $corner: cannot read the parasitic annotation from '[string trim $annotation]'"
 }
 
+# Unannotated drivers by kind. A driver with loads and no parasitics would time too well, so it fails the check.
+with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+set kinds [dict create unread_input 0 spare_output 0 unloaded 0 tie 0 slice_output 0 loaded 0]
+set listed 0
+foreach line [split $listing \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set master ""
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    continue
+  }
+  incr listed
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set port [get_ports -quiet [get_full_name $net]]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    dict incr kinds loaded
+    puts "flat_timing: unannotated driver with $loads loads: $name"
+  } elseif {$pin eq ""} {
+    dict incr kinds unread_input
+  } elseif {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]] > 1} {
+    dict incr kinds spare_output
+  } elseif {[string match TIE* $master]} {
+    dict incr kinds tie
+  } elseif {$master eq "pdu_slice"} {
+    dict incr kinds slice_output
+  } else {
+    dict incr kinds unloaded
+    if {[dict get $kinds unloaded] <= 5} {
+      puts "flat_timing: unannotated driver of no load: $name ($master)"
+    }
+  }
+}
+if {$listed != $unannotated} {
+  fail "$mode $corner: $listed unannotated drivers listed, $unannotated counted"
+}
+puts "flat_timing: unannotated drivers by kind: $kinds"
+if {[dict get $kinds loaded] > 0} {
+  fail "$mode $corner: [dict get $kinds loaded] unannotated drivers have loads"
+}
+
 # slack in ps, the SDC's unit
 set figures [list unannotated $unannotated partial $partial instances [llength [get_cells -hierarchical *]]]
+dict for {kind count} $kinds {
+  lappend figures unannotated_$kind $count
+}
 foreach {name command} {
   setup_wns {report_worst_slack -max -digits 2}
   setup_tns {report_tns -max -digits 2}
