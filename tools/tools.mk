@@ -14,19 +14,21 @@ SYNTH_BLOCKS := pdu_slice conduit_pdu
 
 .PHONY: synth equivalence-ci
 
-synth: $(foreach block,$(SYNTH_BLOCKS),$(BUILD)/$(block)/synth/synth.v)
+synth: $(foreach block,$(SYNTH_BLOCKS),$(BUILD)/$(block)/synth/synth.v) $(BUILD)/conduit_pdu/base/synth/synth.v
 
-# $(1) block: netlist, reports, stages for equivalence, and the constraints beside them
+# $(1) block, $(2) output folder, $(3) sources: netlist, reports, stages for equivalence, and the constraints beside them
 define synth_rule
-$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/$(1)/*.sdc)
-	@rm -rf $(BUILD)/$(1)/synth
-	@mkdir -p $(BUILD)/$(1)/synth
-	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(RTL_FILES) \
-	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	cp constraints/$(1)/*.sdc $(BUILD)/$(1)/synth/
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+$(2)/synth.v: tools/synth.tcl $(3) $(wildcard constraints/$(1)/*.sdc)
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) \
+	  > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; exit 1; }
+	cp constraints/$(1)/*.sdc $(2)/
+	@grep -h "FLOW-040" $(2)/synth.log
 endef
-$(foreach block,$(SYNTH_BLOCKS),$(eval $(call synth_rule,$(block))))
+$(foreach block,$(SYNTH_BLOCKS),$(eval $(call synth_rule,$(block),$(BUILD)/$(block)/synth,$(RTL_FILES))))
+# the top's layout starts from the release RTL, which mk/eco.mk gives
+$(eval $(call synth_rule,conduit_pdu,$(BUILD)/conduit_pdu/base/synth,$(patsubst rtl/%,$(BUILD)/conduit_pdu/base/rtl/%,$(RTL_FILES))))
 
 # the placed netlist, without taps and fill
 $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb tools/write_netlist.tcl
