@@ -218,18 +218,85 @@ proc clock_root {net} {
   return ""
 }
 
+# The new flop, if any, that is a new flop's first synchronizer stage: of the same clock, and feeding nothing but
+# this flop's data, through new gates alone.
+proc data_source {inst} {
+  global added flops
+  set new_flops {}
+  set clocks [dict create]
+  foreach entry $flops {
+    lappend new_flops [lindex $entry 0]
+    dict set clocks [[lindex $entry 0] getName] [lindex $entry 1]
+  }
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[lsearch -exact $new_flops $driver] >= 0} {
+          if {[dict get $clocks [$driver getName]] ne [dict get $clocks [$inst getName]]} {
+            return ""
+          }
+          set readers 0
+          foreach load [[$iterm getNet] getITerms] {
+            if {![$load isOutputSignal] && [[$load getMTerm] getName] ne "SI"} {
+              incr readers
+            }
+          }
+          return [expr {$readers == 1 ? $driver : ""}]
+        }
+        if {[lsearch -exact $added $driver] >= 0} {
+          foreach input [$driver getITerms] {
+            if {![$input isOutputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# A new flop fed by another new flop is a synchronizer's second stage: the first stage and the gate between them
+# stand beside it, so that the pair is one short path.
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set source [data_source $inst]
+  if {$source ne ""} {
+    lassign [$inst getLocation] x y
+    $source setLocation $x $y
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {[$iterm isOutputSignal] && [lsearch -exact $added $gate] >= 0 && $gate ne $source} {
+        $gate setLocation $x $y
+      }
+    }
+  }
+}
+
 # Each new flop hangs on the leaf clock net of the nearest scan flop of its clock that no gate drives, takes its scan
-# enable, and goes into its chain just ahead of it. A new flop whose data comes from another new flop follows it
-# directly, so a synchronizer's two stages stay together and no chain ends on a first stage.
+# enable, and goes into its chain just ahead of it. A new flop fed by another new flop follows it directly, so a
+# synchronizer's two stages stay together and no chain ends on a first stage. First stages are stitched first.
+set ordered {}
+set second {}
+foreach entry $flops {
+  if {[data_source [lindex $entry 0]] eq ""} {
+    lappend ordered $entry
+  } else {
+    lappend second $entry
+  }
+}
+set flops [concat $ordered $second]
 set chained [dict create]
 foreach entry $flops {
   lassign $entry inst clock
-  set data_driver ""
-  foreach other [[[$inst findITerm D] getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set data_driver [$other getInst]
-    }
-  }
+  set data_driver [data_source $inst]
   lassign [inst_center $inst] x y
   set best ""
   set best_distance 0
@@ -285,7 +352,7 @@ foreach entry $flops {
   lassign [dict get $chained [$inst getName]] neighbour data_driver
   attach $inst CLK [[$neighbour findITerm CLK] getNet]
   attach $inst SE [[$neighbour findITerm SE] getNet]
-  if {$data_driver ne "" && [lsearch -exact $added $data_driver] >= 0 && [dict exists $chained [$data_driver getName]]} {
+  if {$data_driver ne ""} {
     # after the new flop that feeds it: take the scan input that follows that flop
     set follower [scan_successor $data_driver]
     if {$follower eq ""} {
