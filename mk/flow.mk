@@ -137,6 +137,7 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(final_stage.$(1)).odb $(block_gds.$(1)) 
 # a picture of the layout, drawn by OpenROAD from the DEF
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).odb scripts/layout_picture.tcl $(block_lefs.$(1))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$$(PICTURE_STAGE.$(1)).def PICTURE_LEFS="$(block_lefs.$(1))" \
+	PICTURE_PARTITION_DEF=$(final_stage.pdu_slice).def \
 	PICTURE_PNG=$$@ $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 endef

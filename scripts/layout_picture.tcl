@@ -8,13 +8,18 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # partitions and their own layouts
-# A partition's layout is taken from the build folder beside this one, at the same stage. Its macros are
-# copied into this block for the picture only, because the partition's abstract shows none of them.
+# A partition's layout is taken from the build folder beside this one, at its final stage (PICTURE_PARTITION_DEF) or
+# else at this block's. Its macros are copied into this block for the picture only, because the partition's abstract
+# shows none of them.
 set build [file dirname [file dirname $::env(PICTURE_DEF)]]
+set partition_def [file tail $::env(PICTURE_DEF)]
+if {[info exists ::env(PICTURE_PARTITION_DEF)] && $::env(PICTURE_PARTITION_DEF) ne ""} {
+  set partition_def $::env(PICTURE_PARTITION_DEF)
+}
 set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set layout [file join $build [$master getName] [file tail $::env(PICTURE_DEF)]]
+  set layout [file join $build [$master getName] $partition_def]
   if {[$master isBlock] && [file exists $layout]} {
     lappend partitions $inst $layout
   } elseif {[$master isBlock]} {
