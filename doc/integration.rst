@@ -6,10 +6,37 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.1 layouts, built by ``make signoff`` on a clean clone of commit de4a595
-(top layout top-36, judged by sign-off run top-signoff-7, and the slice of sign-off run slice-signoff-5). The hand-off
-views were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run
-handoff-2). Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
+The figures below come from the release 1.2 layouts, built by ``make signoff`` on a clean clone of commit 80b4590
+(the top judged by sign-off run top-signoff-8, the slice by slice-signoff-6), and the hand-off views were written and
+read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-3). Release 1.2 keeps
+release 1.1's ports, pins, outline, placement and clock tree (the sign-off's frozen check), so the pin, power-grid,
+clock and port-budget figures are release 1.1's (top layout top-36, sign-off run top-signoff-7). The tree gained only
+the four new flops as sinks, and top-signoff-8 measured the port skew at 45.0 ps at FF and 31.1 ps at SS (release 1.1:
+45.1 and 30.8). The chains, the hand-off read-back and the items of Revision 2 are release 1.2's. Both levels are signed off, and
+the remaining estimates are listed under Estimates and open items.
+
+Revision 2
+----------
+
+Release 1.2 is revision 2 of the block. Its ports, pins, outline, placement and clock tree are those of release 1.1:
+the change went into release 1.1's routed layout by a functional patch (runs/eco-1.rst), so a chip floorplan built
+for release 1.1 takes release 1.2 unchanged. For the integrator, the differences are:
+
+============================ ==========================================================================================
+item                         release 1.2
+============================ ==========================================================================================
+CTRL (APB 0x004)             bit 1 is FWD_DIS, read and write, reset 0. At 1, no fetch is served by forwarding, the core
+                             sees a fill's new marks 12 cycles after the fill instead of 10, and a starvation window
+                             also holds both L2 readies low for its 7 edges. Software written for revision 1 must write
+                             bit 1 as 0.
+PDU_ID (APB 0x000)           0x50445502; the low byte is the revision
+IDCODE (TAP)                 32'h2C0D0001, version field 2
+netlist, GDS, LEF, Liberty   new files from the patched layout; the LEF and its pins are unchanged in shape and order
+scan                         four flops more on the chains (see Test below)
+slice views                  unchanged, release 1.1's
+============================ ==========================================================================================
+
+Release 1.1 is built from its own commit (74bb674) with ``make signoff``.
 
 Outline
 -------
@@ -218,8 +245,8 @@ the clock of the element before them is low. The six reset synchronizer flops ar
 ====== ============ ============ ============ ======== ========== ========== ===============
 chain  top, south   each slice   top, north   flops    latches    inverted   shift cycles
 ====== ============ ============ ============ ======== ========== ========== ===============
-0      461          264          277          2,850    2 + 8      no         2,850
-1      456          264          279          2,847    1 + 8      yes        2,847
+0      462          264          277          2,851    2 + 8      yes        2,851
+1      459          264          279          2,850    1 + 8      no         2,850
 2      456          264          277          2,845    1 + 8      yes        2,845
 3      456          265          278          2,854    1 + 8      no         2,854
 4      456          264          277          2,845    1 + 8      yes        2,845
@@ -228,9 +255,11 @@ chain  top, south   each slice   top, north   flops    latches    inverted   shi
 7      459          265          278          2,857    2 + 8      yes        2,856
 ====== ============ ============ ============ ======== ========== ========== ===============
 
-The segment lengths are those of the scan stitch of the release run, and the totals, inversion and shift cycles are
-those of the project's own chain count and scan-shift simulation on its final netlists. The latch column counts the
-top's latches and then the slices' eight. Chains 1, 2, 4, 6 and 7 return their input inverted, because the scan flops shift
+The segment lengths are those of the scan stitch of the release 1.1 run, with the patch's four flops in the top's
+south segments (``u_apb_regs.fwd_disable_q`` on chain 0, the FWD_DIS synchronizer pair and
+``u_arbiter.window_closes_l2`` on chain 1), and the totals, inversion and shift cycles are those of the project's own
+chain count and scan-shift simulation on the release 1.2 netlists. The latch column counts the
+top's latches and then the slices' eight. Chains 0, 2, 4, 6 and 7 return their input inverted, because the scan flops shift
 from QN. Chain 7 takes one cycle fewer than its length, because ``u_tap.tdo_q`` on it captures on the falling edge.
 
 Memory BIST is started and read through the TAP. The instruction register has 4 bits and is set to IDCODE in
@@ -240,7 +269,7 @@ instructions and data registers).
 ============= ======== ======== =========================================================================
 instruction   code     DR bits  use
 ============= ======== ======== =========================================================================
-IDCODE        4'b0001  32       captures 32'h1C0D0001
+IDCODE        4'b0001  32       captures 32'h2C0D0001
 MBIST_CTRL    4'b0100  1        start level, and a run starts when it rises, so write 0 and then 1
 MBIST_STATUS  4'b0101  21       busy, done, fail and the first failing macro, address, element, background
 BYPASS        4'b1111  1        also every other code
@@ -300,17 +329,19 @@ At the top, the lockup latches that borrow (1 in func, 4 in shift) have zero sla
 ============ ======== ======================= ============== =============
 level        corner   setup, func to mbist    setup, shift   hold, every mode
 ============ ======== ======================= ============== =============
-conduit_pdu  SS       +26.6                   +736.4         +26.1
-conduit_pdu  FF       +148.7                  +834.2         +6.5
-conduit_pdu  TT       +109.4                  +800.8         +15.0
+conduit_pdu  SS       +18.6                   +507.2         +23.7
+conduit_pdu  FF       +137.8                  +696.2         +5.7
+conduit_pdu  TT       +97.7                   +632.8         +14.1
 pdu_slice    SS       +22.5                   +1,471.6       +47.1
 pdu_slice    FF       +68.9                   +1,518.0       +23.9
 pdu_slice    TT       +53.1                   +1,502.1       +31.3
 ============ ======== ======================= ============== =============
 
 These are the views' own figures and not sign-off figures. Sign-off times the levels with its own extraction and gave
-the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-5), and the top 0.0 ps setup at a borrowing lockup latch and
-+1.9 ps hold at FF (top-signoff-7). The slice's read-back is within 1.1 ps of sign-off, the rest being the hand-off
+the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-6), and the top 0.0 ps setup at a borrowing lockup latch,
++16.7 ps over flops, macros and ports, and +1.9 ps hold at FF (top-signoff-8). The top's worst setup in func is now
+at the L2 ready registers behind the patch's gate (+26.6 ps at SS in release 1.1's views), and in shift at the FWD_DIS
+crossing into its synchronizer, which the shift constraints bound to one clk period. The slice's read-back is within 1.1 ps of sign-off, the rest being the hand-off
 SPEF's 9% more wire capacitance (runs/handoff-view.rst).
 
 Estimates and open items
@@ -324,7 +355,7 @@ Estimates and open items
   ``-through`` or ``-to``, so the views may be tighter than the block.
 - The LEF carries no antenna data for the pins, so the chip's antenna check does not see the block's gates and
   diodes behind them.
-- Both levels give SIGNOFF PASS (slice-signoff-5, top-signoff-7) and pass ``signoff run --release``. Flat timing
+- Both levels give SIGNOFF PASS (slice-signoff-6, top-signoff-8) and pass ``signoff run --release``. Flat timing
   across the hierarchy, in the open timer, meets setup in every mode and hold by +0.44 ps at FF, where the top's
   sign-off with the slice views gives +1.9 ps: a chip that times the block flat has that little hold margin on the
   read data from the slices into the spill buffer.

@@ -8,7 +8,7 @@ sign-off run, and ``make own-NAME`` runs one. Each check writes ``build/own/NAME
 missing, a line cannot be read or a step times out, fails.
 
 The final netlists and parasitics are those of the sign-off runs (``layout/final.v`` and ``parasitics/SS.spef``,
-``FF.spef`` of each level). The final layouts are the flow's ``8_eco`` databases, DEFs and extracted wires.
+``FF.spef`` of each level). The final layouts are the flow's last databases, DEFs and extracted wires: ``8_eco`` of the slice and ``9_patch`` of the top.
 
 Checks
 ------
@@ -26,8 +26,9 @@ Checks
        ``u_slice0`` to ``u_slice7``, the top's constraints of the four modes with the slice's derates, at the SS and
        FF corners with propagated clocks
      - Setup and hold slack not negative in every mode and corner
-     - A slack is negative, a mode or corner gives no figure, or drivers without parasitics number over 2%
-       of the instances
+     - A slack is negative, a mode or corner gives no figure, drivers without parasitics number over 2%
+       of the instances, or any driver without parasitics has a load. The rest are counted by kind: unread input
+       ports, spare outputs of two-output cells, other drivers of no load, ties, and slice outputs
    * - ``scan_shift``
      - Both final netlists in a netlist simulation (cell functions from Liberty, own clock gate and latch models),
        with ``test_mode`` and ``scan_en`` high and the three clocks from one 100 MHz edge, and the chain trace of

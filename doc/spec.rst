@@ -1089,8 +1089,8 @@ These points were decided for the models, and the rules above agree with each:
   leaves no L2 acceptance at Q+2 to Q+8.
 
 read_register_shared was found against the specification as first written, and it gave the age-6 rule.
-kept_slot_lost_with_fwd_dis_0 stands against the specification as it is now and is open, so no bench run checks it
-yet. Each of the others comes from changing one rule of a model, to show that the check fails, and each counterexample
+kept_slot_lost_with_fwd_dis_0 shows the exception that the section Starvation states for a window opened with
+FWD_DIS = 0 (a fill of the fetched index inside it), which revision 2 keeps from revision 1; no bench run aims at it. Each of the others comes from changing one rule of a model, to show that the check fails, and each counterexample
 is a case in the bench run named beside it.
 
 ============================= ============================================================================ ============

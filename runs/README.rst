@@ -29,4 +29,5 @@ record                                       runs                          subje
 `mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-1, -2           the slice's surviving BIST mutant
 `top-22.rst <top-22.rst>`_                   ir-grid-1, top-22 to top-36   IR grid, middle channel, slew, ECO
 `top-signoff-7.rst <top-signoff-7.rst>`_     slice-signoff-5 to handoff-2  release 1.1
+`eco-1.rst <eco-1.rst>`_                     eco-1 to handoff-3            revision 2 patched in, release 1.2
 ============================================ ============================= ========================================

@@ -65,3 +65,23 @@ mbist   FF     0.00               5.54
 The setup figure of 0.00 is the lockup latch scan_lockup_9, which borrows from the TAP's negative edge as the
 sign-off run also reports it. Among flip-flops the worst setup slack in func at SS is 38.3 ps, at
 u_fill_stage.fill_check[8] behind the L2 fill port. The eight sessions took 17 minutes with three at a time.
+
+Drivers without parasitics (own-1.2)
+------------------------------------
+
+Every flat session reported 708 unannotated drivers and no record said what they were. The check now lists them
+(``report_parasitic_annotation -report_unannotated``), sorts them by kind and fails on any that has a load, since a
+loaded driver with no parasitics would time too well. On the release 1.2 netlists, in every mode and corner:
+
+================================================ =======
+kind                                             drivers
+================================================ =======
+unread input ports (``apb_paddr[0]``, ``[1]``)   2
+spare outputs of two-output cells (FA and HA)    706
+other drivers of no load, ties, slice outputs    0
+drivers with loads                               0
+================================================ =======
+
+None has a load, so none needed parasitics. The same split was read from release 1.1's netlists (func, SS). The check
+was seen to fail on release 1.1's top parasitics with one net's section removed: ``flat_timing: unannotated driver
+with 1 loads: hold21456/Y`` and ``FAIL: func SS: 1 unannotated drivers have loads``.

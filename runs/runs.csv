@@ -62,3 +62,8 @@ slice-signoff-5,2026-12-24,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,"SIGNOFF PA
 top-signoff-7,2026-12-24,conduit_pdu,sign-off,0.0,0,+1.9,0,0,4683,"SIGNOFF PASS from the same make signoff, recorded: IR VDD 0.86% and VSS 0.86%; 0 pins over a slew limit; port skew 45.1 ps at FF; the top-36 layout"
 own-1.1,2026-12-24,both,own checks,,,,,,,"on the release 1.1 netlists: all pass; ir_scaled 1.42%; flat timing met, hold +0.44 ps at FF (slice 2 read data into a spill-buffer entry); 160738 cells, SLVT 7.60%"
 handoff-2,2026-12-24,both,hand-off read-back,+26.6,0,+6.5,,,,"release 1.1 views: every check passes at both levels; slice +22.5 ps setup and +23.9 ps hold at FF as in handoff-view"
+eco-1,2026-12-25,conduit_pdu,functional patch,+5.3,0,+6.3,0,0,4690,"flow figures at SS (clk group, lockup latch apart) and FF; revision 2 into release 1.1's routed top by the patch stage: 22 changed sinks, 78 proved unchanged, 7 kept behind one gate; 92 cells added, 16 removed, none resized or moved; the patch's route added no gcell over the reserve (flow's own figures)"
+slice-signoff-6,2026-12-25,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,"SIGNOFF PASS from make signoff on a clean clone of 80b4590, the same DEF, LEF and views as release 1.1; the release run (--release) passes too"
+top-signoff-8,2026-12-25,conduit_pdu,sign-off,0.0,0,+1.9,0,0,4690,"SIGNOFF PASS from the same make signoff, recorded, with frozen and equiv against the new synthesis: setup +16.7 ps over flops, macros and ports; port skew 45.0 ps at FF; clock-pin slew 44.0 ps; IR 0.86%"
+own-1.2,2026-12-25,both,own checks,,,,,,,"on the release 1.2 netlists: all pass; flat timing met, hold +0.44 ps at FF, 708 drivers without parasitics all of no load; ir_scaled 1.42%; chains 2845 to 2857; IDCODE 32'h2C0D0001; 160814 cells, SLVT 7.61%"
+handoff-3,2026-12-25,both,hand-off read-back,+18.6,0,+5.7,,,,"release 1.2 views: every check passes at both levels; slice +22.5 ps setup and +23.9 ps hold as in release 1.1"

@@ -1,20 +1,22 @@
 name,figure,value
 conduit_pdu,bench_fill_to_marks_cycles,10
+conduit_pdu,bench_fill_to_marks_cycles_fwd_dis,12
 conduit_pdu,bench_lines_per_cycle,1
-conduit_pdu,cell_area_um2,4682.79
+conduit_pdu,cell_area_um2,4689.93
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
-conduit_pdu,excepted_endpoints,2349
-conduit_pdu,exceptions,32
-conduit_pdu,hold_slack_ns,0.001903
+conduit_pdu,excepted_endpoints,2376
+conduit_pdu,exceptions,34
+conduit_pdu,hold_slack_ns,0.001902
 conduit_pdu,max_delays_ns,62.8302
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,157.758
+conduit_pdu,power_mw,157.776
 conduit_pdu,setup_slack_ns,0
-conduit_pdu,synth_cells,18715
-conduit_pdu,timed_endpoints,66454
-conduit_pdu,wire_length_um,671291
+conduit_pdu,synth_cells,18731
+conduit_pdu,timed_endpoints,66486
+conduit_pdu,wire_length_um,673645
 pdu_slice,bench_fill_to_marks_cycles,10
+pdu_slice,bench_fill_to_marks_cycles_fwd_dis,12
 pdu_slice,bench_lines_per_cycle,1
 pdu_slice,cell_area_um2,2047.97
 pdu_slice,core_area_um2,4619.38
