@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 OWN := scripts/own
 
 OWN_CHECKS := flat_timing chains scan_shift four_state bist_netlist tap_netlist ir_scaled slvt_share clock_figures \
-  cell_total
+  cell_total top_pins spares
 OWN_MODES := func shift capture mbist
 OWN_CORNERS := SS FF
 OWN_SLICES := 8
@@ -27,7 +27,7 @@ final_def = $(BUILD)/$(1)/$(final_stage.$(1)).def
 final_wires = $(BUILD)/$(1)/$(final_stage.$(1)).spef
 
 # the latest placed database of each level, for the cell count
-PLACED_STAGES ?= 9_patch 8_eco 7_finish 6_route 5_cts 4_place
+PLACED_STAGES ?= 8_eco 7_finish 6_route 5_cts 4_place
 placed_db = $(firstword $(wildcard $(foreach stage,$(PLACED_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -250,3 +250,38 @@ own-cell_total:
 	$(foreach level,$(OWN_LEVELS),$(call count_session,$(level))$(newline))
 	$(PYTHON) $(OWN)/cell_total.py --slices $(OWN_SLICES) --plan 188000 --out $(OWN_BUILD)/cell_total.rpt \
 	  $(foreach level,$(OWN_LEVELS),$(OWN_BUILD)/cell_total/$(level).log)
+
+# the top's abstract pins against release 1.2's
+TOP_PINS := eco/conduit_pdu_pins_1.2.txt
+
+own-top_pins:
+	@mkdir -p $(OWN_BUILD)
+	@$(PYTHON) scripts/lef_pins.py compare $(BUILD)/conduit_pdu/views/conduit_pdu.lef conduit_pdu $(TOP_PINS) \
+	  > $(OWN_BUILD)/top_pins.rpt; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "top_pins: PASS"; \
+	  else echo "top_pins: FAIL: $$(head -n 1 $(OWN_BUILD)/top_pins.rpt | cut -d' ' -f2-)"; fi >> $(OWN_BUILD)/top_pins.rpt; \
+	  cat $(OWN_BUILD)/top_pins.rpt; exit $$status
+
+# spare-cell clusters of each level: share of the level's cells and reach from its logic (doc/floorplan.rst)
+SPARE_MAX_DISTANCE.pdu_slice ?= 20
+SPARE_MAX_DISTANCE.conduit_pdu ?= 40
+SPARE_SHARE ?= 1 3
+
+define spare_session
+@$(PYTHON) scripts/spare_figures.py --def $(call final_def,$(1)) $(addprefix --lef ,$(block_lefs.$(1))) \
+	  --max-distance $(SPARE_MAX_DISTANCE.$(1)) --min-share $(word 1,$(SPARE_SHARE)) --max-share $(word 2,$(SPARE_SHARE)) \
+	  --out $(OWN_BUILD)/spares/$(1).rpt > /dev/null || true
+endef
+
+own-spares:
+	@mkdir -p $(OWN_BUILD)/spares
+	@rm -f $(OWN_BUILD)/spares.rpt $(OWN_BUILD)/spares/*.rpt
+	$(foreach level,$(OWN_LEVELS),$(call spare_session,$(level))$(newline))
+	@for level in $(OWN_LEVELS); do \
+	  cat $(OWN_BUILD)/spares/$$level.rpt 2>/dev/null || echo "spare_figures: FAIL: $$level gave no report"; echo; \
+	done > $(OWN_BUILD)/spares.rpt
+	@failed=$$(for level in $(OWN_LEVELS); do \
+	  tail -n 1 $(OWN_BUILD)/spares/$$level.rpt 2>/dev/null | grep -q ': PASS$$' || echo $$level; done); \
+	if [ -z "$$failed" ]; then echo "spares: PASS"; else echo "spares: FAIL:" $$failed; fi >> $(OWN_BUILD)/spares.rpt
+	@grep -E '^(level|clusters|largest|spare_figures|spares):? ' $(OWN_BUILD)/spares.rpt
+	@grep -q '^spares: PASS$$' $(OWN_BUILD)/spares.rpt
