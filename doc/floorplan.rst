@@ -318,3 +318,59 @@ endpoints that met. The router's own repair of nets that switching neighbours mi
 
 The ECO on extracted wires opens a round only for a setup, hold or slew miss. A round routes its nets again, and
 the router then moves some of their neighbours as well.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal layers alone. A typical fix of that
+kind inverts or gates a term, selects between two sources, or adds a register to hold or delay a signal: a few
+gates and one or two flops. Every cluster therefore holds the same 18 cells, in the drive strengths and the
+threshold flavour that the design uses most.
+
+=========================  =====  ==============================================================
+Cell                       Count  Use
+=========================  =====  ==============================================================
+SDFHx1_ASAP7_75t_L         2      a register added by a fix; its scan input stays tied
+INVx1, INVx2               2, 1   inversions
+BUFx2, BUFx4f              2, 1   delay and drive
+NAND2x1, NOR2x1            1, 1
+AND2x2, OR2x2              1, 1   gating an enable or a valid
+AOI21x1, OAI21x1, AOI22x1  1 each
+AO22x1                     1      a two-way select with an inverter (the kit has no mux cell)
+XOR2x1                     1      a parity or compare term
+TIELOx1                    1      holds every input of the cluster low
+=========================  =====  ==============================================================
+
+A cluster is 8.2 wide in all and stands in two abutting rows, 4.3 wide and 0.54 high. Outputs are left open.
+Clock, data, scan input and scan enable of each spare flop are tied low, and the flops are on no scan chain,
+since they hold no state of the design. Spares are named ``spare_c<NN>_<cell>_<n>``, the tie cell
+``spare_c<NN>_tie``, and the tie net ``spare_c<NN>_low``. They are placed and fixed at the start of the
+placement stage, before global placement, and marked so that no repair step resizes, buffers or removes them.
+
+Reach
+~~~~~
+
+A spare put into a path adds a detour of twice its distance from the logic. On M3 (36 ohm and 0.154 fF a
+micrometre in the platform's wire model), 80 of wire adds 12.3 fF and an Elmore delay of 18 ps, and with the
+load on an x2 driver the detour costs about 30 ps at SS, 3% of the 943.4 ps period. The top's clusters are
+therefore within 40 of every logic cell.
+
+The slice's logic is about three times as dense as the top's (4.7 cells a square micrometre against 1.6), so a
+radius of 40 would leave it four clusters for about 16,000 cells, 0.4%. The slice's clusters are within 20 of
+every logic cell instead, which gives it about one cluster for each 1,200 cells, as the top has.
+
+Placement
+~~~~~~~~~
+
+The script (``flow/common/spare_cells.tcl``, called from ``flow/pdu_slice/spares.tcl`` and
+``flow/conduit_pdu/spares.tcl``) finds the free places by query of the rows and of what already stands in them
+(taps, the held marks registers and earlier clusters). Centres go first on a lattice that tiles the core with
+diamonds of the radius, where a free place lies within half a radius. Sample points every 2 (slice) or 4 (top)
+over all rows then show what no cluster reaches, and further clusters go greedily where they reach the most of
+it, until every sample is within the radius. The radius is the reach less the sampling pitch and the half
+width of a cluster, 16 in the slice and 34 in the top.
+
+The next change to the block is in the arbiter. A trial global placement, which the real one starts afresh
+from, shows where the placer puts the arbiter (the south-west corner, next to the APB and L2 control pins), and
+two clusters stand at the centre of its cells ahead of the lattice.
+

@@ -132,6 +132,9 @@ namespace eval scan_stitch {
     set found {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
       if {[regexp {^SDF(H|L)x} $master -> edge]} {
         set si [$inst findITerm SI]
       } elseif {[string match DFFASRHQN* $master]} {

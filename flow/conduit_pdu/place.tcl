@@ -70,6 +70,8 @@ foreach inst $held_marks {
 }
 puts "place: [llength $held_marks] unpacked-marks registers at their slice pins"
 
+source flow/conduit_pdu/spares.tcl
+
 # The spill buffer's entries and their read multiplexers stand in the middle channel beside each slice's narrow
 # band of read-data pins, where their local density alone overflowed the channel's horizontal tracks. Padding
 # spreads them along the slice's column.

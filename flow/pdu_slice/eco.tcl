@@ -60,3 +60,4 @@ write_verilog $build_dir/8_eco.v
 write_sdc $build_dir/8_eco.sdc
 extract_wires $build_dir/8_eco.spef
 report_stage $build_dir 8_eco
+write_spare_report $build_dir/reports/spare_cells.rpt

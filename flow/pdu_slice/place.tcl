@@ -8,6 +8,8 @@ set_cell_limits
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+source flow/pdu_slice/spares.tcl
+
 global_placement -timing_driven -density $place_density
 
 # chains are ordered by where the first placement put the flops

@@ -30,8 +30,15 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # placement
 set signal_layers M2-M6
 set clock_layers M4-M6
-set place_density 0.62
+# the fixed spare clusters add about 5% to the cell area, so the target is 0.60 rather than 0.62
+set place_density 0.60
 set routing_adjustment 0.20
+
+# spare cells: every site within this Manhattan distance of a spare cell (doc/floorplan.rst), the cover sampled on
+# this pitch, and the half width of a cluster
+set spare_max_distance 20.0
+set spare_sample_pitch 2.0
+set spare_cluster_reach 2.0
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
