@@ -22,12 +22,12 @@ stage_number.finish := 7
 stage_number.eco := 8
 stage_number.patch := 9
 
-# The top's layout is release 1.1's, built from the release RTL, and the functional patch of eco/ goes into it by
-# the patch stage. The slice is unchanged, and its last stage is its ECO.
+# Both levels are laid out from this checkout's RTL, and their last stage is the ECO. The patch stage
+# (conduit_pdu-patch) stays for a functional change to this layout.
 final_stage.pdu_slice := 8_eco
-final_stage.conduit_pdu := 9_patch
+final_stage.conduit_pdu := 8_eco
 layout_netlist.pdu_slice := $(BUILD)/pdu_slice/synth/synth.v
-layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/base/synth/synth.v
+layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/synth/synth.v
 
 # the top places the slice from the views of this slice stage
 SLICE_VIEW_STAGE ?= 8_eco
@@ -42,6 +42,9 @@ sdc_files.conduit_pdu := $(filter-out $(FLOW_SDC.conduit_pdu),$(sort $(wildcard 
 
 block_inputs.pdu_slice :=
 block_inputs.conduit_pdu := $(SLICE_VIEW_FILES)
+# the top's pins are release 1.2's
+floorplan_inputs.pdu_slice :=
+floorplan_inputs.conduit_pdu := eco/conduit_pdu_pins_1.2.txt
 
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -95,9 +98,9 @@ $(1)-$(2): $(BUILD)/$(1)/$(stage_number.$(2))_$(2).odb
 endef
 
 define flow_block
-$(call flow_stage,$(1),floorplan,$(layout_netlist.$(1)))
+$(call flow_stage,$(1),floorplan,$(layout_netlist.$(1)) $(floorplan_inputs.$(1)))
 $(call flow_stage,$(1),pdn,$(BUILD)/$(1)/2_floorplan.odb)
-$(call flow_stage,$(1),place,$(BUILD)/$(1)/3_pdn.odb)
+$(call flow_stage,$(1),place,$(BUILD)/$(1)/3_pdn.odb flow/$(1)/spares.tcl)
 $(call flow_stage,$(1),cts,$(BUILD)/$(1)/4_place.odb)
 $(call flow_stage,$(1),route,$(BUILD)/$(1)/5_cts.odb)
 $(call flow_stage,$(1),finish,$(BUILD)/$(1)/6_route.odb)
@@ -202,6 +205,7 @@ $(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/handoff/ && \
 	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
 	cp $(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/reports/spare_cells.rpt $(BUILD)/$(1)/handoff/$(1)_spare_cells.txt
 	cd $(BUILD)/$(1)/handoff && sha256sum * > SHA256SUMS
 	$$(MAKE) --no-print-directory $(1)-handoff-check
 

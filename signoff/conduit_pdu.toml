@@ -8,7 +8,7 @@ build = "build"
 
 [files]
 synth = "$build/conduit_pdu/synth/synth.v"
-def = "$build/conduit_pdu/9_patch.def"
+def = "$build/conduit_pdu/8_eco.def"
 gds = "$build/conduit_pdu/conduit_pdu.gds"
 
 [[macro]]
@@ -109,17 +109,3 @@ reason = "a scan path alone: the lockup latch ends the TAP's segment of chain 7,
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are words; the byte address bits are ignored as the interface specification states"
-
-# Revision 2 went into the routed layout of release 1.1 by the patch stage. Placement, tree, pins and outline are
-# those of the base; the exceptions are what the patch is meant to change.
-[frozen]
-start = "$build/conduit_pdu/8_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 15 cells of the old cones that the patch no longer reads and the hold buffer in front of a ready register,
-# whose delay the patch's new gate takes over, are removed; the four flops of the change join the clock tree. scripts/eco_patch.py and the patch stage
-# list the same names in build/conduit_pdu/reports/9_patch_figures.rpt.
-except = ["_22911_", "_22913_", "_22914_", "_22915_", "_22916_", "_29629_", "_29630_", "_29632_", "_29633_",
-  "_33670_", "_33673_", "_33676_", "_33677_", "_33679_", "_33681_", "hold23152",
-  "u_apb_regs.fwd_disable_q$_SDFFE_PP0P_", "u_arbiter.window_closes_l2$_SDFFE_PP0P_",
-  "u_fwd_disable_sync.sync_first$_SDFF_PP0_", "u_fwd_disable_sync.sync_second$_SDFF_PP0_"]
-reason = "a functional patch removes the cells whose outputs it no longer reads and adds the flops of its change (FWD_DIS, its two-flop synchronizer and the window's L2 hold), each hung on an existing leaf of its own clock's tree"

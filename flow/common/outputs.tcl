@@ -36,6 +36,14 @@ proc global_route_overflow {report} {
   return $count
 }
 
+proc clear_congestion_markers {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $report
+}
+
 # gcells whose usage exceeds their tracks even without the reserve that the adjustment holds back
 proc global_route_shortfall {report reserve} {
   if {![file exists $report]} {
@@ -52,14 +60,55 @@ proc global_route_shortfall {report reserve} {
   return $count
 }
 
-# the flow stops on an unconstrained endpoint or an unclocked register
+# The flow stops on an unconstrained endpoint or an unclocked register. Spare flops have their clock tied low and
+# are the only registers allowed without a clock.
 proc check_constraints {report} {
   file mkdir [file dirname $report]
   check_setup -unconstrained_endpoints -no_clock -verbose > $report
   set stream [open $report]
-  set findings [regexp -all -inline -line {^Warning: There (?:is|are) .*$} [read $stream]]
+  set findings {}
+  set spares 0
+  set warning ""
+  foreach line [concat [split [read $stream] \n] [list "Warning: end"]] {
+    if {[regexp {^Warning: There (?:is|are) .*$} $line] || $line eq "Warning: end"} {
+      if {$warning ne "" && ([llength $pins] > 0 || $warning_spares == 0)} {
+        lappend findings "$warning ([llength $pins] not spare)"
+      }
+      set warning $line
+      set pins {}
+      set warning_spares 0
+    } elseif {[regexp {^\s+(\S+)$} $line all pin]} {
+      if {[string match spare_* $pin]} {
+        incr spares
+        incr warning_spares
+      } else {
+        lappend pins $pin
+      }
+    }
+  }
   close $stream
+  puts "constraints: $spares spare flop pins unclocked, as tied"
   if {[llength $findings]} {
     error "constraints: [join $findings {; }] (see $report)"
   }
+}
+
+# every spare's name, cell and place, for the hand-off notes and a later metal-only change
+proc write_spare_report {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c\d+)_} [$inst getName] all cluster]} {
+      lassign [$inst getLocation] x y
+      lappend lines [format "%-24s %-22s %-10s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] $cluster \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    }
+  }
+  file mkdir [file dirname $report]
+  set stream [open $report w]
+  puts $stream "# spare cells of [$block getName]: instance, cell, cluster, x and y of the origin (um), orientation"
+  puts $stream [join [lsort $lines] \n]
+  close $stream
+  puts "spares: [llength $lines] cells listed in $report"
 }

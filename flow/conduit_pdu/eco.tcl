@@ -58,10 +58,12 @@ proc close_round {round} {
   detailed_route -output_drc $build_dir/reports/8_eco_drc_$round.rpt
 }
 
-# Loads over the slew limit on extracted wires, taken before an incremental route puts its estimates on the nets
-# that it takes up. scan_en is held by case analysis, under which the timer gives its tree no slew, so it is lifted
-# for the report.
+# Loads over the ECO's slew target on extracted wires, taken before an incremental route puts its estimates on the
+# nets that it takes up. scan_en is held by case analysis, under which the timer gives its tree no slew, so it is
+# lifted for the report.
 proc slew_report {} {
+  global eco_slew_target
+  set_max_transition $eco_slew_target [current_design]
   unset_case_analysis [get_ports scan_en]
   with_output_to_variable report {report_check_types -max_slew -violators}
   set_case_analysis 0 [get_ports scan_en]
@@ -190,3 +192,4 @@ write_verilog $build_dir/8_eco.v
 write_sdc $build_dir/8_eco.sdc
 extract_wires $build_dir/8_eco.spef
 report_stage $build_dir 8_eco
+write_spare_report $build_dir/reports/spare_cells.rpt

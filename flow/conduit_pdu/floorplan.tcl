@@ -47,44 +47,39 @@ foreach name $slices {
   }
 }
 
-# the clock enters on the west edge at the middle channel
-set middle_y [expr {$south_strip + $slice_height + $middle_channel / 2}]
-place_pin -pin_name clk -layer M4 -location [list 0 $middle_y] -force_to_die_boundary
-
-# line bytes, check bytes, marks and selectors sit under the column of the slice that holds them
-for {set column 0} {$column < 4} {incr column} {
-  set south_pins {}
-  set north_pins {}
-  foreach slice [list $column [expr {7 - $column}]] {
-    for {set bit [expr {64 * $slice}]} {$bit < 64 * $slice + 64} {incr bit} {
-      lappend south_pins l2_fill_data\[$bit\] l2_spill_data\[$bit\]
-      lappend north_pins fetch_rsp_bytes\[$bit\]
+# Every signal pin stands where release 1.2 has it, on the same layer and with the same shape, so that a chip
+# floorplan built for that release takes this one unchanged. The record holds them as release 1.2's abstract
+# gives them; doc/floorplan.rst gives the rules by which they were placed.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set stream [open $pin_record]
+set pin_name ""
+set placed_pins [dict create]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^PIN (\S+) DIRECTION \S+ USE (\S+)$} $line all name use]} {
+    set pin_name [expr {$use eq "SIGNAL" ? $name : ""}]
+  } elseif {[regexp {^  PORT \d+ LAYER (\S+) RECT (\S+) (\S+) (\S+) (\S+)$} $line all layer x0 y0 x1 y1]} {
+    if {$pin_name eq ""} {
+      continue
     }
-    for {set bit [expr {8 * $slice}]} {$bit < 8 * $slice + 8} {incr bit} {
-      lappend south_pins l2_fill_check\[$bit\] l2_spill_check\[$bit\]
-      lappend north_pins fetch_rsp_sel\[$bit\]
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL" || [dict exists $placed_pins $pin_name]} {
+      error "pins: $pin_name of $pin_record is no port, or has a second shape"
     }
-    for {set bit [expr {32 * $slice}]} {$bit < 32 * $slice + 32} {incr bit} {
-      lappend north_pins fetch_rsp_marks\[$bit\]
-    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    dict set placed_pins $pin_name 1
   }
-  set low [expr {$x($column) - $vertical_channel / 2}]
-  set high [expr {$x($column) + $slice_width + $vertical_channel / 2}]
-  set_io_pin_constraint -pin_names $south_pins -region bottom:$low-$high
-  set_io_pin_constraint -pin_names $north_pins -region top:$low-$high
 }
-
-# L2 control south, fetch control north, APB, TAP, reset, test and scan west
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] {get_full_name $port}
+close $stream
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] eq "SIGNAL" && ![dict exists $placed_pins [$bterm getName]]} {
+    error "pins: [$bterm getName] has no place in $pin_record"
+  }
 }
-set_io_pin_constraint -region bottom:* -pin_names [port_names {l2_fill_valid l2_fill_ready l2_fill_index[*]
-  l2_fill_start[*] l2_evict_* l2_spill_valid l2_spill_ready l2_spill_index[*]}]
-set_io_pin_constraint -region top:* -pin_names [port_names {fetch_valid fetch_ready fetch_index[*] fetch_rsp_valid
-  fetch_rsp_retry}]
-set_io_pin_constraint -region left:* -pin_names [port_names {apb_* jtag_* rst_n test_mode scan_en scan_in[*]
-  scan_out[*]}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+puts "floorplan: [dict size $placed_pins] signal pins from $pin_record"
 
 # the vertical channels and the east margin carry the neighbour buses across; soft blockages
 # keep the placed logic in the strips and the middle channel, and leave the channels to repeaters.

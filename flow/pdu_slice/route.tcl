@@ -16,6 +16,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+
+# The incremental route writes the markers of the first route to its report when it finds no congestion of its
+# own, so they are cleared first.
+clear_congestion_markers $build_dir/reports/6_congestion.rpt
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_stage $build_dir 6_1_global_route
