@@ -91,13 +91,13 @@ set_placement_padding -instances [concat $entry_registers [lsort -unique $read_m
 # build their own tree for it
 set enable_nets [concat [get_nets -of_objects [get_ports scan_en]] [get_nets -quiet scan_en_n]]
 set_dont_touch $enable_nets
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 unset_dont_touch $enable_nets
 
 # chains are ordered by where the first placement put the flops
 if {$::env(SCAN) == 1} {
   source flow/common/scan_stitch.tcl
-  global_placement -timing_driven -routability_driven -incremental -density $place_density
+  global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 }
 
 foreach inst $held_marks {

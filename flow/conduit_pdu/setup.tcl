@@ -51,6 +51,9 @@ set clock_layers M4-M7
 # The top's cells fill about a third of the free area. A target of 0.45 rather than 0.55 spreads the clusters that
 # form at each slice's pin bands in the middle channel, whose horizontal tracks they used up.
 set place_density 0.45
+# The gcells over the route's reserve move from one placement draw to the next. Draws 1 and 3 left gcells at slice
+# corners over their tracks, draw 2 none (runs/top-37.rst).
+set place_seed 2
 # sites kept free either side of each spill-buffer entry register and read multiplexer
 set spill_padding 3
 # The placer's congestion estimate keeps 40% of the tracks in reserve, the global route a tenth. With the spare

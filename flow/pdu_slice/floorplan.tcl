@@ -81,8 +81,10 @@ foreach port [get_ports *] {
     lappend inner_ports $name
   }
 }
+# The inner pins keep further from the corners than the others. At the top, a slice corner's gcell lies half over
+# the slice, and the pins nearest the corner put it over its tracks.
 set_io_pin_constraint -pin_names $inner_ports -region top:*
-place_pins -hor_layers $edge_pin_layer -ver_layers $inner_pin_layers -corner_avoidance $pin_corner_keepout
+place_pins -hor_layers $edge_pin_layer -ver_layers $inner_pin_layers -corner_avoidance $inner_corner_keepout
 
 # rows are cut around the macros with a halo that leaves room for pin access and hold buffers
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

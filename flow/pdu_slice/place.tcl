@@ -21,7 +21,7 @@ if {$::env(SCAN) == 1} {
 # every port that switches meets a buffer, not logic
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design_in_every_mode $test_ports -slew_margin $slew_margin
 detailed_placement
 improve_placement
 check_placement

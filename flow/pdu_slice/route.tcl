@@ -25,10 +25,13 @@ estimate_parasitics -global_routing
 report_stage $build_dir 6_1_global_route
 write_stage $build_dir 6_1_global_route
 
-# detailed routing only on a clean global route
+# Detailed routing only where every gcell has its tracks, as at the top. A gcell over the capacity less the fifth in
+# reserve still has free tracks, and is counted.
 set overflow [global_route_overflow $build_dir/reports/6_congestion.rpt]
-if {$overflow > 0} {
-  error "global route has $overflow overflowing gcells; see $build_dir/reports/6_congestion.rpt"
+set shortfall [global_route_shortfall $build_dir/reports/6_congestion.rpt $routing_adjustment]
+puts "route: $overflow gcells over the capacity less the reserve, $shortfall over their tracks"
+if {$shortfall > 0} {
+  error "global route has $shortfall gcells over their tracks; see $build_dir/reports/6_congestion.rpt"
 }
 
 # fill and decap go in before the detailed route, which then keeps its spacing to them

@@ -21,6 +21,7 @@ set edge_pin_layer M6
 set edge_pin_pitch_tracks 4
 set inner_pin_layers {M5}
 set pin_corner_keepout 2.0
+set inner_corner_keepout 5.0
 
 # power grid
 set rail_width 0.018
@@ -33,6 +34,10 @@ set clock_layers M4-M6
 # the fixed spare clusters add about 5% to the cell area, so the target is 0.60 rather than 0.62
 set place_density 0.60
 set routing_adjustment 0.20
+# Design repair takes the scan-enable tree too, which the functional constraints hold at 0, and keeps a fifth of
+# each slew limit in hand: the routed tree reached 0.323 ns against 0.32 when it was left out.
+set test_ports {scan_en}
+set slew_margin 20
 
 # spare cells: every site within this Manhattan distance of a spare cell (doc/floorplan.rst), the cover sampled on
 # this pitch, and the half width of a cluster
