@@ -76,8 +76,9 @@ leave 2.0 free at the inner corner and 13.8 at the outer end.
 M6 is used on both long edges because the macros obstruct M1 to M4 over 84.6 of the west edge. The M6
 straps stop at the core, 0.54 inside the die, so the pins in the margin touch no strap.
 
-The inner edge holds 296 pins on M5, placed for wire length within that edge. They need 592 of the
-1,018 M5 tracks across the slice.
+The inner edge holds 296 pins on M5, placed for wire length within that edge and at least 5 from its corners (2 on
+the long edges), because at the top the gcell at a slice's upper corner lies mostly over the slice and keeps few
+tracks. They need 592 of the 1,018 M5 tracks across the slice.
 
 Power grid
 ~~~~~~~~~~
@@ -188,6 +189,10 @@ other ``fetch_*``                                             12     north     a
 Byte 8k to 8k + 7 of a line belongs to slice k, and check byte k to the word of slice k, so the A0 and
 spill registers of a slice's bytes stand below its column. A column spans its slice and half of each
 channel beside it, 58.9, for 288 south pins on M5 and M7 at 2 tracks or more (613 places on M5 alone).
+
+The pin placer placed the pins of release 1.1 and 1.2 by these rules. From release 1.3 every signal pin is made
+from the record of release 1.2's abstract (``eco/conduit_pdu_pins_1.2.txt``), on the same layer and with the same
+rectangle, so that a chip floorplan built for release 1.2 takes the block unchanged.
 
 Power grid
 ~~~~~~~~~~
@@ -307,8 +312,10 @@ Three placement measures follow from the data flow.
 - The target density of global placement is 0.45. The top's cells fill about a third of the free area, so the
   lower target only spreads the clusters.
 
-Global placement is driven by routability as well as timing, with the router's congestion estimate keeping a
-quarter of the tracks in reserve, and the global route keeps a tenth. The route stage goes on to the detailed
+Global placement is driven by routability as well as timing, with the router's congestion estimate keeping 40% of
+the tracks in reserve, and the global route keeps a tenth. The spare clusters stand fixed in the strips and the
+channel, and at a quarter the channel's gcells went over the route's reserve (runs/top-37.rst). The count at the
+reserve moves by ten and more between placement draws of the same settings, and the flow takes draw 2. The route stage goes on to the detailed
 route only where every gcell has its tracks: a gcell over the reduced capacity still has the tracks of the
 reserve, and the stage reports how many there are. runs/top-22.rst gives the demand along the channel and the
 runs that led here. Hold repair aims at zero slack rather than at a margin, since the specification's hold

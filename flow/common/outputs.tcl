@@ -44,6 +44,17 @@ proc clear_congestion_markers {report} {
   file delete -force $report
 }
 
+# the detailed router writes its report, empty when it leaves no violation
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "route: the detailed router wrote no report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 # gcells whose usage exceeds their tracks even without the reserve that the adjustment holds back
 proc global_route_shortfall {report reserve} {
   if {![file exists $report]} {

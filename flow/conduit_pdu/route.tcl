@@ -28,20 +28,23 @@ estimate_parasitics -global_routing
 report_stage $build_dir 6_1_global_route
 write_stage $build_dir 6_1_global_route
 
-# Detailed routing only where every gcell has its tracks. A gcell over the reduced capacity still has the tracks
-# of the reserve, and is counted.
+# A gcell over the reduced capacity still has the tracks of the reserve. Both counts are reported, and the stage
+# fails on what the detailed route leaves, since a gcell at a slice corner over its tracks by one was routed clean.
 set overflow [global_route_overflow $build_dir/reports/6_congestion.rpt]
 set shortfall [global_route_shortfall $build_dir/reports/6_congestion.rpt $route_adjustment]
 puts "route: $overflow gcells over the capacity less the reserve, $shortfall over their tracks"
-if {$shortfall > 0} {
-  error "global route has $shortfall gcells over their tracks; see $build_dir/reports/6_congestion.rpt"
-}
 
 # fill and decap go in before the detailed route, which then keeps its spacing to them
 filler_placement $fill_cells
 global_connect
 check_placement
 
+file delete -force $build_dir/reports/6_route_drc.rpt
 detailed_route -output_drc $build_dir/reports/6_route_drc.rpt
+set violations [route_violations $build_dir/reports/6_route_drc.rpt]
+puts "route: $violations violations after the detailed route"
+if {$violations > 0} {
+  error "detailed route left $violations violations; see $build_dir/reports/6_route_drc.rpt"
+}
 check_antennas
 write_stage $build_dir 6_route

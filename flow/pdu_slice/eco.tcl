@@ -23,6 +23,34 @@ foreach inst [$design getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
+
+# The functional constraints hold scan_en at 0, so no repair sees the slew of its tree, whose BUFx4f leaves reached
+# 0.387 ns against the 0.32 ns limit on routed wires. Each buffer of the tree that drives a pin over the limit on
+# extracted wires becomes a BUFx12f in place.
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set sized {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [expr {[get_property $pin direction] eq "output" ? $pin :
+    [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]}]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  if {[string match scan_en_buffer_* $cell] && $cell ni $sized && [replace_cell $cell BUFx12f_ASAP7_75t_L]} {
+    [$design findInst $cell] setPlacementStatus PLACED
+    lappend sized $cell
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: [llength $sized] scan-enable buffers sized up"
 detailed_placement
 
 set changed {}
