@@ -119,6 +119,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare cells in cyan
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend highlights [$inst getName] 2
+  }
+}
+
 # the longer side about 900 pixels
 set width [expr {900 * [$die dx] / max([$die dx], [$die dy])}]
 
