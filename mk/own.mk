@@ -254,7 +254,7 @@ own-cell_total:
 # the top's abstract pins against release 1.2's
 TOP_PINS := eco/conduit_pdu_pins_1.2.txt
 
-own-top_pins:
+own-top_pins: $(BUILD)/conduit_pdu/views/conduit_pdu.lef
 	@mkdir -p $(OWN_BUILD)
 	@$(PYTHON) scripts/lef_pins.py compare $(BUILD)/conduit_pdu/views/conduit_pdu.lef conduit_pdu $(TOP_PINS) \
 	  > $(OWN_BUILD)/top_pins.rpt; status=$$?; \
