@@ -53,7 +53,7 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
 
 # Unannotated drivers by kind. A driver with loads and no parasitics would time too well, so it fails the check.
 with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-set kinds [dict create unread_input 0 spare_output 0 unloaded 0 tie 0 slice_output 0 loaded 0]
+set kinds [dict create unread_input 0 spare_output 0 unloaded 0 tie 0 slice_output 0 spare_cell 0 loaded 0]
 set listed 0
 foreach line [split $listing \n] {
   set name [string trim $line]
@@ -63,8 +63,15 @@ foreach line [split $listing \n] {
   set pin [get_pins -quiet $name]
   set master ""
   if {$pin ne ""} {
+    # an open output, such as a spare cell's, has no net
     set net [get_nets -quiet -of_objects $pin]
-    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {$net eq "NULL"} {
+      set net ""
+    }
+    set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+    if {$lib_cell ne "" && $lib_cell ne "NULL"} {
+      set master [get_property $lib_cell name]
+    }
   } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   } else {
@@ -75,7 +82,7 @@ foreach line [split $listing \n] {
   if {$net ne ""} {
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     set port [get_ports -quiet [get_full_name $net]]
-    if {$port ne "" && [get_property $port direction] eq "output"} {
+    if {$port ne "" && $port ne "NULL" && [get_property $port direction] eq "output"} {
       incr loads
     }
   }
@@ -84,6 +91,8 @@ foreach line [split $listing \n] {
     puts "flat_timing: unannotated driver with $loads loads: $name"
   } elseif {$pin eq ""} {
     dict incr kinds unread_input
+  } elseif {[regexp {(^|/)spare_c[0-9]+_} $name]} {
+    dict incr kinds spare_cell
   } elseif {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]] > 1} {
     dict incr kinds spare_output
   } elseif {[string match TIE* $master]} {

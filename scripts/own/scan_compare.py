@@ -23,7 +23,8 @@ def falling_flops(path):
         for pin, net in pins.items():
             if pin in OUTPUTS and net:
                 driver[net] = (master, pins)
-        if re.match(r"^(SDF|DFF)", master) and "CLK" in pins:
+        # spare flops are on no chain, and their clock pin is tied low
+        if re.match(r"^(SDF|DFF)", master) and "CLK" in pins and not name.lstrip("\\").startswith("spare_"):
             flops.append((master, name, pins["CLK"]))
 
     def inverted(net):
