@@ -312,6 +312,7 @@ verdict budgets [expr {!$referenced}] "[file tail $sdc_file]: $referenced port d
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay}
 set gaps {}
 set unused {}
+set spares {}
 set messages {}
 set heading ""
 foreach line [split $text \n] {
@@ -325,12 +326,17 @@ foreach line [split $text \n] {
   set name [string trim $line]
   if {[string match "unconstrained endpoint*" $heading] && [get_ports -quiet $name] ne "" && ![llength [loads $name]]} {
     lappend unused $name
+  } elseif {[string match "unclocked*" $heading] && [regexp {^(.*/)?spare_c\d+_sdf_\d+/CLK$} $name]} {
+    lappend spares $name
   } else {
     lappend gaps "[string trimright $heading .]: $name"
   }
 }
 verdict constrained [expr {![llength $gaps]}] \
   "unclocked registers, unconstrained endpoints and ports without a delay: [expr {[llength $gaps] ? [first $gaps] : {none}}]"
+if {[llength $spares]} {
+  note "[llength $spares] spare flops, whose clock is tied low, have no clock"
+}
 if {[llength $unused]} {
   note "input ports that drive nothing, so they end no timing path: [first $unused]"
 }
