@@ -6,24 +6,40 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.2 layouts, built by ``make signoff`` on a clean clone of commit 80b4590
-(the top judged by sign-off run top-signoff-8, the slice by slice-signoff-6), and the hand-off views were written and
-read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-3). Release 1.2 keeps
-release 1.1's ports, pins, outline, placement and clock tree (the sign-off's frozen check), so the pin, power-grid,
-clock and port-budget figures are release 1.1's (top layout top-36, sign-off run top-signoff-7). The tree gained only
-the four new flops as sinks, and top-signoff-8 measured the port skew at 45.0 ps at FF and 31.1 ps at SS (release 1.1:
-45.1 and 30.8). The chains, the hand-off read-back and the items of Revision 2 are release 1.2's. Both levels are signed off, and
-the remaining estimates are listed under Estimates and open items.
+The figures below come from the release 1.3 layouts, built by ``make signoff`` on a clean clone of commit bc33f05
+(the top judged by sign-off run top-signoff-9, the slice by slice-signoff-7), and the hand-off views were written and
+read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-4). Both levels are
+signed off, and the remaining estimates are listed under Estimates and open items.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 of the block, as release 1.2 was, laid out again from its RTL at both levels with spare
+cells in place for a later change in the metal layers alone. Its pins, pin order and outline are release 1.2's, so a
+chip floorplan built for release 1.2 takes release 1.3 unchanged. For the integrator, the differences are:
+
+============================ ==========================================================================================
+item                         release 1.3
+============================ ==========================================================================================
+function, registers, TAP     unchanged from release 1.2 (revision 2 below)
+LEF                          pins equal to release 1.2's in name, direction, layer, shape and order (own check
+                             ``top_pins``); outline and obstructions unchanged
+netlist, GDS, Liberty, SPEF  new files from a new placement, clock tree and route of both levels; the slice views are
+                             new too
+spare cells                  43 clusters of 18 cells at the top and 13 in each slice, listed by name, cell and place in
+                             ``<level>_spare_cells.txt`` of the hand-off (Spare cells below)
+scan                         new chain lengths (Test below); the spare flops are on no chain
+============================ ==========================================================================================
+
+Release 1.2 is built from its own commit (15f79de) with ``make signoff``, and release 1.1 from 74bb674.
 
 Revision 2
 ----------
 
-Release 1.2 is revision 2 of the block. Its ports, pins, outline, placement and clock tree are those of release 1.1:
-the change went into release 1.1's routed layout by a functional patch (runs/eco-1.rst), so a chip floorplan built
-for release 1.1 takes release 1.2 unchanged. For the integrator, the differences are:
+Revision 2 added CTRL.FWD_DIS. Against revision 1 (release 1.1), the differences are:
 
 ============================ ==========================================================================================
-item                         release 1.2
+item                         revision 2
 ============================ ==========================================================================================
 CTRL (APB 0x004)             bit 1 is FWD_DIS, read and write, reset 0. At 1, no fetch is served by forwarding, the core
                              sees a fill's new marks 12 cycles after the fill instead of 10, and a starvation window
@@ -31,12 +47,13 @@ CTRL (APB 0x004)             bit 1 is FWD_DIS, read and write, reset 0. At 1, no
                              bit 1 as 0.
 PDU_ID (APB 0x000)           0x50445502; the low byte is the revision
 IDCODE (TAP)                 32'h2C0D0001, version field 2
-netlist, GDS, LEF, Liberty   new files from the patched layout; the LEF and its pins are unchanged in shape and order
-scan                         four flops more on the chains (see Test below)
-slice views                  unchanged, release 1.1's
 ============================ ==========================================================================================
 
-Release 1.1 is built from its own commit (74bb674) with ``make signoff``.
+The block bounds how long a fetch can lose its slot to other requests, but not to fills of its own index. A fetch is
+served only if the L2 does not fill the fetched index again before each reissue: fills of that index repeated before
+every reissue keep the fetch out with either value of FWD_DIS, and with FWD_DIS at 0 a fill of the fetched index
+inside a starvation window costs the fetch the kept slot (specification, section Starvation). Until the block bounds
+that case as well, the L2 must not repeat fills of one index without end while a fetch of that index waits.
 
 Outline
 -------
@@ -120,20 +137,20 @@ early and late arrival of the clock's rising edge.
 =================== ========== ========== ========================== ==========================
 port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
 =================== ========== ========== ========================== ==========================
-L2 inputs           clk        606        348.0 to 386.9 (370.8)     219.5 to 242.8 (234.2)
-L2 outputs          clk        587        358.2 to 398.2 (379.0)     229.8 to 267.1 (249.8)
-fetch inputs        clk        18         375.9 to 377.6 (376.6)     237.9 to 239.4 (238.9)
-fetch outputs       clk        835        355.3 to 399.2 (381.5)     225.3 to 257.7 (246.7)
-APB inputs          apb_pclk   66         82.9 to 86.4 (83.5)        48.7 to 53.2 (49.5)
-APB outputs         apb_pclk   34         82.9 to 86.4 (83.5)        49.0 to 53.2 (49.6)
-TAP inputs          jtag_tck   8          60.5 to 60.8 (60.7)        35.7 to 36.8 (36.5)
-``jtag_tdo``        jtag_tck   1          57.9                       33.1
-``scan_in``         clk        7          350.0 to 402.5 (384.1)     223.1 to 288.8 (254.4)
-``scan_in``         apb_pclk   1          86.4                       53.2
-``scan_out``        clk        8          358.8 to 390.2 (383.5)     229.5 to 259.2 (249.1)
+L2 inputs           clk        606        359.3 to 399.5 (379.7)     223.5 to 260.8 (239.6)
+L2 outputs          clk        587        368.5 to 402.7 (384.5)     230.4 to 278.2 (252.5)
+fetch inputs        clk        18         373.3 to 376.4 (374.3)     233.3 to 235.5 (234.0)
+fetch outputs       clk        835        366.3 to 386.1 (374.0)     229.4 to 244.1 (236.5)
+APB inputs          apb_pclk   67         63.7 to 70.2 (64.3)        36.8 to 44.0 (37.6)
+APB outputs         apb_pclk   34         63.7 to 70.2 (64.3)        36.8 to 44.0 (37.6)
+TAP inputs          jtag_tck   8          70.8 to 71.7 (71.3)        40.8 to 41.8 (41.4)
+``jtag_tdo``        jtag_tck   1          70.9                       41.3
+``scan_in``         clk        7          357.1 to 400.9 (378.3)     226.8 to 276.1 (245.8)
+``scan_in``         apb_pclk   1          70.2                       44.0
+``scan_out``        clk        8          368.4 to 410.8 (378.1)     229.3 to 269.3 (240.1)
 =================== ========== ========== ========================== ==========================
 
-At TT the L2 and fetch registers see 265.4 to 313.2 ps. The budgets themselves are the interface specification's
+At TT the L2 and fetch registers see 272.1 to 321.3 ps. The budgets themselves are the interface specification's
 (section Ports) and are restated here once, with the time that they leave inside the block.
 
 =================== ====================================== ============================================================
@@ -150,9 +167,9 @@ clock and test      50% of the mode's clock period         ``test_mode``, ``scan
 every port in shift 50% of 10 ns, the TAP's as above
 =================== ====================================== ============================================================
 
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-7 measured a port
-skew of 45.1 ps at FF (30.8 ps at SS) against its limit of 47.2 ps over the 2,054 ``clk`` port registers, the worst
-at ``u_spill_buffer.g_entry[1].line_data[362]``.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-9 measured a port
+skew of 30.3 ps at FF (31.5 ps at SS) against its limit of 47.2 ps over the 2,052 ``clk`` port registers, the worst
+at SS at ``u_spill_buffer.g_entry[0].line_data[359]``.
 
 Constraints
 -----------
@@ -245,22 +262,23 @@ the clock of the element before them is low. The six reset synchronizer flops ar
 ====== ============ ============ ============ ======== ========== ========== ===============
 chain  top, south   each slice   top, north   flops    latches    inverted   shift cycles
 ====== ============ ============ ============ ======== ========== ========== ===============
-0      462          264          277          2,851    2 + 8      yes        2,851
-1      459          264          279          2,850    1 + 8      no         2,850
-2      456          264          277          2,845    1 + 8      yes        2,845
+0      460          264          278          2,850    2 + 8      no         2,850
+1      457          264          279          2,848    1 + 8      no         2,848
+2      456          264          278          2,846    1 + 8      no         2,846
 3      456          265          278          2,854    1 + 8      no         2,854
-4      456          264          277          2,845    1 + 8      yes        2,845
+4      456          264          278          2,846    1 + 8      no         2,846
 5      456          264          278          2,846    1 + 8      no         2,846
-6      456          264          277          2,845    1 + 8      yes        2,845
+6      456          264          278          2,846    1 + 8      no         2,846
 7      459          265          278          2,857    2 + 8      yes        2,856
 ====== ============ ============ ============ ======== ========== ========== ===============
 
-The segment lengths are those of the scan stitch of the release 1.1 run, with the patch's four flops in the top's
-south segments (``u_apb_regs.fwd_disable_q`` on chain 0, the FWD_DIS synchronizer pair and
-``u_arbiter.window_closes_l2`` on chain 1), and the totals, inversion and shift cycles are those of the project's own
-chain count and scan-shift simulation on the release 1.2 netlists. The latch column counts the
-top's latches and then the slices' eight. Chains 0, 2, 4, 6 and 7 return their input inverted, because the scan flops shift
-from QN. Chain 7 takes one cycle fewer than its length, because ``u_tap.tdo_q`` on it captures on the falling edge.
+The segment lengths are those of the scan stitch of the release run, and the totals, inversion and shift cycles are
+those of the project's own chain count and scan-shift simulation on the release 1.3 netlists. The latch column counts
+the top's latches and then the slices' eight. A chain returns its input inverted when it holds an odd number of
+flops, because the scan flops shift from QN: chain 7 does. Chain 7 takes one cycle fewer than its length, because
+``u_tap.tdo_q`` on it captures on the falling edge. The FWD_DIS synchronizer's first stage stands directly ahead of
+its second, as every synchronizer pair's does. The spare flops (26 in each slice, 86 at the top) are on no chain; their scan input and scan
+enable are tied low.
 
 Memory BIST is started and read through the TAP. The instruction register has 4 bits and is set to IDCODE in
 Test-Logic-Reset. The data registers and the status layout are in the interface specification (section TAP
@@ -277,6 +295,30 @@ BYPASS        4'b1111  1        also every other code
 
 A run takes 17,920 March commands after the drain, about 16.9 us at 943.4 ps (specification, section Memory BIST).
 While it runs, ``l2_fill_ready``, ``l2_evict_ready`` and ``fetch_ready`` are low, and no line is valid after it.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for a later fix in the metal layers alone. Every cluster has the same 18 cells: two
+``SDFHx1_ASAP7_75t_L`` flops and ``INVx1`` (2), ``INVx2``, ``BUFx2`` (2), ``BUFx4f``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``AO22x1`` and ``XOR2x1`` of the L flavour, with a
+``TIELOx1`` that holds every input of the cluster low through the net ``spare_c<NN>_low``. Outputs are open, and the
+spare flops have clock, data, scan input and scan enable tied low and are on no scan chain. The floorplan document
+(section Spare cells) derives the mix and the reach.
+
+=========== ========= ======= =========================== ==============================================
+level       clusters  spares  share of the level's cells  every logic cell within
+=========== ========= ======= =========================== ==============================================
+pdu_slice   13        234     1.44%                       20 um of a spare (14.9 um at most)
+conduit_pdu 43        774     2.18%                       40 um of a spare (35.2 um at most); two clusters
+                                                          stand at the arbiter
+=========== ========= ======= =========================== ==============================================
+
+``<level>_spare_cells.txt`` in the hand-off lists every spare with its instance name, cell, cluster, origin in um and
+orientation. Instances are named ``spare_c<NN>_<cell>_<n>`` and the tie cells ``spare_c<NN>_tie``. A fix takes a spare
+by disconnecting its inputs from the tie net and wiring it in the metal layers; the cells are placed FIXED and are
+in the netlist, the GDS and the power figures. The spares of a slice are inside the slice and serve only a change of
+the slice, which the top then takes as a new slice abstract.
 
 Hand-off views
 --------------
@@ -296,6 +338,7 @@ file (``<level>`` is the block name)   content
 ``<level>_<corner>.spef``              extracted wires of the level's own nets, from the final database
 ``<level>_<mode>_<corner>.sdc``        constraints of each mode at each corner, as above
 ``<level>_check.rpt``                  the read-back below, line by line
+``<level>_spare_cells.txt``            every spare cell with its cluster, place and orientation
 ====================================== ===============================================================================
 
 =========== ================================== ===============================================================
@@ -318,9 +361,10 @@ without a master or timing model, a driver with loads and no wire, a constraint 
 unclocked register, unconstrained endpoint or port without a delay. A truncated LEF, a missing SPEF, a net taken out of
 a SPEF, a constraint naming a missing port and clock, an unknown cell in the netlist and a port delay given against a
 reference register were each seen to fail it.
-On the release run every check passes (87 at each level). Drivers without loads have no wire and are listed apart: 1,078 at the top (701
-full-adder carry outputs, one sum, and slice outputs that nothing reads: ``la_out`` of slice 0, ``carry_out`` of slice
-7 and 60 bits of ``bound_exit`` of slices 0 and 7) and one in the slice. ``apb_paddr[1:0]`` end no timing path.
+On the release run every check passes (87 at each level, handoff-4). Drivers without loads have no wire and are listed
+apart: 1,791 at the top and 222 in the slice, among them the open outputs of the spare cells (731 at the top and 221
+in the slice), full-adder carry outputs and slice outputs that nothing reads (``la_out`` of slice 0, ``carry_out`` of
+slice 7 and bits of ``bound_exit`` of slices 0 and 7). ``apb_paddr[1:0]`` end no timing path.
 
 Worst slack of the read-back, in ps. The top is timed with the slices' views, so it does not see paths inside a slice.
 Func, capture and mbist give the same figures at both levels. Setup is the worst over flop, macro and port endpoints.
@@ -329,20 +373,20 @@ At the top, the lockup latches that borrow (1 in func, 4 in shift) have zero sla
 ============ ======== ======================= ============== =============
 level        corner   setup, func to mbist    setup, shift   hold, every mode
 ============ ======== ======================= ============== =============
-conduit_pdu  SS       +18.6                   +507.2         +23.7
-conduit_pdu  FF       +137.8                  +696.2         +5.7
-conduit_pdu  TT       +97.7                   +632.8         +14.1
-pdu_slice    SS       +22.5                   +1,471.6       +47.1
-pdu_slice    FF       +68.9                   +1,518.0       +23.9
-pdu_slice    TT       +53.1                   +1,502.1       +31.3
+conduit_pdu  SS       +17.2                   +699.6         +19.8
+conduit_pdu  FF       +145.5                  +822.7         +6.3
+conduit_pdu  TT       +103.9                  +779.5         +11.0
+pdu_slice    SS       +12.1                   +1,461.2       +54.2
+pdu_slice    FF       +62.9                   +1,511.9       +22.8
+pdu_slice    TT       +45.1                   +1,494.1       +35.4
 ============ ======== ======================= ============== =============
 
 These are the views' own figures and not sign-off figures. Sign-off times the levels with its own extraction and gave
-the slice +23.6 ps setup and +23.0 ps hold (slice-signoff-6), and the top 0.0 ps setup at a borrowing lockup latch,
-+16.7 ps over flops, macros and ports, and +1.9 ps hold at FF (top-signoff-8). The top's worst setup in func is now
-at the L2 ready registers behind the patch's gate (+26.6 ps at SS in release 1.1's views), and in shift at the FWD_DIS
-crossing into its synchronizer, which the shift constraints bound to one clk period. The slice's read-back is within 1.1 ps of sign-off, the rest being the hand-off
-SPEF's 9% more wire capacitance (runs/handoff-view.rst).
+the slice +14.1 ps setup and +22.5 ps hold (slice-signoff-7), and the top 0.0 ps setup at a borrowing lockup latch,
++15.0 ps over flops, macros and ports, and +6.3 ps hold at FF (top-signoff-9). The top's worst setup in func is at
+the L2 input registers of ``l2_fill_check``, which carry hold buffers, and in shift at a synchronizer's first stage,
+which the shift constraints bound to one clk period. The slice's worst setup is at its read-mark outputs. The spare
+flops are noted as unclocked, since their clock is tied low, and do not fail the read-back.
 
 Estimates and open items
 ------------------------
@@ -355,9 +399,12 @@ Estimates and open items
   ``-through`` or ``-to``, so the views may be tighter than the block.
 - The LEF carries no antenna data for the pins, so the chip's antenna check does not see the block's gates and
   diodes behind them.
-- Both levels give SIGNOFF PASS (slice-signoff-6, top-signoff-8) and pass ``signoff run --release``. Flat timing
-  across the hierarchy, in the open timer, meets setup in every mode and hold by +0.44 ps at FF, where the top's
-  sign-off with the slice views gives +1.9 ps: a chip that times the block flat has that little hold margin on the
-  read data from the slices into the spill buffer.
-- Power figures (each slice 17.9 mW, the block 157.8 mW with its slices at the workload) are estimates.
+- Both levels give SIGNOFF PASS (slice-signoff-7, top-signoff-9) and pass ``signoff run --release``. Flat timing
+  across the hierarchy, in the open timer, meets setup in every mode and misses hold by 0.28 ps at FF on the L2 input ``l2_fill_data[366]``, where the
+  top's sign-off with the slice views gives +6.3 ps: a chip that times the block flat sees that miss.
+- The top's global route keeps 9 gcells over the capacity less a 10% reserve (1 of them over its tracks), which the
+  detailed route routed clean. A change in the metal layers near the upper corners of ``u_slice0``, the mouth of the
+  second vertical channel or the fetch response's output logic in the north strip has the least room.
+- Power figures (each slice 17.9 mW, the block 157.9 mW with its slices at the workload, the spares' leakage
+  included) are estimates.
 - Merging into a chip's constraints, the bumps' current and the package were not checked, since there is no chip.

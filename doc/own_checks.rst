@@ -8,7 +8,8 @@ sign-off run, and ``make own-NAME`` runs one. Each check writes ``build/own/NAME
 missing, a line cannot be read or a step times out, fails.
 
 The final netlists and parasitics are those of the sign-off runs (``layout/final.v`` and ``parasitics/SS.spef``,
-``FF.spef`` of each level). The final layouts are the flow's last databases, DEFs and extracted wires: ``8_eco`` of the slice and ``9_patch`` of the top.
+``FF.spef`` of each level). The final layouts are the flow's last databases, DEFs and extracted wires, ``8_eco`` of
+both levels.
 
 Checks
 ------
@@ -90,6 +91,15 @@ Checks
        40 um (top) from a spare (``SPARE_MAX_DISTANCE.LEVEL``, derived in the floorplan document)
      - A level has no spare, a cluster has no tie cell, a spare is misnamed, the share or the distance is out of
        its limit, or a component is unplaced or has no LEF size
+
+Bench checks of the landing run
+-------------------------------
+
+``make sim-c2`` runs the bench's ``fwd_dis_change`` alone in the simulator, with the synchronizer wrapper's
+simulation-only choice, and passes when the run does, which needs at least one fetch at C2 of a FWD_DIS change to
+take each value. ``make sim-c2-opposite`` runs it with the scoreboard told to assume the other value at C2, and
+passes only when that run fails and its log names a fetch at C2 whose row differs from the assumed one. Both are part
+of ``make test``. The second was also seen to give FAIL when given the log of a passing run.
 
 Memory test faults
 ------------------

@@ -1005,7 +1005,9 @@ fwd_dis        after ordering, with FWD_DIS at 1: a fetch at ages 0 to 9 of a lo
                to the fetch at Q+9); and the bit cleared and set with C1 at Q+3 to Q+5, which leaves that window
                as its 8th loss took it
 fwd_dis_change after refill, FWD_DIS set and cleared eight times under fetches at age 6 or 7 on every edge: a fetch
-               at C1 or earlier takes the old value's row, at C3 or later the new one's, at C2 either row in full
+               at C1 or earlier takes the old value's row, at C3 or later the new one's, at C2 either row in full;
+               in the RTL runs of the project's bench the synchronizer's first stage keeps its old value at C2 in
+               four of the changes, and the run fails unless each row occurs at C2
 fwd_dis_reset  after reset_apb_tap, apb_presetn alone with FWD_DIS at 1 under age-6 fetches on every edge: retries to
                C1 after P0, forwarding from C3, and CTRL read as 0x1 in the first cycle after the reset
 ============== =====================================================================================================

@@ -30,4 +30,6 @@ record                                       runs                          subje
 `top-22.rst <top-22.rst>`_                   ir-grid-1, top-22 to top-36   IR grid, middle channel, slew, ECO
 `top-signoff-7.rst <top-signoff-7.rst>`_     slice-signoff-5 to handoff-2  release 1.1
 `eco-1.rst <eco-1.rst>`_                     eco-1 to handoff-3            revision 2 patched in, release 1.2
+`top-37.rst <top-37.rst>`_                   top-37 to handoff-4           spare cells, release 1.3
+`mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-3 to -6         slice mutant 7 between releases
 ============================================ ============================= ========================================

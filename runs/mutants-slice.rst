@@ -55,3 +55,66 @@ twelve runs together 8.5 s against 7.4 s, with other jobs running on the machine
 The top's netlist simulation check and the four-state simulation of the bench were not run on the new bench.
 Mutant 8 (the test enable of one clock gate held at 1) still survives and was not looked at here. The netlist memory
 test takes one fault per run, with the faulty macro at 0 when it starts, so it does not repeat the new pair of runs.
+
+Mutant 7 between the releases (mutants-slice-3 to mutants-slice-6)
+-------------------------------------------------------------------
+
+Slice mutant 7 (``rtl/pdu_slice.v:229``, ``address_size_a3[17]`` stuck at 0, an address-size prefix 10 to 13 bytes
+into an instruction) was proved equivalent in both slice sign-off runs of release 1.1 (slice-signoff-5 and its
+release run) and ended as a survivor in both of release 1.2 (slice-signoff-6 and its release run). Nothing that the
+proof reads differs between them. The slice RTL is the same, every run drew the same mutants with the same changes
+under the same numbers, the proof model (``mutants/proofs/proof.blif``) is the same file in every run, and each run
+gave mutant 7 the same solver command:
+
+::
+
+   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof7.blif; strash; miter proof.aig; scleanup; &get;
+     &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+The release 1.1 log ends with the proof. The release 1.2 log stops inside it, because the solver was stopped at its
+limit of 20 s of processor time:
+
+::
+
+   release 1.1   Reached local conflict limit (500).
+                 Networks are equivalent.  Time =    11.00 sec
+   release 1.2   Reached local conflict limit (500).
+
+The proof of mutant 7 needs 14 to more than 20 s of processor time on this machine, so the verdict depends on how
+fast the machine runs the solver at that moment and not on the sources. In both releases the slice's runs shared
+the machine with the top's flow or sign-off at ``-j 8``, and release 1.2's release run of the slice took 2243 s
+against 1449 s in release 1.1. Mutant 8 is in the same position. The analysis that sets it aside (pdr, limited to
+14 s) proves it in 9 to 12 s.
+
+The mutation check takes no seed, thread count or time limit from the project's files. The draw follows the text of
+each expression, the thread count is the command's ``-j``, and ``patience = 6`` in ``signoff/pdu_slice.toml``
+(mutants-slice-4) left both limits at 20 s and 14 s, as at ``patience = 3``. The sign-off command's overview says
+that patience multiplies every tool's time-out, and these two limits did not follow it. patience went back to 3, and
+the configuration is unchanged. Two runs at ``-j 4`` on the release 1.2 checkout and build (mutants-slice-5 and
+mutants-slice-6) then disagreed. In mutants-slice-5 the proof used 14.4 s of processor time and ended equivalent. In
+mutants-slice-6 it had used 19.9 s at the last sample before it was stopped, and the set-aside analysis of mutant 8
+was stopped in its fourth frame, so both survived. Processor time was sampled every 0.2 s from ``/proc``.
+
+=============== ======= ==== ============ ============================ ========== ================ ======
+run             release -j   mutant 7     proof of 7                   mutant 8   all mutants      time
+=============== ======= ==== ============ ============================ ========== ================ ======
+slice-signoff-5 1.1     8    equivalent   solver 11.00 s               set aside  100% (30 of 30)  1253 s
+release run     1.1     8    equivalent   solver 11.58 s               set aside  100% (30 of 30)  1449 s
+slice-signoff-6 1.2     8    survivor     stopped at the limit         set aside  96.7% (29 of 30) 1245 s
+release run     1.2     8    survivor     stopped at the limit         set aside  96.7% (29 of 30) 2243 s
+mutants-slice-3 1.2     4    equivalent   solver 12.96 s               set aside  100% (30 of 30)  328 s
+mutants-slice-4 1.2     4    equivalent   solver 10.52 s (patience 6)  set aside  100% (30 of 30)  268 s
+mutants-slice-5 1.2     4    equivalent   solver 11.11 s, 14.4 s CPU   set aside  100% (30 of 30)  308 s
+mutants-slice-6 1.2     4    survivor     stopped at 19.9 s CPU        survivor   93.3% (28 of 30) 301 s
+=============== ======= ==== ============ ============================ ========== ================ ======
+
+Control mutants were 100% of 20 in every run. Every other mutant from 0 to 29 and 90 to 109 was caught in every run,
+although the run that caught it first varies. Mutants 30 to 32 are drawn only to replace the mutants that are proved
+equivalent or set aside, so mutants-slice-6 stopped at 29. Whenever they were drawn, 31 was proved equivalent and 30
+and 32 were caught.
+
+The verdicts of mutants 7 and 8 could not be made to repeat. Both bars hold either way (93.3% of 30 against 85%), but
+the check's figure for the same sources lies between 93.3% and 100%, so a mutation figure in the documents names its
+run. Mutant 7 is equivalent only in the runs whose proof finished, and otherwise it counts as a survivor. No test was
+written for it, because a finished proof shows that it changes no output. The runs were not repeated at other thread
+counts or on an idle machine.

@@ -67,3 +67,29 @@ slice-signoff-6,2026-12-25,pdu_slice,sign-off,+23.6,0,+23.0,0,0,2048,"SIGNOFF PA
 top-signoff-8,2026-12-25,conduit_pdu,sign-off,0.0,0,+1.9,0,0,4690,"SIGNOFF PASS from the same make signoff, recorded, with frozen and equiv against the new synthesis: setup +16.7 ps over flops, macros and ports; port skew 45.0 ps at FF; clock-pin slew 44.0 ps; IR 0.86%"
 own-1.2,2026-12-25,both,own checks,,,,,,,"on the release 1.2 netlists: all pass; flat timing met, hold +0.44 ps at FF, 708 drivers without parasitics all of no load; ir_scaled 1.42%; chains 2845 to 2857; IDCODE 32'h2C0D0001; 160814 cells, SLVT 7.61%"
 handoff-3,2026-12-25,both,hand-off read-back,+18.6,0,+5.7,,,,"release 1.2 views: every check passes at both levels; slice +22.5 ps setup and +23.9 ps hold as in release 1.1"
+mutants-slice-3,2026-12-25,pdu_slice,mutants check,,,,,,,"release 1.2 checkout and build at -j 4: mutant 7 proved equivalent (solver 12.96 s); 100% and 100%"
+mutants-slice-4,2026-12-25,pdu_slice,mutants check,,,,,,,"the same with patience 6: the proofs kept their limits of 20 s and 14 s of processor time; 7 equivalent; configuration set back"
+mutants-slice-5,2026-12-25,pdu_slice,mutants check,,,,,,,"the same as mutants-slice-3: 7 equivalent after 14.4 s of processor time; 100% and 100%"
+mutants-slice-6,2026-12-25,pdu_slice,mutants check,,,,,,,"the same again: 7 and 8 stopped at their limits and survived; 93.3% and 100%"
+top-37,2026-12-25,conduit_pdu,global route (10%),,,,11,,,"release 1.3: spare clusters at both levels, release 1.2's settings, the arbiter's clusters at the centre of its ports (the mouth of the first vertical channel): 2 gcells over their tracks"
+top-38,2026-12-25,conduit_pdu,global route (10%),,,,28,,,"slice inner pins three tracks apart: 1 gcell over its tracks; dropped"
+top-39,2026-12-25,conduit_pdu,global route (10%),,,,22,,,"top-37 with the arbiter's clusters at its cells in a trial placement: a column of gcells at x = 131.7 um, 1 over its tracks"
+top-40,2026-12-25,conduit_pdu,global route (10%),,,,4,,,placement reserve 30%
+top-41,2026-12-25,conduit_pdu,global route (10%),,,,0,,,placement reserve 35% (pins still placed from the new netlist)
+top-42,2026-12-25,conduit_pdu,global route (10%),,,,4,,,"top-41 at placement density 0.40: 2 gcells over their tracks"
+top-43,2026-12-25,conduit_pdu,global route (10%),,,,12,,,"top-41 with release 1.2's pins: a column at x = 131.7 um, 1 over its tracks"
+top-44,2026-12-25,conduit_pdu,eco (DEF),,,,1,0,,"placement reserve 40%; quick sign-off: setup +41.8 ps over flops, macros and ports, hold +7.4 ps; +43.5 ps with the ECO's slew target of 230 ps (9 repeaters)"
+top-45,2026-12-25,conduit_pdu,global route (10%),,,,21,,,"top-44 with no cluster within 8 um of the south and north edges; dropped"
+top-46,2026-12-25,conduit_pdu,global route (10%),,,,2,,,"top-44, placement draws 2 and 3: 2 and 15 gcells over the reserve, 0 and 1 over their tracks"
+slice-7,2026-12-25,pdu_slice,sign-off slack electrical clocks,,,,,,,"spare clusters: electrical fails, 38 pins of the scan-enable tree over the slew limit (0.3226 ns against 0.32) at SS"
+slice-8,2026-12-25,pdu_slice,eco (DEF),,,,,,,"design repair takes the scan-enable tree with a fifth of each slew limit in hand"
+top-47,2026-12-25,conduit_pdu,global route (10%),,,,1,,,"top-44 on slice-8: the gcell at the upper corner of u_slice1 (capacity 6) over its tracks"
+slice-9,2026-12-25,pdu_slice,eco (DEF),,,,1,0,,"slice-8 with the inner pins 5 um from the corners; route stage stops only on a gcell over its tracks"
+top-48,2026-12-25,conduit_pdu,global route (10%),,,,3,,,"top-47 on slice-9: the gcells at both upper corners of u_slice0 over their tracks"
+top-49,2026-12-25,conduit_pdu,eco (DEF),,,,3,0,,"top-48 at placement draw 2, the release layout: 3 gcells over the reduced capacity by one track, none over their tracks; draw 3 gave 60 and 4"
+slice-10,2026-12-25,pdu_slice,eco (DEF),,,,1,0,,"the ECO sizes every scan-enable buffer that drives a pin over the slew limit: one BUFx4f with 100 scan enables became a BUFx12f; electrical passes at sign-off"
+top-50,2026-12-25,conduit_pdu,eco (DEF),,,,9,0,,"top-49 on slice-10, draws 1 to 3: 40, 9 and 57 gcells over the reserve, 3, 1 and 4 over their tracks; the route stage goes on to the detailed route, which leaves 0 violations at draw 2, the release layout"
+slice-signoff-7,2026-12-25,pdu_slice,sign-off,+14.1,0,+22.5,1,0,2080,"SIGNOFF PASS from make signoff on a clean clone of bc33f05, recorded: 13 spare clusters; setup at rd_marks[24]; mutants 93.3% and 100% (7 and 8 survive); the release run (--release) passes too"
+top-signoff-9,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded: 43 spare clusters; setup +15.0 ps over flops, macros and ports at u_fill_stage.fill_check[33]; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%; the release run (--release) passes too"
+own-1.3,2026-12-25,both,own checks,,,,,,,"on the release 1.3 netlists: all pass but flat_timing and scan_shift, which stopped on the spare cells; after their fix (5d5fd14) both pass on the same build; spares 1.44% and 2.18%; top pins equal release 1.2's; chains 2846 to 2857; ir_scaled 1.42%; 165017 cells, SLVT 7.29%"
+handoff-4,2026-12-25,both,hand-off read-back,+17.2,0,+6.3,,,,"release 1.3 views with the spare-cell reports: every check passes at both levels (87 each), after the read-back learned to note the spare flops as unclocked; slice +12.1 ps setup and +22.8 ps hold"
