@@ -90,6 +90,6 @@ top-49,2026-12-25,conduit_pdu,eco (DEF),,,,3,0,,"top-48 at placement draw 2, the
 slice-10,2026-12-25,pdu_slice,eco (DEF),,,,1,0,,"the ECO sizes every scan-enable buffer that drives a pin over the slew limit: one BUFx4f with 100 scan enables became a BUFx12f; electrical passes at sign-off"
 top-50,2026-12-25,conduit_pdu,eco (DEF),,,,9,0,,"top-49 on slice-10, draws 1 to 3: 40, 9 and 57 gcells over the reserve, 3, 1 and 4 over their tracks; the route stage goes on to the detailed route, which leaves 0 violations at draw 2, the release layout"
 slice-signoff-7,2026-12-25,pdu_slice,sign-off,+14.1,0,+22.5,1,0,2080,"SIGNOFF PASS from make signoff on a clean clone of bc33f05, recorded: 13 spare clusters; setup at rd_marks[24]; mutants 93.3% and 100% (7 and 8 survive); the release run (--release) passes too"
-top-signoff-9,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded: 43 spare clusters; setup +15.0 ps over flops, macros and ports at u_fill_stage.fill_check[33]; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%; the release run (--release) passes too"
-own-1.3,2026-12-25,both,own checks,,,,,,,"on the release 1.3 netlists: all pass but flat_timing and scan_shift, which stopped on the spare cells; after their fix (5d5fd14) both pass on the same build; spares 1.44% and 2.18%; top pins equal release 1.2's; chains 2846 to 2857; ir_scaled 1.42%; 165017 cells, SLVT 7.29%"
+top-signoff-9,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded (28 checks; the release run 29): 43 spare clusters; setup +15.0 ps over flops, macros and ports at u_fill_stage.fill_check[33]; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%; the release run (--release) passes too"
+own-1.3,2026-12-25,both,own checks,,,,,,,"on the release 1.3 netlists: all pass but flat_timing and scan_shift, which stopped on the spare cells; after their fix (5d5fd14) scan_shift passes and flat_timing fails on hold -0.28 ps at FF (l2_fill_data[366]); spares 1.44% and 2.18%; top pins equal release 1.2's; chains 2846 to 2857; ir_scaled 1.42%; 165017 cells, SLVT 7.29%"
 handoff-4,2026-12-25,both,hand-off read-back,+17.2,0,+6.3,,,,"release 1.3 views with the spare-cell reports: every check passes at both levels (87 each), after the read-back learned to note the spare flops as unclocked; slice +12.1 ps setup and +22.8 ps hold"

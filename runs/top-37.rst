@@ -155,7 +155,7 @@ Release run
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of bc33f05 took 113 minutes and gave SIGNOFF PASS at both
 levels (slice 27 checks, top 28, equiv, rtl, gatesim, DRC and LVS among them with the spares in place);
-``signoff run --release`` passed at both levels on the same build (slice 28, top {{TOP_RELEASE}}).
+``signoff run --release`` passed at both levels on the same build (slice 28, top 29).
 
 ::
 
