@@ -59,7 +59,7 @@ top-signoff-8 and own-1.2), with release 1.1's in parentheses where release 1.2 
 | placed cells | about 188,000 planned | 165,017 (8 x 16,199 + 35,425, with 2,646 spares), 0.88 of the plan | 160,814 | below plan; see runs/synth-2.rst |
 | mutants caught | 85% all, 70% control | slice 93.3% / 100% (mutants 7 and 8 survive), top 100% / 100% | slice 96.7% / 100%, top 100% / 100% | met |
 | power (workload), spares included | | slice 17.9 mW each, top 157.9 mW with the eight slices (estimates) | slice 17.9 mW, top 157.8 mW | recorded |
-| landing checks (CI) | about 20 minutes | 31 min 7 s in a dry run of .ci/run on a clean clone of bc33f05's parent 65aa4c7, beside the release run | 14 min 49 s | met within CI's limit |
+| landing checks (CI) | about 20 minutes | 25 min 11 s in a dry run of .ci/run on a clean clone of commit 0a0083d, beside the top's release run (31 min 7 s on 65aa4c7) | 14 min 49 s | above the 20 minutes, within CI's limit |
 
 Release 1.2 is built from its own commit: `git checkout 15f79de` and `make signoff` on a clean build folder. Release
 1.1 is built from 74bb674 in the same way.
