@@ -279,6 +279,82 @@ of writing; the records of the release name the final runs.
    * - F10
      - minor
      - Found by the pipeline model's kept-slot check, in revision 1's rule: with FWD_DIS at 0 the L2 readies are low only at Q+2, so a fill of the fetched index at Q+4 to Q+8 makes the fetch at Q+9 a retry that is not counted and the kept slot passes unused. The specification said that the reissued fetch is served in the kept slot. Fills of the fetched index repeated before every reissue keep a fetch out with either value of the bit.
-     - Not changed in the RTL, because the behaviour with the bit at 0 is revision 1's and the fetch is then served by forwarding at age 6 or 7. The specification now states the exception and that the starvation rule bounds only losses to other requests.
-     - pdu_pipeline model (counterexample kept_slot_lost_with_fwd_dis_0, listed as a known case), starve
+     - Not changed in revision 2's RTL, because the behaviour with the bit at 0 was revision 1's and the fetch is then served by forwarding at age 6 or 7. Revision 3 changes the rule: every retry counts toward starvation, and every starvation window keeps both L2 readies low at Q+2 to Q+8 with either value of the bit, so the fetch at Q+9 is read from the array in slot Q+10 (specification, section Array slots and ordering).
+     - pdu_pipeline model on revision 3's rule (3,216,758 states, no error), its revision_2_retry_rule variant (fails with "fetch retried past the starvation limit"), retry_fills and window_fills, each of the two runs seen to fail on revision 2's RTL
+     - closed by revision 3
+
+Review of revision 3
+--------------------
+
+Revision 3 counts every retry toward starvation and has every starvation window keep the L2 out at Q+2 to Q+8 with
+either value of FWD_DIS. It was checked by an independent review of the change, made from the specification and the
+change alone. The review worked cases through the stated rules and ran an edge model of the slot, counter, window and
+ready rules with fills and fetches only (no evictions, BIST or resets), which is not part of the project. With one
+fetch outstanding, reissued 5 to 9 edges after each acceptance under a random L2 (300 seeds of 3,000 edges), that model
+gave at most 8 retries in revision 3 with either value of the bit, against 161 (FWD_DIS = 0) and 435 (FWD_DIS = 1) in
+revision 2. It found the rule correct for the case that the specification states. It ran no bench, Murphi model or
+synthesis, and did not read the arbiter outside the change or the eviction and credit interaction beyond the slot
+argument. The arbiter was read in full for G3. The ids of this table are its own.
+
+The status column gives the result on revision 3's RTL, on which every bench run passes. Each of the five new runs
+(retry_fills, window_fills, window_change, reset_core_window, reset_apb_window) was also seen to fail on revision 2's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G1
+     - serious
+     - The bound does not cover a core with several fetches outstanding, which is the usual traffic (a fetch on every edge, each answered 4 edges later). Fetches A and B of the core get the 7th and 8th retries at Q-1 and Q. Only one can be accepted at Q+9, and the kept slot serves whichever the core presents there. If it is B, B is served and clears the counter, A is accepted at Q+10 with the counter at 0, and a fill of A's index at Q+9 gives it a retry at age 1. A core that gives edge Q+9 to the other fetch in every window leaves A with no bound.
+     - The specification now says plainly that the block gives no bound to a fetch while another is outstanding, and that the bound holds only when a core with a retried fetch presents that fetch alone until it is served (section Array slots and ordering, Several fetches outstanding). The block has no mechanism that orders the core's fetches, and no bound is derived for several fetches.
+     - none: no bench run and no model case has two fetches outstanding while one retries (pdu_pipeline has 1 fetch in flight)
      - open
+   * - G2
+     - minor
+     - The worst-case fill rate and latency under windows were not stated. In the review's edge model, with a fill offered and a fetch presented on every edge, fetches that match no fill in flight give 16 fills in 23 edges (0.70 lines per cycle) in revision 3 against 16 in 17 (0.94) in revision 2 with FWD_DIS = 0, and fetches of the line filled one edge earlier give 10 fills in 17 edges (0.59), which is the floor. "Windows also open more often" is not true in general: in the first pattern revision 3 opens 869 windows in 20,000 edges against 1,176. A fill accepted at Q-4 is seen by the core at A0 + 17 with FWD_DIS = 0, and one at Q-6 at A0 + 19 with FWD_DIS = 1.
+     - The specification gives these figures as those of an edge model of the stated rules, not of the bench, states that the 1 line per cycle and the 10 cycles hold only while no window opens, and replaces the sentence on windows opening more often with the cases in which they do and do not (sections Array slots and ordering, Cost of the bound, and Latency).
+     - workload (FIGURE lines_per_cycle 1.000, FIGURE fill_to_marks_cycles 10, FWD_DIS = 0, no window), fwd_dis (FIGURE fill_to_marks_cycles_fwd_dis 12). No run measures the fill rate under windows or the latency of a fill at Q-4 or Q-6
+     - fixed in the specification, window figures not measured on the bench
+   * - G3
+     - minor
+     - The bound and the kept slot at Q+9 were stated with no exception for BIST or a core reset. With bist_active rising at B = Q+5 every ready is low from Q+7, so the kept slot is lost, and the specification did not say what the counter and window hold after a run. In the RTL they are cleared by core reset only, and the readies include ~bist_active, so the counter keeps its value through a run and the window runs out during it.
+     - The bound and the Q+9 sentence are qualified for BIST and core reset, and a paragraph states the counter and window after each (section Array slots and ordering, Starvation, Bound on retries, and Core reset and BIST). The rst_n row names the window, and the apb_presetn row states that the counter and window carry on (section Clocks, resets and modes).
+     - reset_core_window (core reset alone in mid-count and at Q+5 of a window: fill and fetch accepted at R4, counter restarted, next window at R4+8), reset_apb_window (APB reset alone with FWD_DIS at 1, C1 at Q+12 and Q+4: counter and window carry on). No run starts BIST inside a window or with the counter nonzero
+     - fixed in the specification; core reset run at two points of a window's count, not at each of Q+1 to Q+9; BIST open
+   * - G4
+     - minor
+     - "Presents again within 5 edges" did not require the fetch to be held. A core that presents at Q+5, while fetch_ready is low, and withdraws at Q+6 has presented within 5 edges but is not accepted at Q+9. The argument also needs fetch_ready high at every edge outside reset, BIST and windows, which was not stated.
+     - Reworded as presented again by Q+9 after each retry and held until accepted, with a late or withdrawn fetch outside the bound, and fetch_ready is stated to be high at every other edge (section Array slots and ordering, Starvation, Bound on retries and Readies).
+     - window_fills (all three readies low at Q+2 to Q+8 of every window). No run withdraws a retried fetch
+     - fixed in the specification, withdrawal case not run
+   * - G5
+     - minor
+     - The bound at the full limit of 8 rests on directed runs. pdu_pipeline runs at a retry limit of 4 with 1 fetch in flight, its revision_2_retry_rule variant at a limit of 2, and starve and retry_fills are directed sequences that cannot show "whatever the L2 offers" at a limit of 8.
+     - None yet. The proposed property check on the arbiter with free L2 and fetch inputs (at most 8 consecutive retries for a fetch presented again within 5 edges and held, both L2 readies low at Q+2 to Q+8, revision 2's rule as its mutant) has not been written. The specification states that the limit of 8 is checked in directed sequences only (section Protocol models).
+     - starve, retry_fills (exactly 8 retries, the window at the 8th, the fetch at Q+9 read from the array), pdu_pipeline model at a limit of 4
+     - open
+   * - G6
+     - minor
+     - The fwd_dis run changes the bit only with C1 at Q+3 to Q+5. A change with C2 at Q-1 to Q+1 decides whether the fetch at Q is a retry at all, which is the edge at which revision 2's fault lay.
+     - window_change sweeps C1 over the window. In its revision-3 run the bit was set with C1 at Q+2, Q+3, Q+6, Q+7 and Q+9 and cleared with C1 at Q+1, Q+4, Q+5, Q+8 and Q+9, so every edge from Q+1 to Q+9 is taken in one direction and Q+9 in both. The opening edges, C1 at Q-2 to Q, are not swept by any run.
+     - window_change (readies and kept slot as with the bit held), fwd_dis_change (the C1 to C3 rule for fetches at age 6 or 7, not at an opening retry)
+     - Q+1 to Q+9 run, each edge in one direction; opening edge open
+   * - G7
+     - minor
+     - The workload figures in Cost of the bound were placeholders, and the model table named no revision or run.
+     - Filled from the workload run on revision 3, and the model table is stated to be from one make model of revision 3's rule (sections Array slots and ordering, Cost of the bound, and Protocol models).
+     - workload (FIGURE lines_per_cycle 1.000, FIGURE fill_to_marks_cycles 10), pdu_pipeline model on revision 3 (3,216,758 states, no error)
+     - pass
+   * - G8
+     - note
+     - Loose wording: "served from the array at Q+9" for a fetch accepted at Q+9 and read in slot Q+10, "loss limit 4" for the pipeline model, a redundant "counted" in "8th consecutive counted retry", the counter's restart not placed at Q+1, and RTL comments written as full sentences.
+     - Reworded in the specification (sections Array slots and ordering, Bench runs and Protocol models) and in the interface specification's row of the 8th retry, and the arbiter's comments are short labels.
+     - none needed
+     - done

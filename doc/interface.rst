@@ -99,7 +99,14 @@ Fetch responses. Every accepted fetch gets exactly one response, with no back-pr
 that is 3 edges after its acceptance. A fetch accepted at Q is sampled by the core with fetch_rsp_valid at Q+4.
 Responses come in acceptance order. A retry response carries no data and leaves fetch_rsp_bytes, fetch_rsp_marks and
 fetch_rsp_sel at their previous values. The core presents the fetch again. It is covered by the starvation rule when
-it does so within 5 edges of sampling the retry.
+it does so within 5 edges of sampling each retry, and such a fetch, when it is the only one that the core has
+outstanding, gets at most 8 retries before it is served, whatever the L2 offers and with either value of FWD_DIS.
+
+Starvation and the L2. Every retry counts toward starvation, and the 8th consecutive one, at edge Q, opens a window in
+which l2_fill_ready, l2_evict_ready and fetch_ready are low at edges Q+2 to Q+8, with either value of FWD_DIS, so the L2
+sees no ready for 7 edges. The interface puts no condition on how often the L2 fills the index of a waiting fetch.
+Revision 2 required that the L2 not repeat fills of one index without end while a fetch of that index waits, because
+fills of the fetched index kept the fetch out with no bound, and revision 3 drops that condition.
 
 Spills. l2_spill_valid stays high with the same data, check bits and index until a transfer. After a transfer it is
 low for at least one cycle. The block never drops an accepted eviction except in a core reset.
@@ -122,7 +129,7 @@ APB registers
 ========= ======== ======= ============= ============================================================================
 address   name     access  reset         bits
 ========= ======== ======= ============= ============================================================================
-0x000     PDU_ID   RO      0x50445502    [31:8] 0x504455, identification; [7:0] revision, 0x02
+0x000     PDU_ID   RO      0x50445503    [31:8] 0x504455, identification; [7:0] revision, 0x03
 0x004     CTRL     RW      0x00000001    [0] PACK_EN, 1 packs the marks of evicted lines that fit; [1] FWD_DIS, 1 turns
                                          off forwarding from WR and WR_prev (reset 0); other bits read 0.
                                          Software written for revision 1 must write bit 1 as 0
@@ -141,13 +148,14 @@ accepted at the third or later the new value. With FWD_DIS at 1 the first fetch 
 the earliest one accepted 8 edges after the fill, and the core sees the new marks 12 cycles after the fill instead of
 10. The 10-cycle latency of the requirements is that of FWD_DIS = 0; the bit is a fallback that gives it up.
 
-Revision. PDU_ID[7:0] and the version field of IDCODE ([31:28]) give the block's revision, 2 for this one.
+Revision. PDU_ID[7:0] and the version field of IDCODE ([31:28]) give the block's revision, 3 for this one.
 
 ========= =========== ============ ===============================================================================
 revision  PDU_ID      IDCODE       change
 ========= =========== ============ ===============================================================================
 1         0x50445501  32'h1C0D0001 first release
 2         0x50445502  32'h2C0D0001 CTRL.FWD_DIS
+3         0x50445503  32'h3C0D0001 every retry counts toward starvation, and every starvation window keeps the L2 out
 ========= =========== ============ ===============================================================================
 
 TAP instructions and data registers
@@ -158,7 +166,7 @@ The instruction register has 4 bits, captures 4'b0001 and is set to IDCODE in Te
 ============= ======== ===========================================================================================
 instruction   code     data register
 ============= ======== ===========================================================================================
-IDCODE        4'b0001  32 bits, captures 32'h2C0D0001 (version 2, part 16'hC0D0, manufacturer field 0, bit 0 = 1)
+IDCODE        4'b0001  32 bits, captures 32'h3C0D0001 (version 3, part 16'hC0D0, manufacturer field 0, bit 0 = 1)
 MBIST_CTRL    4'b0100  1 bit, captures the start level, Update-DR sets the start level to the shifted bit
 MBIST_STATUS  4'b0101  21 bits, captured as below, Update-DR has no effect
 BYPASS        4'b1111  1 bit, captures 0, also selected by every other code
@@ -189,37 +197,33 @@ The fill F is to index X and accepted at edge E. "Old line" is the line of the l
 zero bytes, marks and selectors if there is none since the last core reset or BIST run. A served fetch or eviction
 whose slot rule is not stated below needs its own slot free, as in the specification. Rows that name no FWD_DIS value
 are those of the reset configuration, FWD_DIS = 0, and a fetch that takes FWD_DIS = 1 follows the rows that name it.
+A loss below is a retry because another request owns the fetch's slot.
 
 ================================================ ===================================================================
 case                                             outcome
 ================================================ ===================================================================
 fetch of X accepted at E (same edge as F)        read first: the old line from an array read in slot E+1, or a
-                                                 retry counted as a loss if slot E+1 is owned by an L2 acceptance
-                                                 at E-7
-fetch of X at E+1 to E+5 (F at age 1 to 5)       retry, not counted as a loss
-fetch of X at E+6 (age 6), eviction at E-1       retry counted as a loss, because the eviction (of any index) owns
-                                                 slot E+7 and its read loads RR at E+8, the edge that the forward
-                                                 needs
+                                                 loss if slot E+1 is owned by an L2 acceptance at E-7
+fetch of X at E+1 to E+5 (F at age 1 to 5)       retry, because F is not yet final
+fetch of X at E+6 (age 6), eviction at E-1       loss, because the eviction (of any index) owns slot E+7 and its
+                                                 read loads RR at E+8, the edge that the forward needs
 fetch of X at E+6 (age 6), no eviction at E-1    F's line, forwarded from WR
 fetch of X at E+7 (age 7)                        F's line, from WR_prev if another fill was accepted at E+1,
                                                  otherwise from WR
 fetch of X at E+8 (age 8)                        F's line from an array read in slot E+9, written at E+8
 fetch of X at E+9 (age 9)                        F's line from an array read in slot E+10
-fetch of another index at E+7                    retry counted as a loss, because F owns slot E+8
-FWD_DIS = 1: fetch of X at E+6, no eviction      retry, not counted as a loss (F is written in slot E+8 and read
-at E-1                                           from the array from E+8)
-FWD_DIS = 1: fetch of X at E+6, eviction at E-1  retry counted as a loss, as with FWD_DIS = 0
-FWD_DIS = 1: fetch of X at E+7                   retry, not counted as a loss, with or without another fill at E+1
+fetch of another index at E+7                    loss, because F owns slot E+8
+FWD_DIS = 1: fetch of X at E+6, no eviction      retry (F is written in slot E+8 and read from the array from
+at E-1                                           E+8)
+FWD_DIS = 1: fetch of X at E+6, eviction at E-1  loss, as with FWD_DIS = 0
+FWD_DIS = 1: fetch of X at E+7                   retry, with or without another fill at E+1
 FWD_DIS = 1: fetch of X at E+8                   F's line from an array read in slot E+9, the first fetch that can
-                                                 be served; a retry counted as a loss if an L2 acceptance at E+1
-                                                 owns slot E+9
-FWD_DIS = 1: fills to X at E and E+1             a fetch at E+1 to E+8 gets a retry that is not counted, at E+9 or
-                                                 later G from the array
-FWD_DIS = 1: fills to X at E and E+3             a fetch at E+1 to E+10 gets a retry that is not counted (unless
-                                                 an eviction at E+2 owns the slot of the one at E+9), at E+11 or
-                                                 later the younger line from the array
-FWD_DIS = 1: 8th consecutive loss at Q           both L2 readies low at Q+2 to Q+8, fetch_ready low at Q+2 to Q+8,
-                                                 a fetch accepted at Q+9 is read from the array in slot Q+10
+                                                 be served; a loss if an L2 acceptance at E+1 owns slot E+9
+FWD_DIS = 1: fills to X at E and E+1             a fetch at E+1 to E+8 gets a retry, at E+9 or later G from the
+                                                 array
+FWD_DIS = 1: fills to X at E and E+3             a fetch at E+1 to E+10 gets a retry (a loss for the one at E+9
+                                                 if an eviction at E+2 owns its slot), at E+11 or later the younger
+                                                 line from the array
 FWD_DIS written in mid-traffic                   a fetch accepted at the first clk edge after the write or earlier
                                                  takes the old value, at the second either value, at the third or
                                                  later the new value; each fetch gets one table's row in full
@@ -227,8 +231,8 @@ fills F at E and G at E+1, both to X             G writes last and the array hol
                                                  retry, at E+7 G from WR, at E+8 G from WR (or WR_prev if a fill
                                                  was accepted at E+2), at E+9 or later G from the array
 fills to X at E and E+3                          the youngest match decides: a fetch at E+1 to E+8 gets a retry,
-                                                 at E+9 the younger line from WR, or a retry counted as a loss if
-                                                 an eviction was accepted at E+2
+                                                 at E+9 the younger line from WR, or a loss if an eviction was
+                                                 accepted at E+2
 fill and eviction on one edge                    cannot occur, the two readies are never high at one edge
 eviction of X at E, fill of X at E+1             the eviction reads in slot E+8 before the fill writes in slot
                                                  E+9, so the spill carries the old line
@@ -239,15 +243,14 @@ eviction of X with older fills to X in flight    the eviction reads after all of
 fill of X after an eviction of X is read         the spill is unchanged, it was read in the eviction's slot
 two evictions of X with no fill between          both spill the same line, an eviction leaves the line valid
 fetch and eviction of X on one edge              both return the same line, each in its own slot or by forwarding
-eviction at E, fetch of any index at E+7         retry counted as a loss, because the eviction owns slot E+8, even
-                                                 when the fetch's youngest matching fill is at age 6. A match at age
-                                                 1 to 5 gives a retry that is not counted
+eviction at E, fetch of any index at E+7         loss, because the eviction owns slot E+8, even when the fetch's
+                                                 youngest matching fill is at age 6. A match at age 1 to 5 gives a
+                                                 retry because the line is not yet final
 fetch of an index never written                  zero bytes, marks and selectors with retry = 0 when its slot is
-                                                 free, a retry counted as a loss when it is not
+                                                 free, a loss when it is not
 eviction of an index never written               zero data and zero check bits
-8th consecutive loss at Q                        both L2 readies low at Q+2, fetch_ready low at Q+2 to Q+8, a fetch
-                                                 accepted at Q+9 is served in slot Q+10, unless a fill of its own
-                                                 index at Q+4 to Q+8 makes it a retry that is not counted
+8th consecutive retry at Q, either value of      both L2 readies and fetch_ready low at Q+2 to Q+8, a fetch
+FWD_DIS                                          accepted at Q+9 is read from the array in slot Q+10 and served
 BIST started in traffic                          bist_active rises at edge B, two edges after the start
                                                  synchronizer first samples the start level high. Every ready is
                                                  low at B+2 and after. Transfers accepted at B+1 or before

@@ -64,7 +64,7 @@ signal                          from        to         crossing
 =============================== =========== ========== =====================================================================
 PACK_EN                         apb_pclk    clk        pdu_sync, two flops, reset value 1
 FWD_DIS                         apb_pclk    clk        pdu_sync of its own, two flops, reset value 0. One bit, read once by
-                                                       each fetch and once by the loss that opens a starvation window
+                                                       each fetch
 STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
 start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
 busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
@@ -86,8 +86,8 @@ bench applies the resets at exactly these lengths.
 =========== ========= ======================= ==========================================================================
 reset       domain    minimum length          a reset of this domain alone
 =========== ========= ======================= ==========================================================================
-rst_n       clk       16 clk cycles           Clears the fill, fetch and eviction pipelines, the arbiter, the
-                                              starvation counter, the spill FIFO and spill output register, the valid
+rst_n       clk       16 clk cycles           Clears the fill, fetch and eviction pipelines, the arbiter, the starvation
+                                              counter and window, the spill FIFO and spill output register, the valid
                                               table, the BIST controller with its status, and FILL_CHECK_ERROR. Every
                                               ready and valid output of the L2 and fetch ports is low. Evictions
                                               accepted before the reset and not yet transferred are dropped, and fetch
@@ -96,13 +96,13 @@ rst_n       clk       16 clk cycles           Clears the fill, fetch and evictio
                                               state, and the core takes PACK_EN and FWD_DIS again through their
                                               synchronizers.
 apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 (PACK_EN 1, FWD_DIS 0) and SCRATCH to 0 and clears the
-                                              STATUS synchronizers.
-                                              apb_pready falls at the first apb_pclk edge of the reset, so a write
-                                              ending at that edge is lost and no later transfer completes until the
-                                              release. The core keeps running and receives PACK_EN = 1 and
-                                              FWD_DIS = 0 through their synchronizers, so forwarding resumes if it
-                                              was off. FILL_CHECK_ERROR and the BIST status are kept and show again
-                                              in STATUS after the reset.
+                                              STATUS synchronizers. apb_pready falls at the first apb_pclk edge of the
+                                              reset, so a write ending at that edge is lost and no later transfer
+                                              completes until the release. The core keeps running, its starvation
+                                              counter and window included, and receives PACK_EN = 1 and FWD_DIS = 0
+                                              through their synchronizers, so forwarding resumes if it was off.
+                                              FILL_CHECK_ERROR and the BIST status are kept and show again in STATUS
+                                              after the reset.
 jtag_trst_n jtag_tck  2 jtag_tck periods      Puts the TAP controller in Test-Logic-Reset and the instruction register
                       (40 ns), no TCK edge    at IDCODE asynchronously, with no TCK edge. The start level is low from
                       needed                  the assertion. A BIST run in progress runs to its end, and the core keeps
@@ -632,16 +632,18 @@ The youngest match decides, at age k = Q minus its acceptance edge:
 ============================================ ================================================================
 case                                         outcome
 ============================================ ================================================================
-youngest match at age 1 to 5                 retry, not counted as a loss (the line is not yet final), whatever
-                                             owns slot Q+1
-youngest match at age 6, eviction at Q-7     retry, counted as a loss, because the eviction owns slot Q+1 and
-                                             its read loads RR at Q+2, the edge that the forward needs
+youngest match at age 1 to 5                 retry, because the line is not yet final, whatever owns slot Q+1
+youngest match at age 6, eviction at Q-7     retry (a loss), because the eviction owns slot Q+1 and its read
+                                             loads RR at Q+2, the edge that the forward needs
 youngest match at age 6, no eviction at Q-7  served from WR
 youngest match at age 7                      served from WR_prev if another fill was accepted at Q-6,
                                              otherwise from WR
-no match, slot Q+1 owned (acceptance at Q-7) retry, counted as a loss
+no match, slot Q+1 owned (acceptance at Q-7) retry (a loss), because the slot is taken
 no match, slot Q+1 free                      served by an array read in slot Q+1
 ============================================ ================================================================
+
+A retry in a row where another request takes the slot is called a loss. The starvation counter (see Starvation)
+counts every retry, losses and the others alike.
 
 Forwarding off. CTRL bit 1, FWD_DIS, turns forwarding off. It reaches the core through its own two-flop pdu_sync, as
 PACK_EN does, and the arbiter reads the synchronizer's second flop. A fetch that takes the value 1 (see Which value
@@ -650,14 +652,14 @@ applies) is never served from WR or WR_prev, and the array_fwd that it loads is 
 ============================================ ================================================================
 case, with the synchronized FWD_DIS at 1     outcome
 ============================================ ================================================================
-youngest match at age 1 to 5                 retry, not counted as a loss (unchanged)
-youngest match at age 6, eviction at Q-7     retry, counted as a loss (unchanged: the eviction owns slot Q+1)
-youngest match at age 6, no eviction at Q-7  retry, not counted as a loss: the line is written in slot Q+2 and
-                                             can be read from the array only by a fetch at age 8 or later, so
-                                             for an array read it is not yet final, as at ages 1 to 5
-youngest match at age 7                      retry, not counted as a loss: the line's own write owns slot Q+1,
-                                             and the line can be read from age 8, as for age 6
-no match, slot Q+1 owned (acceptance at Q-7) retry, counted as a loss (unchanged)
+youngest match at age 1 to 5                 retry (unchanged)
+youngest match at age 6, eviction at Q-7     retry, a loss (unchanged, the eviction owns slot Q+1)
+youngest match at age 6, no eviction at Q-7  retry, because the line is written in slot Q+2 and can be read from
+                                             the array only by a fetch at age 8 or later, so for an array read
+                                             it is not yet final, as at ages 1 to 5
+youngest match at age 7                      retry, because the line's own write owns slot Q+1, and the line can
+                                             be read from age 8, as for age 6
+no match, slot Q+1 owned (acceptance at Q-7) retry, a loss (unchanged)
 no match, slot Q+1 free                      served by an array read in slot Q+1 (unchanged)
 ============================================ ================================================================
 
@@ -665,25 +667,17 @@ A fetch with a match at age 6 and no eviction makes no array read in slot Q+1, w
 with a match at age 7 finds slot Q+1 owned, so turning forwarding off adds no read and no load of RR.
 
 Which value applies. A fetch accepted at edge Q is decided at edge Q+1 from the value that the synchronizer's second
-flop loaded at edge Q, and every part of its outcome (array_fwd, retry, loss count) uses that one value. So each fetch
-gets a row of one table or of the other, never a mix. Let W be the apb_pclk edge at which a write to CTRL completes (or
-the edge P0 of an APB reset), and C1, C2 and C3 the first three clk edges after W, an edge at the same instant as W
-counting as after it. A fetch accepted at C1 or earlier uses the old value, one accepted at C2 may use either, and one
-accepted at C3 or later uses the new value. After a core reset the synchronizer holds 0 until R3 and loads CTRL's
-FWD_DIS at R3 and R4, so a fetch accepted at R4, the first possible, uses the value in CTRL, unless a write to CTRL
-completed within the three clk edges before R4, in which case the rule above for C1 to C3 applies.
+flop loaded at edge Q, and every part of its outcome (array_fwd and whether it is a retry) uses that one value. So each
+fetch gets a row of one table or of the other, never a mix. Let W be the apb_pclk edge at which a write to CTRL
+completes (or the edge P0 of an APB reset), and C1, C2 and C3 the first three clk edges after W, an edge at the same
+instant as W counting as after it. A fetch accepted at C1 or earlier uses the old value, one accepted at C2 may use
+either, and one accepted at C3 or later uses the new value. After a core reset the synchronizer holds 0 until R3 and
+loads CTRL's FWD_DIS at R3 and R4, so a fetch accepted at R4, the first possible, uses the value in CTRL, unless a write
+to CTRL completed within the three clk edges before R4, in which case the rule above for C1 to C3 applies.
 
-Why a fetch cannot starve with the bit set. The bit changes only rows whose youngest match is the fetched index's own
-fill at age 6 or 7, and these retries are not counted, as for ages 1 to 5. Every loss to another request is counted
-exactly as with the bit at 0. Without more, a fill of the fetched index accepted between the 8th loss and the kept slot
-would make the fetch at Q+9 a retry that is not counted, the kept slot would pass unused, and the L2 could repeat this
-in every window. So with the bit at 1 the starvation window also keeps the L2 out: when the 8th loss occurs at edge Q
-and the fetch that made it took FWD_DIS = 1, l2_fill_ready and l2_evict_ready are low at edges Q+2 to Q+8, not only at
-Q+2. A fetch accepted at Q+9 then has no match younger than age 8, and slot Q+10 is free, so it is read from the array
-in that slot and served. The value of the bit that decides this is the one that the 8th loss took, held from Q+1
-until the window ends, so a change of the bit during the window does not shorten or lengthen it. With the bit at 0 the
-L2 stays free in the window, as in revision 1, and a fill of the fetched index at Q+4 to Q+8 costs the fetch the kept
-slot, but the line is then forwarded to it at age 6 or 7.
+Starvation with the bit set. The bit changes only rows whose youngest match is the fetched index's own fill at age 6
+or 7, and turns them into retries. These count toward starvation as every retry does, and the starvation window does
+not read the bit, so the bound on retries holds with either value and with the bit changed at any edge.
 
 The slice read register RR loads at Q+2, from the macro output after a read in slot Q+1, or from WR or WR_prev as
 array_fwd selects (array_fwd = 1 WR, 2 WR_prev, 0 none). The response register loads at Q+3 and fetch_rsp_valid is high
@@ -695,25 +689,101 @@ retry when slot Q+1 is taken. Responses come in the order of acceptance.
 A fetch or an eviction returns the line of the last fill to its index accepted before it. An eviction reads the line
 and leaves it, and its valid bit, in place.
 
-Starvation. A counter holds the number of consecutive counted losses and is cleared by every served fetch. A retry
-that is not counted leaves it unchanged. When the 8th loss occurs at edge Q, l2_fill_ready and l2_evict_ready are both
-low at edge Q+2 (at edges Q+2 to Q+8 if that loss took FWD_DIS = 1, as described under Forwarding off), so slot Q+10
-is free. fetch_ready is low at edges Q+2 to Q+8 and high at Q+9, so a fetch accepted at
-Q+9 reads in slot Q+10. The counter then restarts at 0. The retry of the 8th loss is on the port in the cycle after
-Q+3 and the core sees it at Q+4, so a core that presents its fetch again by edge Q+9, within 5 edges of seeing the
-retry, is served in the kept slot, unless the 8th loss took FWD_DIS = 0 and the fetched index was filled again at
-Q+4 to Q+8 (or at Q+3, if the fetch at Q+9 takes FWD_DIS = 1), when it gets a retry that is not counted and waits for
-that line. A core that reissues
-later finds the slot gone. The counter and the window bound the losses of a fetch to other requests. Fills of the
-fetched index itself keep a fetch out for as long as the L2 repeats them, with either value of FWD_DIS, and no rule of
-the block bounds that.
+Starvation. A counter holds the number of consecutive retries and is cleared by every served fetch. Every retry counts,
+whichever row of the two tables gives it: a loss of the slot to another request, a line that is not yet final (youngest
+match at age 1 to 5) and, with FWD_DIS at 1, a match at age 6 or 7. When the 8th consecutive retry occurs at edge Q
+(the fetch accepted at Q is the 8th consecutive fetch that is not served), the counter loads 0 at Q+1 and a starvation
+window keeps both the L2 and the core out, with either value of FWD_DIS. l2_fill_ready and l2_evict_ready are low at
+edges Q+2 to Q+8, and fetch_ready is low at Q+2 to Q+8 and high at Q+9 unless a core reset or a BIST run has begun in
+the meantime (see Core reset and BIST below). A fetch accepted at Q+9 therefore has no match younger than age 8, and
+slot Q+10 is free because edge Q+2 accepted nothing, so the fetch is read from the array in slot Q+10 and served,
+whatever value of the bit it takes. The 8th retry is on the port in the cycle after Q+3 and the core sees it at Q+4. A
+core that presents its fetch again by edge Q+9, within 5 edges of seeing the retry, and holds fetch_valid until the
+fetch is accepted is served in this kept slot.
+
+The window also leaves slots Q+10 to Q+16 with no L2 acceptance, because these belong to edges Q+2 to Q+8. A fetch that
+the core presents later than Q+9 and that is accepted by Q+15, 11 edges after the core saw the retry, reads one of
+slots Q+11 to Q+16 and is served, unless a fill of its index accepted at Q+9 or later makes it a retry. From Q+16 on its
+slot can belong to an L2 acceptance at Q+9 or later, and the tables decide its outcome as for any other fetch.
+
+Bound on retries. A fetch gets at most 8 retries before it is served, whatever the L2 offers and with either value of
+FWD_DIS, when three conditions hold while it waits:
+
+- the core presents it again by edge Q+9 after each retry at Q and holds fetch_valid until it is accepted,
+- it is the only fetch that the core has outstanding,
+- no core reset and no BIST run begins.
+
+Its last acceptance is then at most 72 edges after its first, because each of the 8 retries is presented again at most
+9 edges after the acceptance before it. A fetch that is presented later, or withdrawn before it is accepted, is decided
+by the tables with the counter as it stands, and the bound does not apply to it.
+
+Several fetches outstanding. The block gives no bound to a fetch while the core has another fetch outstanding. The
+counter counts the retries of every fetch together, a served fetch of any index clears it, and the kept slot serves
+whichever fetch the core presents at Q+9. If fetches A and B get the 7th and 8th retries at Q-1 and Q and the core
+presents B at Q+9, then B is served and clears the counter, and A, accepted at Q+10, finds the counter at 0. A core that
+gives edge Q+9 to another fetch in every window keeps A out without limit. The usual traffic, with a fetch on every
+edge, always has several fetches outstanding. For the bound to hold, a core that has a retried fetch must present that
+fetch alone, and no other, until it is served. The 8 retries are then counted from the first acceptance of the fetch
+after which the core accepts no other fetch.
+
+Core reset and BIST. A core reset clears the counter and the window. The readies load 1 at R3, so the first fetch is
+accepted at R4 with the counter at 0, and a window that was open when the reset began does not resume. A BIST run clears
+neither. With bist_active rising at edge B, every ready is low from B+2, so a window whose kept edge Q+9 is at B+2 or
+later loses its kept slot. Fetches accepted at B+1 or earlier are still decided and their retries counted, and the
+counter keeps the value that they leave through the whole run. The window counts down during the run, which takes at
+least 17,931 edges (see Memory BIST), so it has ended when the readies return. The first window after a run can
+therefore open after fewer than 8 retries of the next fetch, and a fetch that was waiting when the run began has no
+bound.
+
+Cost of the bound. Each window holds l2_fill_ready and l2_evict_ready low at 7 edges (Q+2 to Q+8), so the L2 loses up
+to 7 acceptances in it with either value of the bit. Revision 2 held them low at 1 edge (Q+2) when the 8th loss took
+FWD_DIS = 0 and at the same 7 edges when it took 1, so a window now costs the L2 6 more acceptances with the bit at 0
+and none more with the bit at 1. Retries that revision 2 left uncounted now open windows where revision 2 opened none.
+A window also frees slots Q+10 to Q+16 for fetches, so where every retry is a loss to another request, windows open
+less often than in revision 2. The retries whose counting changed are these:
+
+=================================================== ===================================================================
+retry                                               revision 3 against revision 2
+=================================================== ===================================================================
+youngest match at age 1 to 5, either value of the   counted, where revision 2 left the counter unchanged. A fetch kept
+bit                                                 out by fills of its own index opens a window at its 8th retry, is
+                                                    accepted at Q+9 and is read from the array in slot Q+10. Revision 2
+                                                    kept it out for as long as the L2 repeated those fills
+youngest match at age 6 without an eviction at Q-7, counted, where revision 2 left the counter unchanged
+or at age 7, with FWD_DIS at 1
+loss of the slot to another request                 counted (unchanged)
+first fetch after a window opened with FWD_DIS = 0  read from the array in slot Q+10, where a fill of its index at Q+4
+                                                    to Q+8 (or at Q+3, if it took FWD_DIS = 1) gave it a retry and the
+                                                    kept slot passed unused
+=================================================== ===================================================================
+
+A fetch retried at ages 1 to 5 and then forwarded at age 6 or 7 clears the counter, as before.
+
+The figures below come from an edge model of the slot, counter, window and ready rules as this section states them,
+made for an independent review of the change from the specification and the change alone. They were not measured on
+the bench. The model has fills and fetches only, with a fill offered on every edge and a fetch presented on every edge.
+
+=============================================== ========================================= =============================
+traffic                                         revision 3, either value of FWD_DIS       revision 2, FWD_DIS = 0
+=============================================== ========================================= =============================
+every fetch matches no fill in flight, so each  16 fills in 23 edges (0.70 lines per      16 fills in 17 edges (0.94),
+is a loss outside the slots that a window frees cycle), 869 windows in 20,000 edges       1,176 windows in 20,000 edges
+every fetch asks for the line filled one edge   10 fills in 17 edges (0.59 lines per      1.00 lines per cycle, and no
+before (age 1)                                  cycle)                                    fetch is served
+=============================================== ========================================= =============================
+
+Ten acceptances in 17 edges are the floor of the fill rate in that model, because at most one window opens in 17 edges:
+the fetch at Q+9 is served, and the next 8 retries take at least Q+10 to Q+17. One line per cycle holds only while no
+window opens. The bench's workload run on revision 3, with FWD_DIS at 0 and every fetch served so that no window opens,
+measures 1.000 lines per cycle (FIGURE lines_per_cycle, target 1) and 10 cycles from fill to marks (FIGURE
+fill_to_marks_cycles, limit 10). The bench measures no fill rate with FWD_DIS at 1.
 
 Readies. All three readies are registers. At edge t+1, l2_evict_ready is high if l2_evict_valid was high and not
 accepted at edge t and a credit is free, and otherwise l2_fill_ready is high. An eviction is therefore never accepted on
-two consecutive edges. Both L2 readies are low in core reset, while BIST is active and at the starvation edge, and through the starvation
-window when the loss that opened it took FWD_DIS = 1.
-fetch_ready is low in core reset, while BIST is active and in the starvation window. The readies never depend on the
-same cycle's valid inputs, because 613 ps in and 613 ps out leave no time for a path from port to port.
+two consecutive edges. All three readies are low in core reset until they load 1 at R3, from B+2 while BIST is
+active, and in the starvation window (edges Q+2 to Q+8 after the 8th consecutive retry at Q), with either value of
+FWD_DIS. fetch_ready is high at every other edge. The readies never depend on the same cycle's valid inputs, because
+613 ps in and 613 ps out leave no time for a path from port to port.
 
 Evictions and spill. The block has 4 eviction credits and a 4-entry spill FIFO. A credit is taken when an eviction is
 accepted and returned when its line leaves the FIFO for the spill output register. The ready that loads at the return
@@ -745,13 +815,21 @@ Latency
 Latency is counted port to port. A fill accepted at edge A0 and a fetch of its index accepted at A6 give a response
 register load at A9, and the core samples the response with the new marks at edge A0 + 10. That is the 10-cycle limit,
 so no stage can be added to the fill or fetch path. Without contention a fetch at A8 or later is served from the array,
-and a fetch at A1 to A5 gets a retry.
+and a fetch at A1 to A5 gets a retry, which counts toward starvation.
 
 The 10-cycle figure is that of the reset configuration, FWD_DIS = 0, and the latency limit of the requirements holds
-only there. FWD_DIS = 1 is a fallback that gives up that limit. With it a fetch at A6 or A7 gets a retry that is not
-counted, the first fetch served is at the earliest one accepted at A8 and read from the array in slot A9 (when no L2
+only there. FWD_DIS = 1 is a fallback that gives up that limit. With it a fetch at A6 or A7 gets a retry, counted as at
+A1 to A5, the first fetch served is at the earliest one accepted at A8 and read from the array in slot A9 (when no L2
 acceptance at A1 owns that slot), its response register loads at A11 and the core samples the new marks at A0 + 12,
-so the latency from fill to marks is 12 cycles.
+so the latency from fill to marks is 12 cycles. The fwd_dis run on revision 3 measures the 12 cycles (FIGURE
+fill_to_marks_cycles_fwd_dis).
+
+The 10 and 12 cycles hold only when no starvation window opens between the fill and its fetch. A window delays a fill by
+up to 7 edges at the fill port, and the latency is counted from the fill's acceptance. A window also keeps fetches out
+at Q+2 to Q+8. The worst case with FWD_DIS = 0 is a fill accepted at Q-4, whose A6 and A7 fall inside the window. Its
+first fetch is accepted at Q+9 (A13) and read from the array, and the core sees the marks at A0 + 17. With FWD_DIS = 1
+the worst case is a fill accepted at Q-6, whose marks the core sees at A0 + 19. These two figures come from the edge
+model of the stated rules under Cost of the bound and were not measured on the bench.
 
 Timing budgets
 --------------
@@ -912,7 +990,7 @@ Shifting is LSB first. jtag_tdo changes on the falling edge of jtag_tck and is 0
 ============= ======== ======== ==================================================================================
 instruction   code     DR bits  DR
 ============= ======== ======== ==================================================================================
-IDCODE        4'b0001  32       captures 32'h2C0D0001 (version 2), selected in Test-Logic-Reset
+IDCODE        4'b0001  32       captures 32'h3C0D0001 (version 3), selected in Test-Logic-Reset
 BYPASS        4'b1111  1        captures 0, also every code not listed
 MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the start level to the shifted bit
 MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
@@ -926,9 +1004,10 @@ APB registers
 
 The APB interface has no wait states and four registers (PDU_ID, CTRL, STATUS, SCRATCH). Their bits, reset values and
 access are in the interface specification. CTRL has two control bits, PACK_EN (bit 0, reset 1) and FWD_DIS (bit 1,
-reset 0), each taken into the core clock by its own two-flop pdu_sync. PDU_ID reads 0x50445502: its upper three bytes
-are 0x504455 and its low byte is the revision of the block, 0x02 for this revision. The revision is also the version
-field of IDCODE, bits [31:28], which reads 2.
+reset 0), each taken into the core clock by its own two-flop pdu_sync. PDU_ID reads 0x50445503: its upper three bytes
+are 0x504455 and its low byte is the revision of the block, 0x03 for this revision. The revision is also the version
+field of IDCODE, bits [31:28], which reads 3. Revision 3 changed only the starvation rule (section Array slots and
+ordering) against revision 2.
 
 Scan and test
 -------------
@@ -961,56 +1040,79 @@ Bench runs
 The self-checking testbench pdu_tb checks the ports against the case files of the reference model (1024 cases in
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
 BENCH FAIL. A second test can follow in the same run with +then=NAME, because the sign-off takes at most twelve runs.
-The run list uses this to run test_mode before apb, and each FWD_DIS run after the run named with it below.
+The run list uses this to run test_mode before apb, and each FWD_DIS run and each run of the starvation window after
+the run named with it below.
 
-============== =====================================================================================================
-run            checks
-============== =====================================================================================================
-workload       back-to-back fills with a forwarded fetch every cycle and FWD_DIS at 0, prints FIGURE lines_per_cycle
-               (target 1) and FIGURE fill_to_marks_cycles (limit 10)
-random         8,000 edges of fills, fetches and evictions in changing mixes, with PACK_EN changed between them and
-               FWD_DIS changed in mid-traffic, against the model's marks, selectors and spill check bits
-ordering       fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev, an
-               eviction at Q-7 under an age-6 forward, fills three edges apart and repeated evictions
-starve         fetches of other lines under fills and evictions, the starvation window, the kept slot and a reissue
-               one edge too late for it
-lines          ordinary, packed and check-error lines, FILL_CHECK_ERROR, pack fit and PACK_EN
-refill         a second fill to an index replaces the first (bytes and marks)
-backpressure   l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
-reset_core     rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
-reset_apb_tap  apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset
-reset_all      all three resets together from a random start state, a core reset in each cycle of the PACK_EN,
-               FWD_DIS and BIST start transfers, and an APB reset in each cycle of the STATUS transfer. For FWD_DIS,
-               D1 falls at C0 to C6 for each value, and the fetches at R4 and at age 6 of a fill at R4 show CTRL's
-               value
-bist           a run through the TAP on good macros started with traffic in flight, the March length, an ignored
-               second start, APB and TAP resets during the run, Pause-DR and Pause-IR, status by TAP and APB; then
-               eight runs with one faulty macro each (stuck-at, transition, idempotent and state coupling, on byte
-               and mark macros), each checking the first-failure record (macro, address, element, background); a
-               transition-down fault follows a coupling that left its cell at 1, so M1 finds it
-apb            every register, reset values, both CTRL bits, read-only and unmapped addresses, pslverr
-test_mode      test_mode set and cleared under all three resets; with it set, each reset port drives its domain with
-               no synchronizer delay (readies after the first clk edge and a fill accepted at the second, apb_pready
-               after the first apb_pclk edge, the TAP out of Test-Logic-Reset at the first TCK edge), also in
-               mid-traffic and during a shift; with scan_en high and no transfer, the eight fetch response lanes and
-               the spill output register load; after the return to func, fills, fetches and evictions
-fwd_dis        after ordering, with FWD_DIS at 1: a fetch at ages 0 to 9 of a lone fill and one at age 8 after those
-               at ages 6 and 7; ages 6 and 7 with and without an eviction at Q-7 or a fill at Q-6, each after seven
-               counted losses and before one more, so that the starvation window shows whether it counted; fills
-               to one index one and three edges apart with a fetch on every edge; prints FIGURE
-               fill_to_marks_cycles_fwd_dis (12). Then fills on every edge and a fetch of one index on every edge,
-               with a fill of that index presented from Q+2 of each starvation window: with the bit at 1 both L2
-               readies are low at Q+2 to Q+8, the fill waits to Q+9 and the fetch at Q+9 is served, over six
-               windows; the same traffic with the bit at 0 (readies low at Q+2 only, the fill at Q+3 forwarded
-               to the fetch at Q+9); and the bit cleared and set with C1 at Q+3 to Q+5, which leaves that window
-               as its 8th loss took it
-fwd_dis_change after refill, FWD_DIS set and cleared eight times under fetches at age 6 or 7 on every edge: a fetch
-               at C1 or earlier takes the old value's row, at C3 or later the new one's, at C2 either row in full;
-               in the RTL runs of the project's bench the synchronizer's first stage keeps its old value at C2 in
-               four of the changes, and the run fails unless each row occurs at C2
-fwd_dis_reset  after reset_apb_tap, apb_presetn alone with FWD_DIS at 1 under age-6 fetches on every edge: retries to
-               C1 after P0, forwarding from C3, and CTRL read as 0x1 in the first cycle after the reset
-============== =====================================================================================================
+================= ======================================================================================================
+run               checks
+================= ======================================================================================================
+workload          back-to-back fills with a forwarded fetch every cycle and FWD_DIS at 0, prints FIGURE lines_per_cycle
+                  (target 1) and FIGURE fill_to_marks_cycles (limit 10)
+random            8,000 edges of fills, fetches and evictions in changing mixes, with PACK_EN changed between them and
+                  FWD_DIS changed in mid-traffic, against the model's marks, selectors and spill check bits
+ordering          fill, fetch and eviction to one index at every relative edge, forwarding from WR and WR_prev, an
+                  eviction at Q-7 under an age-6 forward, fills three edges apart and repeated evictions
+starve            fetches of other lines under fills and evictions, the starvation window and the kept slot, and a late
+                  reissue: with the L2 kept out at Q+2 to Q+8, a reissue 11 edges after the core saw its retry is
+                  served, and one 12 edges after it is starved by back-to-back fills
+lines             ordinary, packed and check-error lines, FILL_CHECK_ERROR, pack fit and PACK_EN
+refill            a second fill to an index replaces the first (bytes and marks)
+backpressure      l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
+reset_core        rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
+reset_apb_tap     apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset, and IDCODE read
+                  as 32'h3C0D0001 after the TAP reset
+reset_all         all three resets together from a random start state, a core reset in each cycle of the PACK_EN,
+                  FWD_DIS and BIST start transfers, and an APB reset in each cycle of the STATUS transfer. For FWD_DIS,
+                  D1 falls at C0 to C6 for each value, and the fetches at R4 and at age 6 of a fill at R4 show CTRL's
+                  value. IDCODE reads 32'h3C0D0001 after the resets
+bist              a run through the TAP on good macros started with traffic in flight, the March length counted from the
+                  last spill of the drain, an ignored second start, APB and TAP resets during the run, Pause-DR and
+                  Pause-IR, status by TAP and APB, IDCODE read as 32'h3C0D0001; then eight runs with one faulty macro
+                  each (stuck-at, transition, idempotent and state coupling, on byte and mark macros), each checking the
+                  first-failure record (macro, address, element, background); a transition-down fault follows a coupling
+                  that left its cell at 1, so M1 finds it
+apb               every register, reset values (PDU_ID 0x50445503), both CTRL bits, read-only and unmapped addresses,
+                  pslverr
+test_mode         test_mode set and cleared under all three resets; with it set, each reset port drives its domain with
+                  no synchronizer delay (readies after the first clk edge and a fill accepted at the second, apb_pready
+                  after the first apb_pclk edge, the TAP out of Test-Logic-Reset at the first TCK edge), also in
+                  mid-traffic and during a shift; with scan_en high and no transfer, the eight fetch response lanes and
+                  the spill output register load; after the return to func, fills, fetches and evictions; IDCODE read as
+                  32'h3C0D0001
+fwd_dis           after ordering, with FWD_DIS at 1: a fetch at ages 0 to 9 of a lone fill and one at age 8 after those
+                  at ages 6 and 7; ages 6 and 7 with and without an eviction at Q-7 or a fill at Q-6, each after seven
+                  counted retries and before one more, so that the starvation window shows that it counted; fills to one
+                  index one and three edges apart with a fetch on every edge; prints FIGURE fill_to_marks_cycles_fwd_dis
+                  (12). Then fills on every edge and a fetch of one index on every edge, with a fill of that index
+                  presented from Q+2 of each starvation window: with the bit at 1 and at 0 both L2 readies are low at
+                  Q+2 to Q+8, the fill waits to Q+9 and the fetch at Q+9 is read from the array in slot Q+10, over six
+                  windows each; and the bit cleared and set with C1 at Q+3 to Q+5, which leaves the window unchanged
+fwd_dis_change    after refill, from a served fetch that clears the counter, FWD_DIS set and cleared eight times under
+                  fetches at age 6 or 7 on every edge: a fetch at C1 or earlier takes the old value's row, at C3 or
+                  later the new one's, at C2 either row in full; in the RTL runs of the project's bench the
+                  synchronizer's first stage keeps its old value at C2 in four of the changes, and the run fails unless
+                  each row occurs at C2
+fwd_dis_reset     after reset_apb_tap, apb_presetn alone with FWD_DIS at 1 under age-6 fetches on every edge, which
+                  start with a served fetch that clears the counter: retries to C1 after P0, forwarding from C3, and
+                  CTRL read as 0x1 in the first cycle after the reset
+retry_fills       after starve, one fetch reissued at once, 3 or 5 edges after each retry while the L2 fills its index
+                  before every reissue (on every edge, or timed so that the reissue finds the index at ages 1 to 5, 1 to
+                  7 with FWD_DIS at 1), with FWD_DIS at 0 and at 1: exactly 8 retries, the window opened by the 8th at
+                  Q, and the fetch accepted at Q+9 and read from the array
+window_fills      after lines, with FWD_DIS at 1 and then at 0, fills on every edge and a fetch of one index on every
+                  edge, with a fill of that index offered from Q+3 to Q+8 in turn over 12 windows each: all three
+                  readies low at Q+2 to Q+8, the fill accepted at Q+9, and the fetch at Q+9 read from the array in slot
+                  Q+10
+window_change     after backpressure, the traffic of window_fills with CTRL written to set and to clear FWD_DIS, C1
+                  falling in turn at Q+1 or Q+2, Q+3 or Q+4, Q+5 or Q+6, Q+7 or Q+8, and Q+9 of a window: the readies
+                  and the kept slot as with the bit held
+reset_core_window after reset_core, rst_n alone in mid-count (three retries after a kept slot) and from Q+5 of a window,
+                  under fills and fetches of one index on every edge: a fill and a fetch accepted at R4, the counter
+                  restarted, and the next window opened by the 8th retry at R4+8
+reset_apb_window  after reset_all, apb_presetn alone with FWD_DIS at 1 under the traffic of reset_core_window, with C1
+                  at Q+12 and at Q+4 of a window: the counter and the window carry on, so the windows stay 17 edges
+                  apart, and CTRL and PDU_ID (0x50445503) read in the first cycle after the reset
+================= ======================================================================================================
 
 With scan_en high the RTL loads each gated register from its functional input, while a netlist with stitched chains
 loads every flop from its chain. The test_mode run therefore checks only that the held outputs change, and judges no
@@ -1035,65 +1137,61 @@ synchronized FWD_DIS as an input that may change at any edge, and a fetch uses t
 for its whole outcome. So one run covers the bit held at 0, held at 1 and every change between. Besides the line checks,
 it checks that a fetch reads only a free slot, that RR is never loaded by a read and a forward at one edge, that a fetch
 that took FWD_DIS = 1 is never forwarded (array_fwd stays 0 for it) and that the two L2 readies are never high together.
-It also checks two liveness properties. The first fetch after a starvation window is never a counted loss, and when the
-loss that opened the window took FWD_DIS = 1 it is read from the array in the kept slot, whatever the L2 offers and
-whatever value of the bit that fetch takes. A fetch also gets no more retries for taken slots than the loss limit before
-it is served. A retry that a fill of the fetched index explains leaves that count unchanged, as it leaves the arbiter's
-counter, and the model finds these retries from its own acceptance history. The count restarts only at a retry of the
-first fetch after a window opened with the bit at 0.
+It also checks two liveness properties. The first fetch after a starvation window is read from the array in the kept
+slot, whatever the L2 offers and with either value of the bit, at the opening retry and at that fetch. A fetch also
+gets no more retries than the starvation limit before it is served. The model counts these retries from the responses
+that the core sees, every retry included, and not from the arbiter's counter, so a retry that the arbiter fails to
+count breaks the bound. The bound never restarts while the fetch waits.
 
-That restart covers a gap in the rule under Starvation. With the bit at 0 the L2 readies are low only at Q+2, so a fill
-of the fetched index at Q+4 to Q+8 (or at Q+3, when the fetch at Q+9 takes the bit at 1) makes the fetch at Q+9 a retry
-that is not counted, and the L2 can repeat this after every window. That contradicts the statement that such a fetch is
-served in the kept slot. It stays listed below as kept_slot_lost_with_fwd_dis_0 until the rule is settled. Neither
-model limits retries that fills of the fetched index explain. An L2 that fills that index again before every reissue
-keeps the fetch out with no counted loss and no window, with the bit at 0 or at 1.
+The figures are from one ``make model`` of revision 3's rule with MODEL_THREADS=4 on the 15-core development machine at
+a load of about 7.
 
-The figures are from one ``make model`` with MODEL_THREADS=4 on the 15-core development machine at a load of about 11.
-
-============ ============================================ ============ ========== ======= ========
-model        size                                         FWD_DIS      states     time    result
-============ ============================================ ============ ========== ======= ========
-pdu_messages 4 fills (versions) and 5 evictions a run, 2  not modelled 1,538,700  35 s    no error
+============ ============================================ ============ ========== =========== ======= ========
+model        size                                         FWD_DIS      states     rules fired time    result
+============ ============================================ ============ ========== =========== ======= ========
+pdu_messages 4 fills (versions) and 5 evictions a run, 2  not modelled 1,538,700  6,772,741   31 s    no error
              fills in flight, 4 credits, 2 fetches
              outstanding
-pdu_pipeline loss limit 4, 2 credits, 2 fills of the      0 or 1, free 4,004,921  106 s   no error
+pdu_pipeline retry limit 4, 2 credits, 2 fills of the     0 or 1, free 3,216,758  26,124,820  82 s    no error
              fetched index in flight, 1 fetch in flight,  at any edge
              no spill output register
-============ ============================================ ============ ========== ======= ========
+============ ============================================ ============ ========== =========== ======= ========
 
-At full size the pipeline model did not finish within five minutes, so it runs cut down. It leaves out the eighth loss
+At full size the pipeline model did not finish within five minutes, so it runs cut down. It leaves out the eighth retry
 itself, a third and fourth eviction in flight, three or more fills of the fetched index within 8 edges, back-to-back
 fetches sharing RR and the response register, and l2_spill_ready with the spill output register. The starve,
-backpressure, ordering and workload runs cover these. Nothing more was cut for FWD_DIS or for the L2 readies in its
-window, because the pipeline model with the bit free finishes within the five minutes. Neither model covers resets,
-BIST, the valid table, the fill kinds, PACK_EN or the FWD_DIS synchronizer, and only the pipeline model has the
-forwarding ages, the read register and FWD_DIS.
+retry_fills, backpressure, ordering and workload runs check these in directed sequences only, so the bound at the full
+limit of 8 is not checked against every sequence that the L2 can offer. With one fetch in flight the model cannot show
+another fetch of the core taking the kept slot, which is why the bound on retries is stated for a fetch that is the only
+one outstanding. Nothing more was cut for FWD_DIS or for the L2 readies in its window, because the pipeline model with
+the bit free finishes within the five minutes. Neither model covers resets, BIST, the valid table, the fill kinds,
+PACK_EN or the FWD_DIS synchronizer, and only the pipeline model has the forwarding ages, the read register and FWD_DIS.
 
 These points were decided for the models, and the rules above agree with each:
 
-- A fetch with its youngest matching fill at age 6 gets a counted retry when an eviction owns slot Q+1. The
-  alternative, a separate read register for the spill path, was not taken.
+- A fetch with its youngest matching fill at age 6 gets a retry when an eviction owns slot Q+1. The alternative, a
+  separate read register for the spill path, was not taken.
 - The core samples a retry at Q+4, so within 5 edges means a fetch presented at Q+5 to Q+9.
-- A retry for a line that is not final neither counts as a loss nor clears the counter.
-- The counter restarts at 0 at the eighth loss, and the L2 readies load low at Q+1, the edge after the loss.
+- A retry for a line that is not final counts toward starvation, as every retry does, and only a served fetch clears
+  the counter.
+- The counter loads 0 at Q+1, the edge after the eighth consecutive retry at Q, and the readies load low at that edge.
 - A fill accepted at the fetch's own edge is younger than the fetch.
 - An eviction never needs forwarding, because every older fill has written by E+8. The models check this through the
   data instead of assuming it.
 - A younger fill may become final before an older eviction has read, as the edge timing allows.
-- With FWD_DIS at 1 a retry at age 6 without an eviction at Q-7, or at age 7, is explained by the fill, as ages 1 to 5
-  are. A bound that took only ages 1 to 5 as explained reached 5 after such a retry and four counted losses, while the
-  arbiter had counted 4.
-- An explained retry leaves the bound on retries unchanged instead of restarting it, as it leaves the counter, so the
-  bound reaches the loss limit exactly when the window opens.
-- The bit that decides whether a window keeps the L2 out is the one that the 8th loss took. It is held from Q+1 until
-  the fetch at Q+9, and a fetch at Q+9 that takes the other value is still read in the kept slot, because the window
-  leaves no L2 acceptance at Q+2 to Q+8.
+- The bound counts every retry that the core sees, and the arbiter's counter every retry that it decides, so the
+  bound reaches the limit exactly when the window opens and the kept slot must serve the fetch.
+- The window keeps the L2 out with either value of FWD_DIS, so no value of the bit is held for it, and a fetch at Q+9
+  is read in the kept slot whatever value it takes, because the window leaves no L2 acceptance at Q+2 to Q+8.
 
 read_register_shared was found against the specification as first written, and it gave the age-6 rule.
-kept_slot_lost_with_fwd_dis_0 shows the exception that the section Starvation states for a window opened with
-FWD_DIS = 0 (a fill of the fetched index inside it), which revision 2 keeps from revision 1; no bench run aims at it. Each of the others comes from changing one rule of a model, to show that the check fails, and each counterexample
-is a case in the bench run named beside it.
+kept_slot_lost_with_fwd_dis_0 was found against revision 2's first text and was listed as a known case of revision 2. It
+now puts revision 2's window back into the model of revision 3, and revision_2_retry_rule puts back revision 2's whole
+rule (only losses counted, and the L2 kept out only of a window whose opening loss took FWD_DIS = 1). The first fails
+the kept-slot check (fetch after a starvation window missed the kept slot) and the second the bound (fetch retried past
+the starvation limit), and ``make model`` shows that revision 3's rule passes the same checks. Each of the others comes
+from changing one rule of a model, to show that the check fails. Each counterexample is a case in the bench run named
+beside it.
 
 ============================= ============================================================================ ============
 counterexample                failing sequence                                                             bench run
@@ -1102,12 +1200,12 @@ read_register_shared          eviction at E, fill of X at E+1, fetch of X at E+7
                               the eviction's read in slot E+8 also loads RR at E+9
 no_wr_prev                    fills of X at E and of Y at E+1, fetch of X at E+7 from WR, which holds Y's  ordering
                               line by then
-reissue_after_6_edges         after the last loss at Q the core presents at Q+10, and slot Q+11 belongs to starve
-                              the fill accepted at Q+3
+reissue_after_6_edges         after the last counted retry at Q the core presents at Q+10, and a fill of X starve
+                              accepted at Q+9, after the window, makes it a retry
 window_ends_at_q8             fetch_ready high at Q+8, so the fetch reads slot Q+9, which belongs to the   starve
                               fill accepted at Q+1
-eviction_losses_uncounted     losses to eviction slots not counted, so fills and evictions on every edge   starve
-                              keep the fetch out forever
+eviction_losses_uncounted     losses to eviction slots not counted, so a fetch gets more retries than the  starve
+                              limit before a window opens
 credit_counted_late           a third eviction accepted with both credits taken                            backpressure
 eviction_reads_at_acceptance  the eviction reads at acceptance, so an eviction of X accepted before the    ordering
                               slot of an older fill of X spills the line before that fill
@@ -1119,10 +1217,13 @@ spill_waits_for_full_fifo     the spill register loads only from a full FIFO, so
                               leaves
 age_7_forwarded_with_fwd_dis  the age-7 row keeps its forward with FWD_DIS at 1, so a fill of X at E and a fwd_dis
                               fetch of X at E+7 with the bit set load RR from WR at E+9
-fwd_dis_window_opens_l2       the L2 readies low only at Q+2 after the last loss with FWD_DIS at 1, a fill fwd_dis
-                              of X at Q+8 is accepted, and the fetch of X at Q+9 with the bit at 1 gets a
-                              retry that is not counted (age 1), so slot Q+10 passes unused
-kept_slot_lost_with_fwd_dis_0 (open) last loss at Q with FWD_DIS at 0, the L2 readies low only at Q+2, a   none yet
-                              fill of X at Q+8 is accepted, and the fetch of X at Q+9 gets a retry that is
-                              not counted (age 1), so slot Q+10 passes unused
+fwd_dis_window_opens_l2       the L2 readies high from Q+3 after the last counted retry with FWD_DIS at 1, fwd_dis
+                              a fill of X at Q+8 is accepted, and the fetch of X at Q+9 with the bit at 1
+                              gets a retry (age 1), so slot Q+10 passes unused
+kept_slot_lost_with_fwd_dis_0 revision 2's window: last counted retry at Q with FWD_DIS at 0, the L2       fwd_dis
+                              readies low only at Q+2, a fill of X at Q+8 is accepted, and the fetch of X
+                              at Q+9 gets a retry (age 1), so slot Q+10 passes unused
+revision_2_retry_rule         revision 2's rule with a limit of 2: fill of X at E, fetch of X at E+4 (age  retry_fills
+                              4), fills of X at E+6 and E+8, fetches at E+9 (age 1) and at E+14 with
+                              FWD_DIS at 1 (age 6), so three retries with the counter still at 0
 ============================= ============================================================================ ============

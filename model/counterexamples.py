@@ -7,6 +7,14 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# revision 2 kept the L2 out of a starvation window only when the retry that opened it took FWD_DIS = 1
+REVISION_2_WINDOW = [
+    ("  kept_slot: boolean;\n", "  kept_slot: boolean;\n  window_closes_l2: boolean;\n"),
+    ("  kept_slot := false;\n  evict_waiting", "  kept_slot := false;\n  window_closes_l2 := false;\n  evict_waiting"),
+    ("    kept_slot := true;\n", "    kept_slot := true;\n    window_closes_l2 := fetch.forwarding_off;\n"),
+    ("    l2_open := window = 0;\n", "    l2_open := window = 0 | !window_closes_l2;\n"),
+]
+
 # name, model, edits to the model text, message that the checker must report
 VARIANTS = [
     ("read_register_shared", "pdu_pipeline",
@@ -22,22 +30,27 @@ VARIANTS = [
      [("  WINDOW_EDGES: 7;", "  WINDOW_EDGES: 6;"), ("  LOSS_LIMIT: 4;", "  LOSS_LIMIT: 2;")],
      "fetch after a starvation window missed the kept slot"),
     ("eviction_losses_uncounted", "pdu_pipeline",
-     [("  if history[7].kind != NONE then\n    return LOSS;",
-       "  if history[7].kind = EVICT then\n    return NOT_FINAL;\n  elsif history[7].kind != NONE then\n    return LOSS;"),
+     [("    if action = LOSS | action = NOT_FINAL then\n      if losses",
+       "    if action = LOSS & history[7].kind = EVICT then\n    elsif action = LOSS | action = NOT_FINAL then\n"
+       "      if losses"),
       ("  LOSS_LIMIT: 4;", "  LOSS_LIMIT: 2;")],
-     "fetch retried for taken slots past the starvation limit"),
+     "fetch retried past the starvation limit"),
     ("age_7_forwarded_with_fwd_dis", "pdu_pipeline",
      [("      elsif forwarding_off then\n        return NOT_FINAL;\n", "")],
      "fetch forwarded with FWD_DIS set"),
     ("fwd_dis_window_opens_l2", "pdu_pipeline",
-     [("    l2_open := !(window > 0 & window_closes_l2);\n", "    l2_open := true;\n"),
+     [("    l2_open := window = 0;\n", "    l2_open := true;\n"),
       ("  & (!forwarding_off | (fetch_ready & (core = PRESENT | present)))",
        "  & (forwarding_off = (fetch_ready & (core = PRESENT | present)))")],
      "fetch after a starvation window missed the kept slot"),
-    ("kept_slot_lost_with_fwd_dis_0", "pdu_pipeline",
-     [("assert action != LOSS & (!window_closes_l2 | action = FROM_ARRAY)\n        \"fetch after a starvation window missed the kept slot\";",
-       "assert action != LOSS & action != NOT_FINAL \"fetch after a starvation window retried\";")],
-     "fetch after a starvation window retried"),
+    ("kept_slot_lost_with_fwd_dis_0", "pdu_pipeline", REVISION_2_WINDOW,
+     "fetch after a starvation window missed the kept slot"),
+    ("revision_2_retry_rule", "pdu_pipeline",
+     [("    if action = LOSS | action = NOT_FINAL then\n      if losses", "    if action = LOSS then\n      if losses"),
+      ("    else\n      losses := 0;\n    end;\n", "    elsif action != NOT_FINAL then\n      losses := 0;\n    end;\n"),
+      ("  LOSS_LIMIT: 4;", "  LOSS_LIMIT: 2;")]
+     + REVISION_2_WINDOW,
+     "fetch retried past the starvation limit"),
     ("credit_counted_late", "pdu_pipeline",
      [("credits_used < CREDITS;", "credits_used <= CREDITS;")],
      "eviction accepted without a credit"),

@@ -58,7 +58,7 @@ var
   losses: 0..LOSS_LIMIT - 1;
   starve_edge: boolean;
   window: 0..WINDOW_EDGES;
-  window_closes_l2: boolean;
+  kept_slot: boolean;
 
   evict_waiting: boolean;
   fetch: fetch_record;
@@ -99,16 +99,6 @@ begin
     return LOSS;
   end;
   return FROM_ARRAY;
-end;
-
--- retries that a fill of the fetched index explains: its age is 1 to 5, or with forwarding off 6 or 7, unless an
--- eviction owns slot Q+1
-function line_not_final(forwarding_off: boolean): boolean;
-begin
-  if exists age: 1..5 do history[age].kind = FILL end then
-    return true;
-  end;
-  return forwarding_off & (history[7].kind = FILL | (history[6].kind = FILL & history[7].kind != EVICT));
 end;
 
 function fills_in_flight(): 0..WRITE_AGE;
@@ -217,7 +207,7 @@ begin
   losses := 0;
   starve_edge := false;
   window := 0;
-  undefine window_closes_l2;
+  kept_slot := false;
   evict_waiting := false;
   clear_fetch();
   core := IDLE;
@@ -308,6 +298,9 @@ begin
   -- fetch response
   if fetch.active & fetch.stage = RESPOND then
     if fetch.action = LOSS | fetch.action = NOT_FINAL then
+      -- the bound counts the retries that the core sees, not the arbiter's counter
+      assert retries < LOSS_LIMIT "fetch retried past the starvation limit";
+      retries := retries + 1;
       core := REISSUE;
       since_retry := 0;
     else
@@ -391,31 +384,21 @@ begin
       retries := 0;
     end;
 
-    -- kept slot, which with FWD_DIS at 0 a fill of the fetched index in the window can still cost, so the bound
-    -- below restarts there
-    if !isundefined(window_closes_l2) then
-      assert action != LOSS & (!window_closes_l2 | action = FROM_ARRAY)
-        "fetch after a starvation window missed the kept slot";
-      if action = NOT_FINAL then
-        retries := 0;
-      end;
-      undefine window_closes_l2;
+    -- kept slot
+    if kept_slot then
+      assert action = FROM_ARRAY "fetch after a starvation window missed the kept slot";
+      kept_slot := false;
     end;
 
-    -- retries of this request for taken slots, which a retry for a line that is not final leaves unchanged
-    if (action = LOSS | action = NOT_FINAL) & !line_not_final(forwarding_off) then
-      assert retries < LOSS_LIMIT "fetch retried for taken slots past the starvation limit";
-      retries := retries + 1;
-    end;
-
-    if action = LOSS then
+    -- starvation counter, which every retry advances
+    if action = LOSS | action = NOT_FINAL then
       if losses = LOSS_LIMIT - 1 then
         losses := 0;
         starve_next := true;
       else
         losses := losses + 1;
       end;
-    elsif action != NOT_FINAL then
+    else
       losses := 0;
     end;
   elsif fetch_valid then
@@ -433,11 +416,9 @@ begin
     fill_ready := false;
     fetch_ready := false;
     window := WINDOW_EDGES - 1;
-
-    -- the bit of the loss that opened the window holds until the kept slot
-    window_closes_l2 := fetch.forwarding_off;
+    kept_slot := true;
   else
-    l2_open := !(window > 0 & window_closes_l2);
+    l2_open := window = 0;
     evict_ready := l2_open & evict_waiting & !evict_accepted & credits_used < CREDITS;
     fill_ready := l2_open & !evict_ready;
     fetch_ready := window = 0;
