@@ -20,7 +20,7 @@ module pdu_apb_regs (
     localparam [9:0] SCRATCH = 10'd3;
 
     // the low byte is the revision
-    localparam [31:0] PDU_ID_VALUE = 32'h50445502;
+    localparam [31:0] PDU_ID_VALUE = 32'h50445503;
 
     reg [31:0] prdata_q;
     reg pready_q;

@@ -38,7 +38,7 @@ module pdu_tap (
     localparam [3:0] MBIST_STATUS = 4'b0101;
 
     localparam [3:0] IR_CAPTURE = 4'b0001;
-    localparam [31:0] IDCODE_VALUE = 32'h2C0D0001;
+    localparam [31:0] IDCODE_VALUE = 32'h3C0D0001;
 
     reg [3:0] state;
     reg [3:0] next_state;
