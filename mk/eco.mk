@@ -1,6 +1,6 @@
-# Functional change after sign-off. The top's layout is built from release 1.1's RTL, which is this checkout's RTL
-# with eco/fwd_dis.patch taken back out, and the patch stage puts the change into the routed layout.
-ECO_PATCH := eco/fwd_dis.patch
+# Functional change after sign-off. The top's layout is built from release 1.3's RTL, which is this checkout's RTL
+# with eco/retry_bound.patch taken back out, and the patch stage puts the change into the routed layout's metal.
+ECO_PATCH := eco/retry_bound.patch
 BASE_DIR := $(BUILD)/conduit_pdu/base
 BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
 # instances of the modules that the change touches

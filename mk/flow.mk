@@ -22,12 +22,12 @@ stage_number.finish := 7
 stage_number.eco := 8
 stage_number.patch := 9
 
-# Both levels are laid out from this checkout's RTL, and their last stage is the ECO. The patch stage
-# (conduit_pdu-patch) stays for a functional change to this layout.
+# The top's layout is release 1.3's, built from the release RTL, and revision 3 goes into its metal layers by the
+# patch stage, on spare cells. The slice is unchanged, and its last stage is its ECO.
 final_stage.pdu_slice := 8_eco
-final_stage.conduit_pdu := 8_eco
+final_stage.conduit_pdu := 9_patch
 layout_netlist.pdu_slice := $(BUILD)/pdu_slice/synth/synth.v
-layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/synth/synth.v
+layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/base/synth/synth.v
 
 # the top places the slice from the views of this slice stage
 SLICE_VIEW_STAGE ?= 8_eco
@@ -155,7 +155,7 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_block,$(block))))
 # The patch reads the routed base, the edits that scripts/eco_patch.py finds between the base's synthesis and the new
 # RTL's, and nothing else of the base's flow.
 PATCH_DIR := $(BUILD)/conduit_pdu/patch
-$(eval $(call flow_stage,conduit_pdu,patch,$(BUILD)/conduit_pdu/8_eco.odb $(PATCH_DIR)/edits.tcl))
+$(eval $(call flow_stage,conduit_pdu,patch,$(BUILD)/conduit_pdu/8_eco.odb $(PATCH_DIR)/edits.tcl eco/timing_edits.tcl))
 
 # floorplan and scan targets on the placed design; the top reads the slice's segment lengths
 check_inputs.pdu_slice :=
@@ -206,6 +206,7 @@ $(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$
 	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
 	cp $(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/reports/spare_cells.rpt $(BUILD)/$(1)/handoff/$(1)_spare_cells.txt
+	$(if $(filter 9_patch,$(final_stage.$(1))),cp $(BUILD)/$(1)/reports/9_spare_cells.rpt $(BUILD)/$(1)/handoff/$(1)_spare_use.txt)
 	cd $(BUILD)/$(1)/handoff && sha256sum * > SHA256SUMS
 	$$(MAKE) --no-print-directory $(1)-handoff-check
 

@@ -16,9 +16,12 @@ import os
 import random
 import subprocess
 import tempfile
+import time
 import re
 import sys
 from collections import defaultdict
+
+import numpy
 
 CELL_RE = re.compile(r"^(?P<kind>[A-Za-z0-9_]+?)(?:x\d+(?:p\d+)?f?|xp\d+)(?:DC)?_ASAP7_75t_(?:L|R|SL)$")
 BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
@@ -41,7 +44,11 @@ def weak(value):
     return min(ones, SIGNATURE_BITS - ones) < WEAK_BITS
 
 
+_salt = [""]
+
+
 def leaf_value(name):
+    name = _salt[0] + name
     if name not in _leaf_values:
         source = random.Random(name)
         value = 0
@@ -379,6 +386,444 @@ class Netlist:
         return result
 
 
+# Rectification in place: a register that the change removes gives its readers a constant, and a changed sink's
+# cone takes one rewired input pin, fed by a net of the layout or by one two-input gate of two such nets. These
+# edits need no copy of the new cone, so a change made of them can be built from spare cells alone.
+RECTIFY_GATES = {
+    "and": ("AND2x2_ASAP7_75t_L", lambda a, b: a & b, "(and {} {})"),
+    "or": ("OR2x2_ASAP7_75t_L", lambda a, b: a | b, "(or {} {})"),
+    "nand": ("NAND2x1_ASAP7_75t_L", lambda a, b: ~(a & b) & MASK, "(not (and {} {}))"),
+    "nor": ("NOR2x1_ASAP7_75t_L", lambda a, b: ~(a | b) & MASK, "(not (or {} {}))"),
+    "and_not": ("AND2x2_ASAP7_75t_L", lambda a, b: a & ~b & MASK, None),
+    "or_not": ("OR2x2_ASAP7_75t_L", lambda a, b: (a | ~b) & MASK, None),
+}
+# these take their second input through an inverter
+INVERTED_INPUT = {"and_not", "or_not"}
+TIE_MASTER = {"0": "TIELOx1_ASAP7_75t_L"}
+
+
+class Rectifier:
+    def __init__(self, routed, new, new_sinks, prove, scope, depth=6, pool_depth=4):
+        self.routed = routed
+        self.new = new
+        self.new_sinks = new_sinks
+        self.prove = prove
+        self.scope = tuple(prefix + "." for prefix in scope)
+        self.depth = depth
+        self.pool_depth = pool_depth
+        self.edits = []
+        self.notes = []
+        # removed registers, whose data inputs the stage ties low
+        self.ignored = set()
+        self.ties = 0
+        self.gates = 0
+
+    def outputs(self, inst):
+        master, pins = self.routed.insts[inst]
+        return [n for p, n in pins.items() if self.routed.directions[master].get(p) == "OUTPUT"]
+
+    def inputs(self, inst):
+        master, pins = self.routed.insts[inst]
+        return [(p, n) for p, n in pins.items() if self.routed.directions[master].get(p) != "OUTPUT"]
+
+    def reached_sinks(self, inst):
+        """Nets whose values follow the inputs of a combinational cell, and the boundary pins that they reach."""
+        affected = set()
+        sinks = set()
+        stack = list(self.outputs(inst))
+        while stack:
+            net = stack.pop()
+            if net in affected:
+                continue
+            affected.add(net)
+            for load, pin in self.routed.loads.get(net, []):
+                if load == "port":
+                    sinks.add(("port", pin))
+                elif self.routed.is_boundary(load):
+                    sinks.add((load, pin))
+                else:
+                    stack.extend(self.outputs(load))
+        return affected, sinks
+
+    def value(self, net, overrides, affected, cache):
+        """Signature of a net with some input pins forced, recomputing only the affected nets."""
+        routed = self.routed
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            if current not in affected:
+                cache[current] = routed.signature(current)
+                stack.pop()
+                continue
+            inst, pin = routed.driver[current]
+            master, pins = routed.insts[inst]
+            values = {}
+            pending = []
+            for p, n in pins.items():
+                if routed.directions[master].get(p) == "OUTPUT":
+                    continue
+                if (inst, p) in overrides:
+                    values[p] = overrides[(inst, p)]
+                elif n in cache:
+                    values[p] = cache[n]
+                else:
+                    pending.append(n)
+            if pending:
+                stack.extend(pending)
+                continue
+            cache[current] = routed.functions[master][pin](values)
+            stack.pop()
+        return cache[net]
+
+    def sink_value(self, sink, overrides, affected, cache):
+        if sink in overrides:
+            return overrides[sink]
+        net = sink[1] if sink[0] == "port" else self.routed.insts[sink[0]][1][sink[1]]
+        return self.value(net, overrides, affected, cache)
+
+    def target(self, sink):
+        """What a sink must read: the new netlist's function, or for a pin that the new netlist lacks (scan and spare
+        pins, removed registers), what it reads now."""
+        if sink in self.new_sinks:
+            return self.new.signature(self.new_sinks[sink])
+        net = sink[1] if sink[0] == "port" else self.routed.insts[sink[0]][1][sink[1]]
+        return self.routed.signature(net)
+
+    def mismatched(self, sinks):
+        result = []
+        for sink in sinks:
+            inst, pin = sink
+            if inst != "port" and (inst not in self.routed.insts or pin not in self.routed.insts[inst][1]):
+                continue
+            net = pin if inst == "port" else self.routed.insts[inst][1][pin]
+            if self.routed.signature(net) != self.target(sink):
+                result.append(sink)
+        return result
+
+    def requirement(self, pins, wrong=()):
+        """Care mask and value that forced pins must carry: every sink that they reach and that reads its target now
+        must still read it, and of the wrong sinks those that the pins alone can put right are taken, as far as
+        they agree. Returns the care mask, the value and the sinks that would be put right."""
+        affected = set()
+        sinks = set()
+        for inst, pin in pins:
+            if self.routed.is_boundary(inst):
+                sinks.add((inst, pin))
+            else:
+                more_affected, more_sinks = self.reached_sinks(inst)
+                affected |= more_affected
+                sinks |= more_sinks
+        sinks = {sink for sink in sinks if sink[0] not in self.ignored}
+        caches = ({}, {})
+        overrides = ({pin: 0 for pin in pins}, {pin: MASK for pin in pins})
+        allowed0 = allowed1 = MASK
+        candidates = []
+        for sink in sorted(sinks):
+            target = self.target(sink)
+            ok0 = ~(self.sink_value(sink, overrides[0], affected, caches[0]) ^ target) & MASK
+            ok1 = ~(self.sink_value(sink, overrides[1], affected, caches[1]) ^ target) & MASK
+            if sink in wrong:
+                if ok0 | ok1 == MASK:
+                    candidates.append((sink, ok0, ok1))
+                continue
+            allowed0 &= ok0
+            allowed1 &= ok1
+        if (allowed0 | allowed1) != MASK:
+            return None
+        fixed = set()
+        for sink, ok0, ok1 in candidates:
+            if ((allowed0 & ok0) | (allowed1 & ok1)) == MASK:
+                allowed0 &= ok0
+                allowed1 &= ok1
+                fixed.add(sink)
+        care = allowed0 ^ allowed1
+        return care, allowed1 & care, fixed, affected
+
+    def fan_in(self, net, depth):
+        """Nets and input pins of a net's combinational cone, to a depth."""
+        nets = []
+        pins = []
+        frontier = [net]
+        seen = {net}
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                nets.append(current)
+                driver = self.routed.driver.get(current)
+                if driver is None or driver[0] == "port" or self.routed.is_boundary(driver[0]):
+                    continue
+                for p, n in self.inputs(driver[0]):
+                    pins.append((driver[0], p))
+                    if n not in seen and not self.special(n):
+                        seen.add(n)
+                        following.append(n)
+            frontier = following
+        nets.extend(frontier)
+        return nets, pins
+
+    def special(self, net):
+        driver = self.routed.driver.get(net)
+        return driver is not None and driver[0] != "port" and self.routed.kind(driver[0]) in TIES
+
+    def pool(self, mismatched):
+        """Nets that a rewired pin may take: the mismatched sinks' cones and the cones of the changed modules'
+        registers."""
+        near = []
+        for inst, pin in mismatched:
+            nets, _ = self.fan_in(self.routed.insts[inst][1][pin], self.depth)
+            near.extend(nets)
+        wide = list(near)
+        for inst, (master, pins) in self.routed.insts.items():
+            if not inst.startswith(self.scope) or not self.routed.is_boundary(inst):
+                continue
+            for pin, net in pins.items():
+                if self.routed.directions[master].get(pin) == "OUTPUT":
+                    wide.append(net)
+                elif pin == "D":
+                    nets, _ = self.fan_in(net, self.pool_depth)
+                    wide.extend(nets)
+        unique = lambda nets: [n for n in dict.fromkeys(nets) if not self.special(n) and n in self.routed.driver]
+        return unique(near), unique(wide)
+
+    def words(self, nets):
+        """Signatures as rows of 64-bit words, for the pair search."""
+        count = (SIGNATURE_BITS + 63) // 64
+        rows = numpy.zeros((len(nets), count), dtype=numpy.uint64)
+        for index, net in enumerate(nets):
+            rows[index] = numpy.frombuffer(self.routed.signature(net).to_bytes(count * 8, "little"), dtype=numpy.uint64)
+        return rows
+
+    def candidates(self, care, value, near, wide, affected, limit=8):
+        """Sources of a required function, cheapest first: nets, then gates of two nets. A net that follows the
+        forced pins would close a loop."""
+        near = [net for net in near if net not in affected]
+        wide = [net for net in wide if net not in affected]
+        count = (SIGNATURE_BITS + 63) // 64
+        care_words = numpy.frombuffer(care.to_bytes(count * 8, "little"), dtype=numpy.uint64)
+        want = numpy.frombuffer((value & care).to_bytes(count * 8, "little"), dtype=numpy.uint64)
+        wide_rows = self.words(wide)
+        near_rows = self.words(near)
+        found = []
+        matches = numpy.nonzero(((wide_rows & care_words) == want).all(axis=1))[0]
+        for index in matches[:limit]:
+            found.append((0, ("net", wide[index])))
+        operations = {
+            "and": lambda a, b: a & b, "or": lambda a, b: a | b, "nand": lambda a, b: ~(a & b),
+            "nor": lambda a, b: ~(a | b), "and_not": lambda a, b: a & ~b, "or_not": lambda a, b: a | ~b,
+        }
+        gates = []
+        for first_index, first in enumerate(near):
+            left = near_rows[first_index]
+            for kind, operation in operations.items():
+                hits = numpy.nonzero(((operation(left, wide_rows) & care_words) == want).all(axis=1))[0]
+                for index in hits:
+                    if wide[index] != first:
+                        gates.append((2 if kind in INVERTED_INPUT else 1, ("gate", kind, first, wide[index])))
+            if len(gates) >= 4 * limit:
+                break
+        gates.sort(key=lambda gate: gate[0])
+        return found + gates[:4 * limit]
+
+    def rewire(self, inst, pin, net):
+        master, pins = self.routed.insts[inst]
+        old = pins[pin]
+        self.routed.loads[old] = [load for load in self.routed.loads[old] if load != (inst, pin)]
+        pins[pin] = net
+        self.routed.loads[net].append((inst, pin))
+
+    def add_cell(self, name, master, connections):
+        self.routed.insts[name] = (master, dict(connections))
+        for pin, net in connections.items():
+            if self.routed.directions[master].get(pin) == "OUTPUT":
+                self.routed.driver[net] = (name, pin)
+            else:
+                self.routed.loads[net].append((name, pin))
+
+    def refresh(self):
+        self.routed.memo = {}
+        self.routed.structure_memo = {}
+
+    def resimulated(self, sinks, salts=("check-a:", "check-b:")):
+        """The sinks agree on fresh patterns too, which is cheap to ask before the solver."""
+        for salt in salts:
+            saved = (self.routed.memo, self.new.memo)
+            self.routed.memo, self.new.memo = {}, {}
+            _salt[0] = salt
+            try:
+                for sink in sinks:
+                    if sink not in self.new_sinks or sink[0] == "port":
+                        continue
+                    net = self.routed.insts[sink[0]][1][sink[1]]
+                    if self.routed.signature(net) != self.new.signature(self.new_sinks[sink]):
+                        return sink
+            finally:
+                _salt[0] = ""
+                self.routed.memo, self.new.memo = saved
+        return None
+
+    def proved_sinks(self, sinks):
+        failed = self.resimulated(sinks)
+        if failed is not None:
+            return failed
+        for sink in sinks:
+            if sink not in self.new_sinks or sink[0] == "port":
+                continue
+            net = self.routed.insts[sink[0]][1][sink[1]]
+            if not self.prove(self.routed, net, self.new, self.new_sinks[sink]):
+                return sink
+        return None
+
+    def tie_register(self, inst, changed):
+        """A removed register's readers, its scan successor apart, take a constant where that brings the sinks that
+        they reach closer to the new function and puts none of them wrong that is right now. The rewired pins and the
+        final proofs settle the rest."""
+        master, pins = self.routed.insts[inst]
+        for pin, net in pins.items():
+            if self.routed.directions[master].get(pin) != "OUTPUT":
+                continue
+            readers = [load for load in self.routed.loads.get(net, []) if load[0] != "port" and
+                       not (self.routed.is_boundary(load[0]) and load[1] == "SI")]
+            if not readers:
+                continue
+            affected = set()
+            sinks = set()
+            for reader in readers:
+                more_affected, more_sinks = self.reached_sinks(reader[0])
+                affected |= more_affected
+                sinks |= {sink for sink in more_sinks if sink[0] != inst}
+            scores = {}
+            for constant, forced in (("now", None), ("0", 0), ("1", MASK)):
+                overrides = {} if forced is None else {reader: forced for reader in readers}
+                cache = {}
+                wrong_bits = 0
+                wrong_sinks = set()
+                for sink in sinks:
+                    difference = self.sink_value(sink, overrides, affected, cache) ^ self.target(sink)
+                    wrong_bits += bin(difference).count("1")
+                    if difference:
+                        wrong_sinks.add(sink)
+                scores[constant] = (wrong_bits, wrong_sinks)
+            best = min(("0", "1"), key=lambda constant: scores[constant][0])
+            if scores[best][0] >= scores["now"][0] or not scores[best][1] <= scores["now"][1]:
+                self.notes.append(f"{inst}/{pin}: no constant brings its readers closer")
+                continue
+            if best == "1":
+                self.notes.append(f"{inst}/{pin}: its readers want a constant 1, which no spare ties")
+                continue
+            tie_net = f"eco_tie_net_{self.ties}"
+            self.add_cell(f"eco_tie_{self.ties}", TIE_MASTER[best], {"L": tie_net})
+            self.ties += 1
+            for reader in readers:
+                self.rewire(reader[0], reader[1], tie_net)
+                self.edits.append(("tie", reader[0], reader[1], best))
+            self.refresh()
+            message = (f"{inst}/{pin}: {len(readers)} readers tied to {best}, wrong pattern bits at the sinks "
+                       f"{scores['now'][0]} before and {scores[best][0]} after")
+            self.notes.append(message)
+            print(f"eco_patch: {message}", file=sys.stderr, flush=True)
+
+    def rectify(self, changed, tries=64):
+        """One rewired pin at a time, the one that corrects the most changed sinks first; a candidate that the
+        solver does not prove is undone and the next one tried."""
+        rounds = 0
+        while True:
+            # a sink whose signature agrees but that the solver does not prove is still wrong
+            remaining = [sink for sink in changed if sink[0] != "port" and (sink in self.mismatched([sink])
+                         or self.proved_sinks([sink]) is not None)]
+            if not remaining or rounds == 8:
+                return remaining
+            rounds += 1
+            near, wide = self.pool(remaining)
+            print(f"eco_patch: rectify round {rounds}: {len(remaining)} sinks, pools {len(near)} and {len(wide)}",
+                  file=sys.stderr, flush=True)
+            pins = []
+            for sink in remaining:
+                pins.append(sink)
+                _, cone_pins = self.fan_in(self.routed.insts[sink[0]][1][sink[1]], self.depth)
+                pins.extend(cone_pins)
+            # a group is one input pin, or every combinational reader of one net
+            groups = [[pin] for pin in dict.fromkeys(pins)]
+            for net in dict.fromkeys(self.routed.insts[pin[0]][1][pin[1]] for pin in pins):
+                readers = [load for load in self.routed.loads.get(net, [])
+                           if load[0] != "port" and not self.routed.is_boundary(load[0])]
+                if len(readers) > 1:
+                    groups.append(readers)
+            options = []
+            for group in groups:
+                if self.special(self.routed.insts[group[0][0]][1][group[0][1]]):
+                    continue
+                result = self.requirement(group, set(remaining))
+                if result is None:
+                    continue
+                care, value, sinks, affected = result
+                fixed = len(sinks)
+                if fixed:
+                    options.append((fixed, group, care, value, sinks, affected))
+            options.sort(key=lambda option: (-option[0], len(option[1])))
+            print(f"eco_patch: rectify round {rounds}: {len(options)} pins can correct a sink", file=sys.stderr,
+                  flush=True)
+            done = False
+            trials = ((fixed, group, care, value, sinks, source)
+                      for fixed, group, care, value, sinks, affected in options[:tries]
+                      for source in self.candidates(care, value, near, wide, affected))
+            for fixed, group, care, value, sinks, (cost, source) in trials:
+                inst, pin = group[0]
+                added = None
+                inverter = None
+                if source[0] == "net":
+                    net = source[1]
+                else:
+                    kind, first, second = source[1:]
+                    net = f"eco_rectify_net_{self.gates}"
+                    added = f"eco_rectify_{self.gates}"
+                    inverter = None
+                    if kind in INVERTED_INPUT:
+                        inverter = (f"eco_rectify_{self.gates}_inverter", "INVx1_ASAP7_75t_L",
+                                    {"A": second, "Y": f"eco_rectify_net_{self.gates}_inverted"})
+                        self.add_cell(*inverter)
+                        second = inverter[2]["Y"]
+                    self.add_cell(added, RECTIFY_GATES[kind][0], {"A": first, "B": second, "Y": net})
+                old = self.routed.insts[inst][1][pin]
+                for reader in group:
+                    self.rewire(reader[0], reader[1], net)
+                self.refresh()
+                started = time.time()
+                failed = self.proved_sinks(sinks & set(changed))
+                print(f"eco_patch: {inst}/{pin} ({len(group)} pins) takes {' '.join(source)}: "
+                      f"{'fails at ' + failed[0] if failed else 'proved'} ({time.time() - started:.1f} s)",
+                      file=sys.stderr, flush=True)
+                if failed is not None:
+                    for reader in group:
+                        self.rewire(reader[0], reader[1], old)
+                    if added is not None:
+                        for cell in [added] + ([inverter[0]] if inverter else []):
+                            master, connections = self.routed.insts.pop(cell)
+                            for p, n in connections.items():
+                                if p == "Y":
+                                    del self.routed.driver[n]
+                                else:
+                                    self.routed.loads[n].remove((cell, p))
+                    self.refresh()
+                    self.notes.append(f"{inst}/{pin}: {' '.join(source)} not proved at {failed[0]}/{failed[1]}")
+                    continue
+                if added is not None:
+                    self.gates += 1
+                    if inverter:
+                        self.edits.append(("cell",) + inverter)
+                    self.edits.append(("cell", added, RECTIFY_GATES[kind][0], {"A": first, "B": second, "Y": net}))
+                for reader in group:
+                    self.edits.append(("connect", reader[0], reader[1], net))
+                where = f"{inst}/{pin}" if len(group) == 1 else f"the {len(group)} readers of {old}"
+                self.notes.append(f"{where}: took {' '.join(source)} for {old}, corrects {fixed} sinks")
+                done = True
+                break
+            if not done:
+                return remaining
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="synthesized netlist of the layout's RTL")
@@ -484,10 +929,28 @@ def main():
                 proved_sinks.append(sink)
             else:
                 changed.append(sink)
+    # A register that the change removes stays in the layout, clocked and in its chain, with its data input tied
+    # low, so the chains keep their lengths and inversions. Its cone then drives nothing and is freed by the stage.
     removed = sorted(set(base_sinks) - set(new_sinks))
-    if any(sink[0] != "port" and sink[0] not in new.insts for sink in removed):
-        gone = sorted({sink[0] for sink in removed if sink[0] not in new.insts})
-        sys.exit(f"eco_patch: registers or macros removed by the change are not handled: {gone}")
+    freed_registers = sorted({sink[0] for sink in removed if sink[0] != "port" and sink[0] not in new.insts})
+    for inst in freed_registers:
+        if inst not in routed.insts or routed.kind(inst) not in ("SDFH", "DFFHQN"):
+            sys.exit(f"eco_patch: a removed {base.insts.get(inst, ('macro',))[0]} is not handled ({inst})")
+
+    # rectification in place first; the sinks that it leaves take copies of their new cones below
+    rectifier = Rectifier(routed, new, new_sinks,
+                          lambda a, a_net, b, b_net: proved_equal(a, a_net, b, b_net, functions["_text"],
+                                                                  args.solver_budget),
+                          args.scope)
+    rectifier.ignored = set(freed_registers)
+    for inst in freed_registers:
+        rectifier.tie_register(inst, changed)
+    remaining = set(rectifier.rectify(changed))
+    for sink in changed:
+        if sink not in remaining and sink[0] != "port" and rectifier.proved_sinks([sink]) is not None:
+            remaining.add(sink)
+    rectified_in_place = [sink for sink in changed if sink not in remaining and sink[0] != "port"]
+    changed = [sink for sink in changed if sink in remaining or sink[0] == "port"]
 
     # the routed netlist's nets by signature, for reuse of its logic; constants are never shared
     by_signature = {}
@@ -751,11 +1214,27 @@ def main():
             out.write(f"eco_flop {{{inst}}} {{{clock_name}}} {{{data}}} {{{q}}}\n")
         for inst, pin, net in reconnect:
             out.write(f"eco_connect {{{inst}}} {pin} {{{net}}}\n")
+        for edit in rectifier.edits:
+            if edit[0] == "tie":
+                out.write(f"eco_tie {{{edit[1]}}} {edit[2]} {edit[3]}\n")
+            elif edit[0] == "cell":
+                pins = " ".join(f"{p} {{{n}}}" for p, n in sorted(edit[3].items()))
+                out.write(f"eco_cell {{{edit[1]}}} {edit[2]} {{{pins}}}\n")
+            else:
+                out.write(f"eco_connect {{{edit[1]}}} {edit[2]} {{{edit[3]}}}\n")
+        for inst in freed_registers:
+            out.write(f"eco_free_register {{{inst}}}\n")
 
     with open(args.report, "w") as report:
         report.write(f"changed sinks {len(changed)}\n")
         for sink in changed:
             report.write(f"  {sink[0]}/{sink[1]}\n")
+        report.write(f"changed sinks corrected in place {len(rectified_in_place)}\n")
+        for sink in rectified_in_place:
+            report.write(f"  {sink[0]}/{sink[1]}\n")
+        report.write(f"edits in place {len(rectifier.edits)}\n")
+        for note in rectifier.notes:
+            report.write(f"  {note}\n")
         report.write(f"barely excited sinks proved unchanged by the solver {len(proved_sinks)}\n")
         for sink in proved_sinks:
             report.write(f"  {sink[0]}/{sink[1]}\n")
@@ -765,7 +1244,12 @@ def main():
         report.write(f"added registers {len(added_registers)}\n")
         for inst in added_registers:
             report.write(f"  {inst}\n")
+        report.write(f"removed registers, kept with their data input tied {len(freed_registers)}\n")
+        for inst in freed_registers:
+            report.write(f"  {inst}\n")
         report.write(f"new cells {len(new_cells)}\n")
+        for cell, master, connections in new_cells:
+            report.write(f"  {cell} {master}\n")
         report.write(f"nets of the layout reused {len(reused)}\n")
     print(f"eco_patch: {len(changed)} changed sinks, {len(added_registers)} added registers, "
           f"{len(new_cells)} new cells, {len(reused)} reused nets")

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Spare-cell clusters of one level's final DEF: cells and centre of each cluster, count by master, share of the
-level's cells and the largest distance from a logic cell to the nearest spare."""
+level's cells and the largest distance from a logic cell to the nearest spare. A spare whose output drives a net
+is in use and counts as logic; a logic cell whose outputs drive nothing, freed by a metal change, counts as a spare
+left."""
 
 import argparse
 import bisect
@@ -12,7 +14,8 @@ SPARE = re.compile(r"^spare_c(\d+)_(?:(tie)|([A-Za-z0-9]+)_(\d+))$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(F?[NSEW])\b")
 
-SHARE_DEFINITION = ("spare share = spare instances (tie cells included) / placed standard-cell instances, "
+SHARE_DEFINITION = ("spare share = spare instances left (tie cells and freed cells included) / placed standard-cell "
+                    "instances, "
                     "fill (FILLER*), decap (DECAP*) and tap (TAPCELL*) cells left out")
 LOGIC_DEFINITION = ("logic cell = placed standard cell that is not a spare, fill, decap or tap cell; "
                     "distance = Manhattan, cell centre to cell centre")
@@ -32,7 +35,12 @@ def read_lefs(paths):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": None, "size": None}
+                    masters[name] = {"class": None, "size": None, "outputs": set()}
+                    pin = None
+                elif name and words[:1] == ["PIN"] and len(words) >= 2:
+                    pin = words[1]
+                elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    masters[name]["outputs"].add(pin)
                 elif name and words[:1] == ["CLASS"]:
                     masters[name]["class"] = words[1]
                 elif name and words[:1] == ["SIZE"]:
@@ -68,7 +76,17 @@ def read_components(path):
                            int(placed.group(2)), placed.group(3)))
     if len(components) != int(section.group(1)):
         raise InputError(f"{path}: COMPONENTS {section.group(1)} but {len(components)} read")
-    return design.group(1), int(units.group(1)), components
+
+    nets = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
+    if not nets:
+        raise InputError(f"{path} has no NETS section")
+    connected = set()
+    for entry in nets.group(2).split(";"):
+        head = entry.split("+", 1)[0]
+        for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if component != "PIN":
+                connected.add((component.replace("\\", ""), pin))
+    return design.group(1), int(units.group(1)), components, connected
 
 
 def centre(component, masters, units):
@@ -97,11 +115,16 @@ def nearest(spares, xs, x, y):
 
 def figures(args, lines, problems):
     masters = read_lefs(args.lef)
-    design, units, components = read_components(args.def_file)
+    design, units, components, connected = read_components(args.def_file)
     lines.append(f"level {design}: {args.def_file}")
+
+    def drives(name, master):
+        return any((name, pin) in connected for pin in masters[master]["outputs"])
 
     clusters = collections.defaultdict(list)
     logic = []
+    used = []
+    freed = []
     counted = 0
     for component in components:
         name, master = component[:2]
@@ -118,11 +141,22 @@ def figures(args, lines, problems):
             if not match:
                 problems.append(f"{name} does not follow spare_c<NN>_<kind>_<n> or spare_c<NN>_tie")
                 continue
+            if not match.group(2) and drives(name, master):
+                used.append((x, y, name, master))
+                logic.append((x, y, name, master))
+                continue
             clusters[match.group(1)].append((x, y, name, master, bool(match.group(2))))
+        elif masters[master]["outputs"] and not drives(name, master):
+            freed.append((x, y, name, master))
         else:
             logic.append((x, y, name, master))
 
-    spares = sorted(cell for cells in clusters.values() for cell in cells)
+    lines.append("")
+    lines.append(f"spares in use {len(used)}: " + (" ".join(f"{cell[2]} ({cell[3]})" for cell in used) or "none"))
+    lines.append(f"freed cells, counted as spares left {len(freed)}: "
+                 + (" ".join(f"{cell[2]} ({cell[3]})" for cell in freed) or "none"))
+    spares = sorted([cell for cells in clusters.values() for cell in cells]
+                    + [(x, y, name, master, False) for x, y, name, master in freed])
     lines.append("")
     lines.append(f"{'cluster':8} {'cells':>5} {'centre x':>9} {'centre y':>9}  cells")
     for number in sorted(clusters, key=int):
@@ -157,9 +191,10 @@ def figures(args, lines, problems):
     xs = [cell[0] for cell in spares]
     worst = max((nearest(spares, xs, cell[0], cell[1]) + (cell,) for cell in logic), key=lambda item: item[0])
     distance, spare, cell = worst
-    cluster = SPARE.match(spare[2]).group(1)
+    match = SPARE.match(spare[2])
+    where = f"of cluster c{match.group(1)}" if match else "(freed)"
     lines.append(f"largest distance {distance:.3f} um from {cell[2]} ({cell[3]}) to {spare[2]} "
-                 f"of cluster c{cluster} (limit {args.max_distance:g} um), over {len(logic)} logic cells")
+                 f"{where} (limit {args.max_distance:g} um), over {len(logic)} logic cells")
     if distance > args.max_distance:
         problems.append(f"{cell[2]} is {distance:.3f} um from the nearest spare, over {args.max_distance:g} um")
 
