@@ -35,3 +35,14 @@ eco-base-def: $(BUILD)/conduit_pdu/8_eco.def
 	@sha256sum $(BASE_DEF) $<
 	@cmp $(BASE_DEF) $< && echo "eco-base-def: the base DEF equals $(BASE_DEF)" \
 	  || { echo "eco-base-def: FAIL: the base DEF differs from $(BASE_DEF)"; exit 1; }
+
+.PHONY: slice-same
+# the slice's final DEF and GDS against a release build's folder, BASE_BUILD=PATH: the DEF byte for byte, the GDS
+# record for record with the dates of its library and structures apart
+slice-same: $(BUILD)/pdu_slice/8_eco.def $(BUILD)/pdu_slice/pdu_slice.gds
+	@test -n "$(BASE_BUILD)" || { echo "slice-same: FAIL: BASE_BUILD is not set"; exit 1; }
+	@sha256sum $(BASE_BUILD)/pdu_slice/8_eco.def $(BUILD)/pdu_slice/8_eco.def
+	@cmp $(BASE_BUILD)/pdu_slice/8_eco.def $(BUILD)/pdu_slice/8_eco.def \
+	  || { echo "slice-same: FAIL: the slice's DEF differs from $(BASE_BUILD)"; exit 1; }
+	@python3 scripts/gds_same.py $(BASE_BUILD)/pdu_slice/pdu_slice.gds $(BUILD)/pdu_slice/pdu_slice.gds
+	@echo "slice-same: the slice's DEF and GDS equal those of $(BASE_BUILD)"
