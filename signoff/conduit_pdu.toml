@@ -115,3 +115,12 @@ reason = "registers are words; the byte address bits are ignored as the interfac
 [frozen]
 start = "$build/conduit_pdu/8_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# revision 3's rule, each half put back to revision 2's in a copy: the bench must fail
+[[fault]]
+patch = "tests/faults/losses_only_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/window_leaves_l2_open.patch"
+fails = "bench"

@@ -151,7 +151,7 @@ module own_tap_test #(
             $sformatf("capture before loading %b", code));
   endtask
 
-  logic [31:0] idcode_value = 32'h2C0D0001;
+  logic [31:0] idcode_value = 32'h3C0D0001;
   logic [31:0] idcode_expected;
 
   // 32 bits of IDCODE, then the first TDI bits: the register is exactly 32 bits long
