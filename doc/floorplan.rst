@@ -354,6 +354,11 @@ since they hold no state of the design. Spares are named ``spare_c<NN>_<cell>_<n
 ``spare_c<NN>_tie``, and the tie net ``spare_c<NN>_low``. They are placed and fixed at the start of the
 placement stage, before global placement, and marked so that no repair step resizes, buffers or removes them.
 
+A metal change takes the nearest free spare of each new gate's function within 60 um of the gate's connections, and
+frees the cells that it leaves unused by tying their inputs low; those count as spares from then on. Revision 3 took
+three gates (AND2, NAND2, OR2) at 13.5 to 15.5 um and two buffers at 1.1 and 5.0 um, and freed six cells
+(runs/eco-2.rst).
+
 Reach
 ~~~~~
 

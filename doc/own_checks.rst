@@ -146,7 +146,7 @@ rising edge after ``jtag_trst_n`` rises. Every instruction load also checks the 
 check              compares
 ================== ================================================================================================
 idcode_reset       40 bits shifted from the data register after ``jtag_trst_n`` with no instruction load, which are
-                   32'h2C0D0001 and then the first 8 bits of TDI
+                   32'h3C0D0001 (revision 3) and then the first 8 bits of TDI
 idcode_tms_reset   IDCODE read after five rising edges with TMS high, from each of the 16 controller states entered
                    with BYPASS loaded
 ir_capture         4'b0001 at every instruction load, and 8 bits through Shift-IR giving the capture and then the
@@ -210,10 +210,13 @@ master, the number of clusters, the spare share and the largest distance from a 
 ============== =================================================================================================
 figure         definition
 ============== =================================================================================================
-spare share    spare instances, tie cells included, over all placed standard cells other than fill
+spare share    spares left, tie cells and freed cells included, over all placed standard cells other than fill
                (``FILLER*``), decap (``DECAP*``) and tap (``TAPCELL*``) cells, spares included
-logic cell     a placed standard cell that is not a spare, fill, decap or tap cell. SRAMs and slices are blocks
-               and are not counted.
+spare in use   a spare, tie cell apart, whose output drives a net of the DEF; it counts as a logic cell
+freed cell     a cell other than a spare whose outputs drive no net, left by a metal change with its inputs tied;
+               it counts as a spare left
+logic cell     a placed standard cell that is not a spare left, fill, decap or tap cell. SRAMs and slices are
+               blocks and are not counted.
 distance       Manhattan, from cell centre to cell centre, with the centres taken from the LEF size and the
                placement orientation
 ============== =================================================================================================
