@@ -119,10 +119,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spare cells in cyan
+# spare cells in cyan, spares in use in red and named
+set marks {}
+proc drives_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
-    lappend highlights [$inst getName] 2
+    set tie [string match TIE* [[$inst getMaster] getName]]
+    set used [expr {!$tie && [drives_net $inst]}]
+    lappend highlights [$inst getName] [expr {$used ? 4 : 2}]
+    if {$used} {
+      set box [$inst getBBox]
+      regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+      lappend marks [$box xMax] [$box yMax] $kind
+    }
   }
 }
 
@@ -143,6 +159,9 @@ gui::show {
   }
   foreach {x y text anchor size} $labels {
     gui::add_label [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $text $anchor white $size
+  }
+  foreach {x y text} $marks {
+    gui::add_label [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $text "bottom left" red 10
   }
 
   save_image -width $width $::env(PICTURE_PNG)
