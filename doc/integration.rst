@@ -6,32 +6,48 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.3 layouts, built by ``make signoff`` on a clean clone of commit bc33f05
-(the top judged by sign-off run top-signoff-9, the slice by slice-signoff-7), and the hand-off views were written and
-read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-4). Both levels are
-signed off, and the remaining estimates are listed under Estimates and open items.
+The figures below come from the release 1.4 layouts, built by ``make signoff`` on a clean clone of commit
+b0be838 (the top judged by sign-off run top-signoff-10, the slice by slice-signoff-8), and the hand-off views
+were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-5).
+Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is revision 2 of the block, as release 1.2 was, laid out again from its RTL at both levels with spare
-cells in place for a later change in the metal layers alone. Its pins, pin order and outline are release 1.2's, so a
-chip floorplan built for release 1.2 takes release 1.3 unchanged. For the integrator, the differences are:
+Release 1.4 is revision 3 of the block, made in the metal layers of release 1.3's top. No cell of either level is
+added, removed, moved or resized, so the base layers, pins, pin order and outline are release 1.3's, and the slice is
+release 1.3's in every layer (runs/eco-2.rst). For the integrator, the differences are:
 
 ============================ ==========================================================================================
-item                         release 1.3
+item                         release 1.4
 ============================ ==========================================================================================
-function, registers, TAP     unchanged from release 1.2 (revision 2 below)
-LEF                          pins equal to release 1.2's in name, direction, layer, shape and order (own check
-                             ``top_pins``); outline and obstructions unchanged
-netlist, GDS, Liberty, SPEF  new files from a new placement, clock tree and route of both levels; the slice views are
-                             new too
-spare cells                  43 clusters of 18 cells at the top and 13 in each slice, listed by name, cell and place in
-                             ``<level>_spare_cells.txt`` of the hand-off (Spare cells below)
-scan                         new chain lengths (Test below); the spare flops are on no chain
+function                     every retry of a fetch counts toward starvation, and every starvation window holds both
+                             L2 readies low at Q+2 to Q+8 with either value of FWD_DIS (Revision 3 below)
+PDU_ID (APB 0x000)           0x50445503; the low byte is the revision
+IDCODE (TAP)                 32'h3C0D0001, version field 3
+LEF                          unchanged from release 1.3 (own check ``top_pins``)
+GDS, netlist, SPEF, Liberty  the top's metal layers and netlist change on 26 nets, and its views are written again from
+                             the patched layout; the slice's files equal release 1.3's
+scan                         chains, lengths and inversions unchanged: the register that revision 3 removes,
+                             ``u_arbiter.window_closes_l2``, stays on its chain with its data input tied low
+spare cells                  5 of the top's spares in use and 6 freed cells added to the spares left, listed in
+                             ``conduit_pdu_spare_use.txt`` of the hand-off (Spare cells below)
 ============================ ==========================================================================================
 
-Release 1.2 is built from its own commit (15f79de) with ``make signoff``, and release 1.1 from 74bb674.
+Release 1.3 is built from its own commit (2c5dbf6) with ``make signoff``, release 1.2 from 15f79de and release 1.1
+from 74bb674.
+
+Revision 3
+----------
+
+Revision 3 bounds the retries of a fetch. Every retry now counts toward the starvation counter, also those that a
+fill of the fetched index explains, and every window keeps the L2 out as well as the core, whatever the value of
+FWD_DIS. A fetch that the core presents again by edge Q+9 after each retry and holds until it is accepted is served
+after at most 8 retries, while it is the core's only fetch outstanding (specification, section Array slots and
+ordering). Revision 2 put a condition on the L2, that it must not repeat fills of one index without end while a fetch
+of that index waits; revision 3 drops it, and the L2 may fill any index at any time. A window costs the L2 up to 7
+acceptances with either value of the bit, where revision 2 cost it 1 with FWD_DIS at 0. With several fetches
+outstanding the block gives no bound, and a core that needs one must present a retried fetch alone until it is served.
 
 Revision 2
 ----------
@@ -43,17 +59,11 @@ item                         revision 2
 ============================ ==========================================================================================
 CTRL (APB 0x004)             bit 1 is FWD_DIS, read and write, reset 0. At 1, no fetch is served by forwarding, the core
                              sees a fill's new marks 12 cycles after the fill instead of 10, and a starvation window
-                             also holds both L2 readies low for its 7 edges. Software written for revision 1 must write
-                             bit 1 as 0.
+                             holds both L2 readies low for its 7 edges (in revision 3 every window does). Software
+                             written for revision 1 must write bit 1 as 0.
 PDU_ID (APB 0x000)           0x50445502; the low byte is the revision
 IDCODE (TAP)                 32'h2C0D0001, version field 2
 ============================ ==========================================================================================
-
-The block bounds how long a fetch can lose its slot to other requests, but not to fills of its own index. A fetch is
-served only if the L2 does not fill the fetched index again before each reissue: fills of that index repeated before
-every reissue keep the fetch out with either value of FWD_DIS, and with FWD_DIS at 0 a fill of the fetched index
-inside a starvation window costs the fetch the kept slot (specification, section Starvation). Until the block bounds
-that case as well, the L2 must not repeat fills of one index without end while a fetch of that index waits.
 
 Outline
 -------
@@ -306,16 +316,35 @@ Both levels hold spare cells for a later fix in the metal layers alone. Every cl
 spare flops have clock, data, scan input and scan enable tied low and are on no scan chain. The floorplan document
 (section Spare cells) derives the mix and the reach.
 
-=========== ========= ======= =========================== ==============================================
-level       clusters  spares  share of the level's cells  every logic cell within
-=========== ========= ======= =========================== ==============================================
-pdu_slice   13        234     1.44%                       20 um of a spare (14.9 um at most)
-conduit_pdu 43        774     2.18%                       40 um of a spare (35.2 um at most); two clusters
-                                                          stand at the arbiter
-=========== ========= ======= =========================== ==============================================
+Revision 3 took 5 of the top's spares and freed 6 of its cells, whose inputs it tied low and which count as spares
+from then on. The figures are those of the spares left:
 
-``<level>_spare_cells.txt`` in the hand-off lists every spare with its instance name, cell, cluster, origin in um and
-orientation. Instances are named ``spare_c<NN>_<cell>_<n>`` and the tie cells ``spare_c<NN>_tie``. A fix takes a spare
+=========== ========= ======= ====== =========================== ===========================================
+level       clusters  spares  in use share of the level's cells  every logic cell within
+=========== ========= ======= ====== =========================== ===========================================
+pdu_slice   13        234     0      1.44%                       20 um of a spare (14.9 um at most)
+conduit_pdu 43        775     5      2.19%                       40 um of a spare (35.2 um at most); two
+                                                                 clusters stand at the arbiter
+=========== ========= ======= ====== =========================== ===========================================
+
+===================== ============================ ===========================================================
+spare                 cell                         implements (revision 3)
+===================== ============================ ===========================================================
+``spare_c29_and2_0``  AND2x2                       the counted retry, request_valid and not served, which
+                                                   replaces the old loss term at its 5 readers
+``spare_c32_nand2_0`` NAND2x1                      PDU_ID bit 0 (0x50445503)
+``spare_c31_or2_0``   OR2x2                        IDCODE bit 28 (version 3)
+``spare_c28_buf_0``   BUFx2                        hold delay ahead of ``u_fill_stage.fill_data[366]``
+``spare_c28_bufx4_0`` BUFx4f                       hold delay ahead of ``u_fill_stage.fill_data[323]``
+===================== ============================ ===========================================================
+
+The freed cells are ``_33635_`` (AO33x2) and ``_33633_`` (INVx1) of the old loss term, ``_22918_`` (INVx1) of the old
+PDU_ID bit 0, and ``_34461_`` (AO21x1), ``_34462_`` (AO221x1) and ``_34463_`` (INVx1) of the removed register's data
+path. ``conduit_pdu_spare_use.txt`` in the hand-off lists each spare used with the gate that it implements and its
+distance from that gate's connections, the freed cells, and every spare left.
+
+``<level>_spare_cells.txt`` in the hand-off lists every spare as placed, with its instance name, cell, cluster, origin
+in um and orientation. Instances are named ``spare_c<NN>_<cell>_<n>`` and the tie cells ``spare_c<NN>_tie``. A fix takes a spare
 by disconnecting its inputs from the tie net and wiring it in the metal layers; the cells are placed FIXED and are
 in the netlist, the GDS and the power figures. The spares of a slice are inside the slice and serve only a change of
 the slice, which the top then takes as a new slice abstract.
@@ -339,6 +368,8 @@ file (``<level>`` is the block name)   content
 ``<level>_<mode>_<corner>.sdc``        constraints of each mode at each corner, as above
 ``<level>_check.rpt``                  the read-back below, line by line
 ``<level>_spare_cells.txt``            every spare cell with its cluster, place and orientation
+``conduit_pdu_spare_use.txt``          the top's spares in use with the gates of revision 3, the freed cells, and the
+                                       spares left
 ====================================== ===============================================================================
 
 =========== ================================== ===============================================================

@@ -32,4 +32,5 @@ record                                       runs                          subje
 `eco-1.rst <eco-1.rst>`_                     eco-1 to handoff-3            revision 2 patched in, release 1.2
 `top-37.rst <top-37.rst>`_                   top-37 to handoff-4           spare cells, release 1.3
 `mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-3 to -6         slice mutant 7 between releases
+`eco-2.rst <eco-2.rst>`_                     eco-2 to handoff-5            revision 3 in the metal, release 1.4
 ============================================ ============================= ========================================

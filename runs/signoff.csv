@@ -5,16 +5,16 @@ conduit_pdu,bench_lines_per_cycle,1
 conduit_pdu,cell_area_um2,4906.91
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
-conduit_pdu,excepted_endpoints,2376
+conduit_pdu,excepted_endpoints,2372
 conduit_pdu,exceptions,34
 conduit_pdu,hold_slack_ns,0.006344
 conduit_pdu,max_delays_ns,62.8302
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,157.918
+conduit_pdu,power_mw,157.919
 conduit_pdu,setup_slack_ns,0
-conduit_pdu,synth_cells,18731
-conduit_pdu,timed_endpoints,66486
-conduit_pdu,wire_length_um,666497
+conduit_pdu,synth_cells,18756
+conduit_pdu,timed_endpoints,66482
+conduit_pdu,wire_length_um,666616
 pdu_slice,bench_fill_to_marks_cycles,10
 pdu_slice,bench_fill_to_marks_cycles_fwd_dis,12
 pdu_slice,bench_lines_per_cycle,1
