@@ -96,6 +96,7 @@ handoff-4,2026-12-25,both,hand-off read-back,+17.2,0,+6.3,,,,"release 1.3 views 
 eco-2,2026-12-25,conduit_pdu,metal-only patch,0.0,0,+6.3,0,0,4907,"flow figures at SS and FF; revision 3 into release 1.3's routed top in the metal layers: 12 changed sinks corrected in place (window_closes_l2's readers tied low, the old loss net's 5 readers fed by an AND2, one NAND2 and one OR2 for the ID bits), every gate on a spare of its function at 13.5 to 15.5 um, 2 spare buffers for flat hold, 6 cells freed; 0 cells added, removed, resized or moved, fill included; 26 nets routed again, no gcell over the reserve added, 0 detailed-route violations"
 eco-2-trial,2026-12-25,conduit_pdu,sign-off (--only),0.0,0,+6.3,,,4907,"partial sign-off runs on the development build of eco-2: frozen (base_layers, pins, pin_order, outline; 0 added, removed, resized, moved; 32 nets rerouted), equiv, rtl, structure, crossings, slack, clocks, electrical, bench, coverage, mutants and the two planted faults pass; setup over flops +15.0 ps, unchanged; a first patch with a spare buffer at fill_data[171] 27.5 um away missed setup by 2.8 ps in the flow's timer and was dropped"
 flat-3,2026-12-25,both,flat timing,0.0,0,+0.08,,,,"own flat timing on eco-2's development build: hold +0.08 ps at FF (fill_data[171]), the two misses of release 1.3 closed by their spare buffers; removing a hold buffer from the A0 inputs would leave flat hold about 15 ps short (not made)"
-slice-signoff-8,2026-12-25,pdu_slice,sign-off,+14.1,0,+22.5,1,0,2080,"SIGNOFF PASS from make signoff on a clean clone of b0be838, recorded: release 1.3's slice, DEF byte for byte and GDS record for record, dates apart (make slice-same); mutants 96.7% and 100% (8 survives, 7 proved equivalent)"
-top-signoff-10,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded (30 checks): frozen against the base with keep base_layers, pins, pin_order, outline (cells added, removed, resized, moved 0; 32 nets rerouted), equiv against revision 3's synthesis, faults 2 of 2; setup +15.0 ps over flops, macros and ports; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%"
+slice-signoff-8,2026-12-25,pdu_slice,sign-off,+14.1,0,+22.5,1,0,2080,"SIGNOFF PASS from make signoff on a clean clone of b0be838, recorded: release 1.3's slice, DEF byte for byte and GDS record for record, dates apart (make slice-same); mutants 96.7% and 100% (8 survives, 7 proved equivalent); the release run (--release) passes too (28 checks)"
+top-signoff-10,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded (30 checks): frozen against the base with keep base_layers, pins, pin_order, outline (cells added, removed, resized, moved 0; 32 nets rerouted), equiv against revision 3's synthesis, faults 2 of 2; setup +15.0 ps over flops, macros and ports; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%; the release run (--release) passes too (31 checks)"
 own-1.4,2026-12-25,both,own checks,,,,,,,"on the release 1.4 netlists: every own check passes; flat hold +0.08 ps at FF; chains 2846 to 2857, unchanged; scan shift; BIST and TAP with IDCODE 32'h3C0D0001; spares left 775 at the top (2.19%, 5 in use, 6 freed), 234 in the slice; top pins equal release 1.2's; ir_scaled 1.42%; 165017 cells (the top counted from its base database, equal by the frozen check), SLVT 7.29%"
+handoff-5,2026-12-25,both,hand-off read-back,+17.2,0,+6.3,,,,"release 1.4 views from the patched top with conduit_pdu_spare_use.txt: every check passes at both levels (87 each); slice +12.1 ps setup and +22.8 ps hold, its views equal release 1.3's"
