@@ -329,6 +329,7 @@ module pdu_slice #(
   pdu_sram_bytes u_bytes (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .array_ce   (array_ce),
     .array_we   (array_we),
     .array_addr (array_addr),
@@ -347,6 +348,7 @@ module pdu_slice #(
   pdu_sram_marks u_marks (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .array_ce   (array_ce),
     .array_we   (array_we),
     .array_addr (array_addr),

@@ -1,6 +1,7 @@
 module pdu_sram_bytes (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         array_ce,
   input         array_we,
   input  [7:0]  array_addr,
@@ -65,12 +66,17 @@ module pdu_sram_bytes (
   wire [63:0] macro_write = bist_mode ? write_pattern : write_data;
   wire [63:0] macro_read;
 
+  // macro clock gated by the chip enable, since the macro does nothing on an edge with ce_in low
+  wire        macro_clk;
+
+  pdu_clock_gate u_macro_gate (.clk(clk), .enable(macro_ce), .test_enable(scan_en), .gated_clk(macro_clk));
+
   fakeram_256x64 u_sram (
     .rd_out  (macro_read),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_write),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
