@@ -1,6 +1,6 @@
-# Functional change after sign-off. The top's layout is built from release 1.3's RTL, which is this checkout's RTL
-# with eco/retry_bound.patch taken back out, and the patch stage puts the change into the routed layout's metal.
-ECO_PATCH := eco/retry_bound.patch
+# Functional change after sign-off (ECO_PATCH, set in mk/flow.mk or on make's command line). The base is this
+# checkout's RTL with the patch taken back out; the top's layout is built from it, and the patch stage puts the
+# change into the routed layout's metal. With ECO_PATCH empty the base is the checkout's RTL itself.
 BASE_DIR := $(BUILD)/conduit_pdu/base
 BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
 # instances of the modules that the change touches
@@ -10,7 +10,7 @@ $(BASE_DIR)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH)
 	@rm -rf $(BASE_DIR)/rtl
 	@mkdir -p $(BASE_DIR)/rtl
 	cp $(RTL_FILES) $(BASE_DIR)/rtl/
-	patch --quiet --reverse --strip=1 --directory=$(BASE_DIR) < $(ECO_PATCH)
+	$(if $(ECO_PATCH),patch --quiet --reverse --strip=1 --directory=$(BASE_DIR) < $(ECO_PATCH))
 	@touch $@
 
 $(BASE_RTL_FILES): $(BASE_DIR)/rtl.stamp ;

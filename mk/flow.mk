@@ -22,12 +22,15 @@ stage_number.finish := 7
 stage_number.eco := 8
 stage_number.patch := 9
 
-# The top's layout is release 1.3's, built from the release RTL, and revision 3 goes into its metal layers by the
-# patch stage, on spare cells. The slice is unchanged, and its last stage is its ECO.
+# Both levels are laid out from this checkout's RTL, and each one's last stage is its ECO. A metal-only change names
+# its RTL patch in ECO_PATCH (mk/eco.mk): the top is then laid out from the RTL with the patch taken back out, and the
+# patch stage puts the change into the routed top's metal layers, on spare cells (release 1.4 did so with
+# eco/retry_bound.patch).
+ECO_PATCH ?=
 final_stage.pdu_slice := 8_eco
-final_stage.conduit_pdu := 9_patch
+final_stage.conduit_pdu := $(if $(ECO_PATCH),9_patch,8_eco)
 layout_netlist.pdu_slice := $(BUILD)/pdu_slice/synth/synth.v
-layout_netlist.conduit_pdu := $(BUILD)/conduit_pdu/base/synth/synth.v
+layout_netlist.conduit_pdu := $(if $(ECO_PATCH),$(BUILD)/conduit_pdu/base/synth/synth.v,$(BUILD)/conduit_pdu/synth/synth.v)
 
 # the top places the slice from the views of this slice stage
 SLICE_VIEW_STAGE ?= 8_eco

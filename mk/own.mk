@@ -27,7 +27,7 @@ final_def = $(BUILD)/$(1)/$(final_stage.$(1)).def
 final_wires = $(BUILD)/$(1)/$(final_stage.$(1)).spef
 
 # the latest placed database of each level, for the cell count
-PLACED_STAGES ?= 9_patch 8_eco 7_finish 6_route 5_cts 4_place
+PLACED_STAGES ?= $(filter $(final_stage.$(1)) 8_eco 7_finish 6_route 5_cts 4_place,9_patch 8_eco 7_finish 6_route 5_cts 4_place)
 placed_db = $(firstword $(wildcard $(foreach stage,$(PLACED_STAGES),$(BUILD)/$(1)/$(stage).odb)))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

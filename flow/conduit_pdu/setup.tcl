@@ -89,5 +89,12 @@ set eco_slew_target 230
 # setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route
 set setup_margin 15
 
+# threshold recovery after the ECO: setup and hold slack (ps) that every path through a swapped cell keeps in
+# every mode, and the slew (ps) at its loads
+set vt_setup_target 25
+set vt_hold_target $eco_hold_margin
+set vt_max_slew 200
+set vt_mode_sdcs [lmap mode {capture mbist shift} {file join [file dirname $flow_sdc] $mode.sdc}]
+
 # finish
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

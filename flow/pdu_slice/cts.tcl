@@ -9,7 +9,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the tree builder would put the SRAMs on a tree of their own, clocked well before the
 # registers that they talk to. Their clock pins come off the clock while the tree is built
-# and go onto the register tree beside them afterwards.
+# and go onto the register tree beside them afterwards. An SRAM behind a clock gate stays on
+# it: the gate is a sink of the register tree, as the stage gates are.
+proc driven_by_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -17,6 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {[driven_by_clock_gate [$iterm getNet]]} {
+      puts "[get_full_name $pin] stays behind its clock gate"
+      continue
+    }
     lappend sram_clock_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
   }

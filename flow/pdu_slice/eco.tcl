@@ -87,5 +87,14 @@ write_stage $build_dir 8_eco
 write_verilog $build_dir/8_eco.v
 write_sdc $build_dir/8_eco.sdc
 extract_wires $build_dir/8_eco.spef
+
+# threshold recovery on the extracted wires, which it leaves as they are; the stage is written again
+source flow/common/vt_recover.tcl
+set swapped [recover_threshold_voltage $vt_setup_target $vt_hold_target $vt_max_slew $build_dir/reports/8_eco_vt.rpt]
+vt_check_modes $swapped $vt_mode_sdcs $vt_setup_target $vt_hold_target $build_dir/8_eco.odb $build_dir/8_eco.spef \
+  $build_dir/reports/8_eco_vt.rpt
+write_stage $build_dir 8_eco
+write_verilog $build_dir/8_eco.v
+write_sdc $build_dir/8_eco.sdc
 report_stage $build_dir 8_eco
 write_spare_report $build_dir/reports/spare_cells.rpt

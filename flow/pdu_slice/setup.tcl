@@ -49,8 +49,14 @@ set spare_cluster_reach 2.0
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 25
+set hold_margin 10
 set eco_hold_margin 10
+# threshold recovery after the ECO: setup and hold slack (ps) that every path through a swapped cell keeps in
+# every mode, and the slew (ps) at its loads
+set vt_setup_target 20
+set vt_hold_target $eco_hold_margin
+set vt_max_slew 200
+set vt_mode_sdcs [lmap mode {capture mbist shift} {file join [file dirname $flow_sdc] $mode.sdc}]
 set setup_margin 5
 
 # finish
