@@ -8,3 +8,9 @@ set ::design_repair_options {-case_ports}
 if {$::block eq "conduit_pdu"} {
   set_signoff_parts -noise_cures 0
 }
+
+# The top's tree took SLVT copies of its buffers, over half of them, for a little speed at a sixth more power and
+# many times the leakage. Its cells come from the LVT library that the slice's tree uses.
+if {$::block eq "conduit_pdu"} {
+  lappend ::clock_tree_options -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
+}
