@@ -285,3 +285,13 @@ own-spares:
 	if [ -z "$$failed" ]; then echo "spares: PASS"; else echo "spares: FAIL:" $$failed; fi >> $(OWN_BUILD)/spares.rpt
 	@grep -E '^(level|clusters|largest|spare_figures|spares):? ' $(OWN_BUILD)/spares.rpt
 	@grep -q '^spares: PASS$$' $(OWN_BUILD)/spares.rpt
+
+# workload power of each level by row, from its sign-off run (scripts/power_breakdown.py)
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(OWN_BUILD)
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/pdu_slice --json $(OWN_BUILD)/power_pdu_slice.json \
+	  > $(OWN_BUILD)/power_pdu_slice.txt
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/conduit_pdu --slice-dir $(SIGNOFF_OUT)/pdu_slice \
+	  --json $(OWN_BUILD)/power_conduit_pdu.json > $(OWN_BUILD)/power_conduit_pdu.txt
+	@cat $(OWN_BUILD)/power_pdu_slice.txt $(OWN_BUILD)/power_conduit_pdu.txt
