@@ -181,12 +181,24 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS
   $(BUILD)/$(1)/constraints/$(1)_$(mode)_$(corner).sdc))
 handoff_below.pdu_slice :=
 handoff_below.conduit_pdu := pdu_slice-handoff
+# the top's leakage counts each slice with the slice's own figure at the same corner
+leakage_below.pdu_slice :=
+leakage_below.conduit_pdu := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/pdu_slice/views/leakage_$(corner).txt)
 
 # the top's typical view reads the slice's, which its views stamp leaves out
 $(BUILD)/conduit_pdu/views/conduit_pdu_typical.lib: $(SLICE_VIEWS)/pdu_slice_typical.lib
 
 define handoff_block
 $(BUILD)/$(1)/views/view_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib ;
+
+# the level's leakage at one corner, which its hand-off view carries
+$(BUILD)/$(1)/views/leakage_%.txt: $(BUILD)/$(1)/$(final_stage.$(1)).odb scripts/view_leakage.tcl flow/$(1)/setup.tcl \
+    $(FLOW_COMMON) $(block_inputs.$(1)) $(leakage_below.$(1))
+	@mkdir -p $$(@D)
+	VIEW_BLOCK=$(1) VIEW_CORNER=$$* VIEW_DB=$(BUILD)/$(1)/$(final_stage.$(1)).odb VIEW_OUT=$$@ \
+	VIEW_BELOW=$(if $(leakage_below.$(1)),$(BUILD)/pdu_slice/views/leakage_$$*.txt) BLOCK_BUILD=$(BUILD)/$(1) \
+	FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) \
+	$(PNR) -exit scripts/view_leakage.tcl > $$(@D)/leakage_$$*.log 2>&1 || { tail -n 30 $$(@D)/leakage_$$*.log; exit 1; }
 
 # constraints of one mode at one corner (the stem is MODE_CORNER), with the port budgets of that corner
 $(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/$(final_stage.$(1)).odb \
@@ -199,13 +211,14 @@ $(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/$(final_stage.$(1)).odb \
 
 .PHONY: $(1)-handoff $(1)-handoff-check
 $(1)-handoff: $(handoff_below.$(1)) $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/$(final_stage.$(1)).v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/view_$(corner).spef) \
-    $(call HANDOFF_SDC,$(1))
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/view_$(corner).spef \
+      $(BUILD)/$(1)/views/leakage_$(corner).txt) scripts/lib_leakage.py $(call HANDOFF_SDC,$(1))
 	rm -rf $(BUILD)/$(1)/handoff
 	mkdir -p $(BUILD)/$(1)/handoff
 	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/$(final_stage.$(1)).v $(BUILD)/$(1)/handoff/$(1).v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/handoff/ && \
+	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON_EXE) scripts/lib_leakage.py $(BUILD)/$(1)/views/$(1)_$(corner).lib \
+	  $(BUILD)/$(1)/views/leakage_$(corner).txt $(BUILD)/$(1)/handoff/$(1)_$(corner).lib && \
 	  cp $(BUILD)/$(1)/views/view_$(corner).spef $(BUILD)/$(1)/handoff/$(1)_$(corner).spef && ) true
 	cp $(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/handoff/
 	cp $(BUILD)/$(1)/reports/spare_cells.rpt $(BUILD)/$(1)/handoff/$(1)_spare_cells.txt
