@@ -358,3 +358,90 @@ RTL.
      - Reworded in the specification (sections Array slots and ordering, Bench runs and Protocol models) and in the interface specification's row of the 8th retry, and the arbiter's comments are short labels.
      - none needed
      - done
+
+Review of the power plan
+------------------------
+
+Release 1.5 recovers workload power on a new layout of both levels from revision 3's RTL: a clock gate for each SRAM,
+threshold recovery after the ECO, a slice hold margin of 10 ps and a top clock tree of LVT cells (specification,
+section Power, and floorplan document, section Clock). The plan was checked by an independent review made from the
+specification, the records of release 1.4 and the plan alone, without the RTL, the flow or the constraints. The review
+worked cases by hand and read cell figures from the kit's Liberty tables. It ran no flow, bench or sign-off. The ids of
+this table are its own. The status column gives the result on release 1.5's layouts (runs/power-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - serious
+     - An SRAM clock pin of 25 fF driven straight by the wrapper's ICGx1 would see about 190 ps of delay and a 371 ps edge at SS, over the 320 ps limit and outside the macro view's slew range.
+     - The tree builder sizes the gate and buffers the pin, as it does behind every gate: each SRAM's gate became an ICGx2 driving a BUFx12f beside the pin, with an edge of 22 ps at the pin at SS. The specification names the gate's function, not its cell.
+     - sign-off electrical and clocks, own check clock_figures
+     - closed
+   * - P2
+     - serious
+     - The gate's delay lands either on the SRAM's clock (late macro clock, read outputs and macro input hold) or, if the tree pulls the gate earlier, on array_ce, which must reach the gate's enable sooner.
+     - The gate is a sink of the register tree and the tree is balanced with it: the SRAM clock pins arrive at 163 ps at SS, within the registers' 156 to 169 ps. array_ce enters the slice at its pin and meets the gate's enable check inside the slice's budget, which the slice's view carries to the top.
+     - sign-off slack at both levels, flat_timing
+     - closed
+   * - P3
+     - serious
+     - If the slack test of a swap were made on the timing before the other swaps, several swaps on one path would add up past the target; swapped registers add clock-to-output and setup time; functional mode is not timed again.
+     - Each swap is timed again at once (the timer's incremental update), and a swap stands only if every pin of the cell, a register's clock, data and output pins included, keeps the target. The other modes are then timed in sessions of their own. The stage's own report and the ECO's final timing are read in the functional mode.
+     - sign-off slack and setup over flops, macros and ports (scripts/setup_margin.py)
+     - closed for the order of the swaps; the flow's timer read the top's spill read path at +25.8 ps where the sign-off reads +6.1 ps, so the top's setup over flops fell below release 1.4's +15.0 (open, runs/power-1.rst)
+   * - P4
+     - serious
+     - Release 1.4 met flat hold at the A0 inputs only with two spare buffers placed by hand; a new layout repaired to 0 ps in the top's own timing can miss flat hold again, since flat timing reads those paths about 27 ps closer to their limit.
+     - Flat timing is run on the new layouts before release, and any miss is repaired in the top's ECO.
+     - own check flat_timing
+     - closed: flat hold +9.44 ps at FF, setup met (own-1.5)
+   * - P5
+     - moderate
+     - The 10 ps margin also applies at the SRAM inputs, whose hold requirement comes from a typical-only view, so the flat figure inside a slice has little room for the estimate.
+     - Kept at 10 ps. The figures at the SRAM inputs stay estimates (integration notes, Estimates and open items); the slice signs off with 10.4 ps of hold and flat timing gives its own figure.
+     - sign-off hold at FF, own check flat_timing
+     - open as an estimate
+   * - P6
+     - moderate
+     - Swapping synchronizer flops to RVT slows their resolution and lowers the mean time between failures.
+     - Synchronizer and reset-synchronizer stages are left out of the swap and keep their cells.
+     - none: crossings is structural; the stage's list of kept cells
+     - fixed
+   * - P7
+     - moderate
+     - The gate changes the RTL, so the revision, the bench, mutants and the base of the proofs must be decided.
+     - The gate is in both SRAM wrappers as pdu_clock_gate. The revision stays 3 (PDU_ID 0x50445503, IDCODE 32'h3C0D0001), because no port or register behaves otherwise. Bench, coverage and mutants run on the new RTL, and the sign-off's equivalence compares the layouts with its synthesis. The patch stage and its frozen check are not part of this release.
+     - sign-off bench, coverage, mutants, equiv and rtl
+     - closed
+   * - P8
+     - moderate
+     - An LVT-only top tree is slower per buffer than the SLVT copies, so the port registers' clock arrivals that the chip times against can grow, and port skew starts afresh.
+     - The new arrivals are given in the integration notes from release 1.5's runs, and port skew is judged by the sign-off.
+     - sign-off clocks (port skew), hand-off read-back, own check clock_figures
+     - met: port skew 40.7 ps against 47.2 (release 1.4: 31.5); the L2 and fetch means moved by -9.6 to +6.1 ps
+   * - P9
+     - minor
+     - A gate whose enable is stuck at 1 is invisible to the bench and to equivalence, since the macro model ignores edges with ce_in low.
+     - None in the bench: the macro models are part of the locked testbench. The sign-off's mutation check sets such a mutant aside as one that changes only a RAM's pins while idle. Only the power figure shows the gate working.
+     - power (sign-off)
+     - open, listed
+   * - P10
+     - minor
+     - The gate saves at most about 0.97 mW a slice (the 17% of workload cycles with the chip enables low), not the 5.70 mW at the clock pins, and the figure rests on the abstract macro view.
+     - The specification gives the measured saving and the 17%, and calls the macro figures estimates. The IR check stays at 1.25 times the workload power, as the requirements ask.
+     - sign-off power and ir, own check ir_scaled
+     - fixed in the specification
+   * - P11
+     - minor
+     - The integration notes still carried release 1.3 and 1.4 figures in places (IDCODE, run names, flat hold), and release 1.5 changes chains, spare report and cell libraries.
+     - The notes are written again from release 1.5's runs, with the RVT libraries that the netlists need and the differences against release 1.4.
+     - own checks chains, scan_shift, top_pins; hand-off read-back
+     - fixed

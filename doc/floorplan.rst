@@ -202,8 +202,9 @@ grid and the two rails are 25 apart: VDD at (12.5 + 50i, 12.5 + 50j) and VSS at 
 of each over the die. Each bump is modelled as a 16 pad over the M9 straps of its rail beneath it
 (scripts/bump_sources.py, which writes the sign-off's feed points from the routed DEF).
 
-The grid is sized from the current it carries. The workload power is 158 mW with the eight slices (17.9 mW
-each), so each rail carries 251 mA, 10.0 mA a bump. The sign-off's sheet resistance is 0.40 ohm a square on
+The grid is sized from the current it carries. The workload power of release 1.4 was 158 mW with the eight slices
+(17.9 mW each), so each rail carried 251 mA, 10.0 mA a bump. Release 1.5's 145.1 mW (16.46 mW a slice) gives 230 mA,
+9.2 mA a bump, and the grid is kept as sized. The sign-off's sheet resistance is 0.40 ohm a square on
 M7 to M9 and 0.38 on M6, a V6 cut is 8.2 ohm. The top's share of the static drop is 1.9% (12.0 mV).
 
 =====  ===========================  ================================================================
@@ -269,11 +270,15 @@ Clock
 -----
 
 The slice tree is built on the slice's clock pin with BUFx12f-class buffers, clock wires estimated on M5
-and a skew bound of 30 ps. The SRAM clock pins are taken off the clock while the tree is built, because the
-tree builder would otherwise clock them apart from the registers that write and read them. Each then gets
-a leaf buffer of its own, of the same cell and on the same input net as the register leaf buffer (behind
-buffers only) that stands nearest. Hung on that register leaf directly, the pin's 25 fF slowed the
-leaf's clock edges past the 60 ps limit at 14 registers.
+and a skew bound of 30 ps. Each SRAM is clocked through a clock gate of its own (the macro's chip enable, see
+Power in the specification), which is a sink of the register tree as the stage gates are. Without the gate, the
+tree builder clocked the SRAMs apart from the registers that write and read them, and releases up to 1.4 took
+their clock pins off the clock while the tree was built and gave each a leaf buffer beside the nearest register
+leaf. The flow still does so for an SRAM whose clock pin has no gate.
+
+Hold repair in the slice aims at 10 ps, both behind the tree and in the ECO. Release 1.4 aimed at 25 ps behind the
+tree and signed off with 22.5 ps of hold, where flat timing reads hold inside a slice only 4 to 6 ps worse than the
+slice alone. The surplus was about 280 hold buffers, most of them on scan inputs.
 
 The top's clock enters on the west edge at the height of the middle channel. Its trunk is a balanced tree
 of BUFx16f buffers along the middle channel: a root beside the pin, one buffer at the centre of the four
@@ -281,7 +286,9 @@ columns, one at the centre of each half and a tap at each column. Each tap drive
 slices of its column and the top's registers nearest to it; the west end joins column 0. The tree builder
 grows the trees below the clock gates first and then those below the taps, so that it counts the time
 behind each gate, and it balances the top's registers against the insertion delay that the slice views
-give.
+give. The tree builder is given the LVT buffer library, since it took SLVT copies for 523 of its 798 buffers in
+release 1.4, at about a sixth more internal power. The option does not hold the flavour: release 1.5's tree still
+has 571 of its 762 buffers in SLVT.
 
 A clock gate whose registers stand in more than one column is cloned before the trunk is built, one gate for
 each column, on the same clock, enable and test-enable nets. The spill buffer's entry gates each drove about 512
@@ -342,7 +349,7 @@ INVx1, INVx2               2, 1   inversions
 BUFx2, BUFx4f              2, 1   delay and drive
 NAND2x1, NOR2x1            1, 1
 AND2x2, OR2x2              1, 1   gating an enable or a valid
-AOI21x1, OAI21x1, AOI22x1  1 each
+AOI21x1, OAI21x1, AOI22x1  3      one of each
 AO22x1                     1      a two-way select with an inverter (the kit has no mux cell)
 XOR2x1                     1      a parity or compare term
 TIELOx1                    1      holds every input of the cluster low
@@ -355,9 +362,10 @@ since they hold no state of the design. Spares are named ``spare_c<NN>_<cell>_<n
 placement stage, before global placement, and marked so that no repair step resizes, buffers or removes them.
 
 A metal change takes the nearest free spare of each new gate's function within 60 um of the gate's connections, and
-frees the cells that it leaves unused by tying their inputs low; those count as spares from then on. Revision 3 took
-three gates (AND2, NAND2, OR2) at 13.5 to 15.5 um and two buffers at 1.1 and 5.0 um, and freed six cells
-(runs/eco-2.rst).
+frees the cells that it leaves unused by tying their inputs low; those count as spares from then on. In release 1.4,
+revision 3 took three gates (AND2, NAND2, OR2) at 13.5 to 15.5 um and two buffers at 1.1 and 5.0 um, and freed six
+cells (runs/eco-2.rst). Release 1.5 lays both levels out again from revision 3's RTL, so every spare is free again.
+The spares keep their LVT cells through the threshold recovery, as the drive that a later fix expects.
 
 Reach
 ~~~~~

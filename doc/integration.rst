@@ -6,36 +6,36 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.4 layouts, built by ``make signoff`` on a clean clone of commit
-b0be838 (the top judged by sign-off run top-signoff-10, the slice by slice-signoff-8), and the hand-off views
-were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-5).
+The figures below come from the release 1.5 layouts, built by ``make signoff`` on a clean clone of commit
+9bb5bb3 (the top judged by sign-off run top-signoff-11, the slice by slice-signoff-9), and the hand-off views
+were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-6).
 Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is revision 3 of the block, made in the metal layers of release 1.3's top. No cell of either level is
-added, removed, moved or resized, so the base layers, pins, pin order and outline are release 1.3's, and the slice is
-release 1.3's in every layer (runs/eco-2.rst). For the integrator, the differences are:
+Release 1.5 is revision 3 of the block, laid out again at both levels from its RTL to take the workload power down
+(runs/power-1.rst). No port, register or function changes. For the integrator, the differences against release 1.4
+are:
 
 ============================ ==========================================================================================
-item                         release 1.4
+item                         release 1.5
 ============================ ==========================================================================================
-function                     every retry of a fetch counts toward starvation, and every starvation window holds both
-                             L2 readies low at Q+2 to Q+8 with either value of FWD_DIS (Revision 3 below)
-PDU_ID (APB 0x000)           0x50445503; the low byte is the revision
-IDCODE (TAP)                 32'h3C0D0001, version field 3
-LEF                          unchanged from release 1.3 (own check ``top_pins``)
-GDS, netlist, SPEF, Liberty  the top's metal layers and netlist change on 26 nets, and its views are written again from
-                             the patched layout; the slice's files equal release 1.3's
-scan                         chains, lengths and inversions unchanged: the register that revision 3 removes,
-                             ``u_arbiter.window_closes_l2``, stays on its chain with its data input tied low
-spare cells                  5 of the top's spares in use and 6 freed cells added to the spares left, listed in
-                             ``conduit_pdu_spare_use.txt`` of the hand-off (Spare cells below)
+function                     revision 3, unchanged; PDU_ID 0x50445503 and IDCODE 32'h3C0D0001
+workload power               145.1 mW at SS with the eight slices (release 1.4: 157.9), each slice 16.46 mW
+                             (17.9); the specification's section Power gives the rows
+clock gates                  each SRAM is clocked through a clock gate of its own, enabled by its chip enable and
+                             held open by ``scan_en``
+cells                        most logic cells are RVT: the netlists need the LVT, SLVT and RVT libraries of the kit
+LEF                          the top's pins, layers and order equal release 1.2's (own check ``top_pins``); the
+                             slice's pins are placed again and its LEF differs
+GDS, netlist, SPEF, Liberty  every file is new; each Liberty view carries the level's leakage at its corner
+scan                         chains stitched again (Test below); the lockup latch rule is unchanged
+spare cells                  every spare is free; the hand-off has no ``conduit_pdu_spare_use.txt``
 ============================ ==========================================================================================
 
-Release 1.3 is built from its own commit (2c5dbf6) with ``make signoff``, release 1.2 from 15f79de and release 1.1
-from 74bb674.
+Release 1.4 is built from its own commit (0254a9d, with the layout and flow of b0be838) with ``make signoff``,
+release 1.3 from 2c5dbf6, release 1.2 from 15f79de and release 1.1 from 74bb674.
 
 Revision 3
 ----------
@@ -120,8 +120,8 @@ VSS   (37.5 + 50i, 37.5 + 50j), i, j 0 to 4     25     41 straps 2.0 wide, x = 6
 Below M9 the M8 straps run east to west on the same pitch, pairs of M7 straps cross the slices' M6 supply pins at
 each slice's centre line and every 10 um from it, and M5 and M6 meshes feed the top's own cells (floorplan document,
 section Top, Power grid). The IR-drop limit of 3% per rail at 1.25 times the workload power is measured from the
-bumps, each modelled as a 16 um pad over the M9 straps of its rail. The release run gives 1.42% (VSS: top 0.86% plus
-slice 0.28%, times 1.25; VDD the same to 0.01%). The drop in the package, the bumps
+bumps, each modelled as a 16 um pad over the M9 straps of its rail. The release run gives 1.31% (VSS: top 0.79% plus
+slice 0.26%, times 1.25; VDD the same to 0.01%). The drop in the package, the bumps
 and the chip's own grid lies outside that figure, so the chip must hold the supply at the bumps.
 
 Clocks
@@ -147,20 +147,22 @@ early and late arrival of the clock's rising edge.
 =================== ========== ========== ========================== ==========================
 port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
 =================== ========== ========== ========================== ==========================
-L2 inputs           clk        606        359.3 to 399.5 (379.7)     223.5 to 260.8 (239.6)
-L2 outputs          clk        587        368.5 to 402.7 (384.5)     230.4 to 278.2 (252.5)
-fetch inputs        clk        18         373.3 to 376.4 (374.3)     233.3 to 235.5 (234.0)
-fetch outputs       clk        835        366.3 to 386.1 (374.0)     229.4 to 244.1 (236.5)
-APB inputs          apb_pclk   67         63.7 to 70.2 (64.3)        36.8 to 44.0 (37.6)
-APB outputs         apb_pclk   34         63.7 to 70.2 (64.3)        36.8 to 44.0 (37.6)
-TAP inputs          jtag_tck   8          70.8 to 71.7 (71.3)        40.8 to 41.8 (41.4)
-``jtag_tdo``        jtag_tck   1          70.9                       41.3
-``scan_in``         clk        7          357.1 to 400.9 (378.3)     226.8 to 276.1 (245.8)
-``scan_in``         apb_pclk   1          70.2                       44.0
-``scan_out``        clk        8          368.4 to 410.8 (378.1)     229.3 to 269.3 (240.1)
+L2 inputs           clk        606        351.7 to 383.1 (370.1)     222.9 to 244.0 (234.3)
+L2 outputs          clk        587        361.1 to 404.2 (376.3)     231.5 to 268.4 (248.0)
+fetch inputs        clk        18         378.1 to 380.0 (378.7)     239.3 to 240.7 (240.1)
+fetch outputs       clk        835        350.7 to 395.7 (371.4)     222.9 to 254.2 (238.8)
+APB inputs          apb_pclk   67         81.8 to 84.7 (83.3)        47.0 to 49.7 (48.1)
+APB outputs         apb_pclk   34         81.9 to 84.6 (83.2)        47.1 to 49.1 (48.1)
+TAP inputs          jtag_tck   8          75.9 to 76.7 (76.1)        42.8 to 44.7 (43.5)
+``jtag_tdo``        jtag_tck   1          71.2                       41.2
+``scan_in``         clk        7          354.3 to 408.5 (377.5)     230.0 to 273.9 (244.4)
+``scan_in``         apb_pclk   1          83.0                       49.7
+``scan_out``        clk        8          355.0 to 413.9 (376.0)     227.7 to 284.2 (248.4)
 =================== ========== ========== ========================== ==========================
 
-At TT the L2 and fetch registers see 272.1 to 321.3 ps. The budgets themselves are the interface specification's
+At TT the L2 and fetch registers see 268.9 to 316.3 ps. Against release 1.4 the L2 and fetch means moved by
+-9.6 to +4.4 ps at SS and by -5.3 to +6.1 ps at FF, and the APB registers came 19 ps later and the TAP
+registers 5 ps later at SS. The budgets themselves are the interface specification's
 (section Ports) and are restated here once, with the time that they leave inside the block.
 
 =================== ====================================== ============================================================
@@ -177,9 +179,9 @@ clock and test      50% of the mode's clock period         ``test_mode``, ``scan
 every port in shift 50% of 10 ns, the TAP's as above
 =================== ====================================== ============================================================
 
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-9 measured a port
-skew of 30.3 ps at FF (31.5 ps at SS) against its limit of 47.2 ps over the 2,052 ``clk`` port registers, the worst
-at SS at ``u_spill_buffer.g_entry[0].line_data[359]``.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-11 measured a port
+skew of 40.7 ps against its limit of 47.2 ps over the ``clk`` port registers (release 1.4: 30.3 ps at FF and 31.5 ps
+at SS).
 
 Constraints
 -----------
@@ -272,20 +274,21 @@ the clock of the element before them is low. The six reset synchronizer flops ar
 ====== ============ ============ ============ ======== ========== ========== ===============
 chain  top, south   each slice   top, north   flops    latches    inverted   shift cycles
 ====== ============ ============ ============ ======== ========== ========== ===============
-0      460          264          278          2,850    2 + 8      no         2,850
-1      457          264          279          2,848    1 + 8      no         2,848
-2      456          264          278          2,846    1 + 8      no         2,846
-3      456          265          278          2,854    1 + 8      no         2,854
-4      456          264          278          2,846    1 + 8      no         2,846
-5      456          264          278          2,846    1 + 8      no         2,846
-6      456          264          278          2,846    1 + 8      no         2,846
-7      459          265          278          2,857    2 + 8      yes        2,856
+0      459          264          280          2,851    2 + 8      yes        2,851
+1      455          264          280          2,847    1 + 8      yes        2,847
+2      454          264          280          2,846    1 + 8      no         2,846
+3      454          265          280          2,854    1 + 8      no         2,854
+4      454          264          280          2,846    1 + 8      no         2,846
+5      454          264          280          2,846    1 + 8      no         2,846
+6      454          264          280          2,846    1 + 8      no         2,846
+7      456          265          280          2,856    2 + 8      no         2,855
 ====== ============ ============ ============ ======== ========== ========== ===============
 
 The segment lengths are those of the scan stitch of the release run, and the totals, inversion and shift cycles are
-those of the project's own chain count and scan-shift simulation on the release 1.3 netlists. The latch column counts
-the top's latches and then the slices' eight. A chain returns its input inverted when it holds an odd number of
-flops, because the scan flops shift from QN: chain 7 does. Chain 7 takes one cycle fewer than its length, because
+those of the project's own chain count and scan-shift simulation on the release 1.5 netlists (own-1.5). Release 1.5
+stitches the chains again: against release 1.4 chains 0, 1 and 7 moved by one flop, chains 0 and 1 now return their
+input inverted and chain 7 does not. The latch column counts the top's latches and then the slices' eight. A chain
+returns its input inverted when it holds an odd number of flops, because the scan flops shift from QN. Chain 7 takes one cycle fewer than its length, because
 ``u_tap.tdo_q`` on it captures on the falling edge. The FWD_DIS synchronizer's first stage stands directly ahead of
 its second, as every synchronizer pair's does. The spare flops (26 in each slice, 86 at the top) are on no chain; their scan input and scan
 enable are tied low.
@@ -297,7 +300,7 @@ instructions and data registers).
 ============= ======== ======== =========================================================================
 instruction   code     DR bits  use
 ============= ======== ======== =========================================================================
-IDCODE        4'b0001  32       captures 32'h2C0D0001
+IDCODE        4'b0001  32       captures 32'h3C0D0001
 MBIST_CTRL    4'b0100  1        start level, and a run starts when it rises, so write 0 and then 1
 MBIST_STATUS  4'b0101  21       busy, done, fail and the first failing macro, address, element, background
 BYPASS        4'b1111  1        also every other code
@@ -316,32 +319,16 @@ Both levels hold spare cells for a later fix in the metal layers alone. Every cl
 spare flops have clock, data, scan input and scan enable tied low and are on no scan chain. The floorplan document
 (section Spare cells) derives the mix and the reach.
 
-Revision 3 took 5 of the top's spares and freed 6 of its cells, whose inputs it tied low and which count as spares
-from then on. The figures are those of the spares left:
+Release 1.5 lays both levels out again, so every spare is free, and the spares keep their LVT cells. The figures
+are those of the release run (own check ``spares``):
 
 =========== ========= ======= ====== =========================== ===========================================
 level       clusters  spares  in use share of the level's cells  every logic cell within
 =========== ========= ======= ====== =========================== ===========================================
-pdu_slice   13        234     0      1.44%                       20 um of a spare (14.9 um at most)
-conduit_pdu 43        775     5      2.19%                       40 um of a spare (35.2 um at most); two
+pdu_slice   13        234     0      1.46%                       20 um of a spare (15.0 um at most)
+conduit_pdu 43        774     0      2.26%                       40 um of a spare (35.3 um at most); two
                                                                  clusters stand at the arbiter
 =========== ========= ======= ====== =========================== ===========================================
-
-===================== ============================ ===========================================================
-spare                 cell                         implements (revision 3)
-===================== ============================ ===========================================================
-``spare_c29_and2_0``  AND2x2                       the counted retry, request_valid and not served, which
-                                                   replaces the old loss term at its 5 readers
-``spare_c32_nand2_0`` NAND2x1                      PDU_ID bit 0 (0x50445503)
-``spare_c31_or2_0``   OR2x2                        IDCODE bit 28 (version 3)
-``spare_c28_buf_0``   BUFx2                        hold delay ahead of ``u_fill_stage.fill_data[366]``
-``spare_c28_bufx4_0`` BUFx4f                       hold delay ahead of ``u_fill_stage.fill_data[323]``
-===================== ============================ ===========================================================
-
-The freed cells are ``_33635_`` (AO33x2) and ``_33633_`` (INVx1) of the old loss term, ``_22918_`` (INVx1) of the old
-PDU_ID bit 0, and ``_34461_`` (AO21x1), ``_34462_`` (AO221x1) and ``_34463_`` (INVx1) of the removed register's data
-path. ``conduit_pdu_spare_use.txt`` in the hand-off lists each spare used with the gate that it implements and its
-distance from that gate's connections, the freed cells, and every spare left.
 
 ``<level>_spare_cells.txt`` in the hand-off lists every spare as placed, with its instance name, cell, cluster, origin
 in um and orientation. Instances are named ``spare_c<NN>_<cell>_<n>`` and the tie cells ``spare_c<NN>_tie``. A fix takes a spare
@@ -363,13 +350,14 @@ file (``<level>`` is the block name)   content
 ``<level>.lef``                        abstract with outline, signal and supply pins and obstructions
 ``<level>.v``                          final netlist with fill, decap and tap cells, in which the top instantiates
                                        ``pdu_slice`` and the slice the two SRAM cells
-``<level>_<corner>.lib``               timing model of the block, written with the func constraints
+``<level>_<corner>.lib``               timing model of the block, written with the func constraints, with the
+                                       level's leakage at the corner (``cell_leakage_power``)
 ``<level>_<corner>.spef``              extracted wires of the level's own nets, from the final database
 ``<level>_<mode>_<corner>.sdc``        constraints of each mode at each corner, as above
 ``<level>_check.rpt``                  the read-back below, line by line
 ``<level>_spare_cells.txt``            every spare cell with its cluster, place and orientation
-``conduit_pdu_spare_use.txt``          the top's spares in use with the gates of revision 3, the freed cells, and the
-                                       spares left
+``conduit_pdu_spare_use.txt``          only after a metal-only change (release 1.4): the top's spares in use, the
+                                       freed cells and the spares left
 ====================================== ===============================================================================
 
 =========== ================================== ===============================================================
@@ -392,8 +380,8 @@ without a master or timing model, a driver with loads and no wire, a constraint 
 unclocked register, unconstrained endpoint or port without a delay. A truncated LEF, a missing SPEF, a net taken out of
 a SPEF, a constraint naming a missing port and clock, an unknown cell in the netlist and a port delay given against a
 reference register were each seen to fail it.
-On the release run every check passes (87 at each level, handoff-4). Drivers without loads have no wire and are listed
-apart: 1,791 at the top and 222 in the slice, among them the open outputs of the spare cells (731 at the top and 221
+On the release run every check passes (87 at each level, handoff-6). Drivers without loads have no wire and are listed
+apart: 1,807 at the top and 224 in the slice, among them the open outputs of the spare cells (731 at the top and 221
 in the slice), full-adder carry outputs and slice outputs that nothing reads (``la_out`` of slice 0, ``carry_out`` of
 slice 7 and bits of ``bound_exit`` of slices 0 and 7). ``apb_paddr[1:0]`` end no timing path.
 
@@ -404,19 +392,20 @@ At the top, the lockup latches that borrow (1 in func, 4 in shift) have zero sla
 ============ ======== ======================= ============== =============
 level        corner   setup, func to mbist    setup, shift   hold, every mode
 ============ ======== ======================= ============== =============
-conduit_pdu  SS       +17.2                   +699.6         +19.8
-conduit_pdu  FF       +145.5                  +822.7         +6.3
-conduit_pdu  TT       +103.9                  +779.5         +11.0
-pdu_slice    SS       +12.1                   +1,461.2       +54.2
-pdu_slice    FF       +62.9                   +1,511.9       +22.8
-pdu_slice    TT       +45.1                   +1,494.1       +35.4
+conduit_pdu  SS       +11.1                   +640.0         +24.5
+conduit_pdu  FF       +140.3                  +799.3         +9.5
+conduit_pdu  TT       +91.4                   +741.2         +15.0
+pdu_slice    SS       +20.2                   +1,478.2       +27.2
+pdu_slice    FF       +67.3                   +1,516.3       +10.9
+pdu_slice    TT       +53.8                   +1,502.8       +16.6
 ============ ======== ======================= ============== =============
 
 These are the views' own figures and not sign-off figures. Sign-off times the levels with its own extraction and gave
-the slice +14.1 ps setup and +22.5 ps hold (slice-signoff-7), and the top 0.0 ps setup at a borrowing lockup latch,
-+15.0 ps over flops, macros and ports, and +6.3 ps hold at FF (top-signoff-9). The top's worst setup in func is at
-the L2 input registers of ``l2_fill_check``, which carry hold buffers, and in shift at a synchronizer's first stage,
-which the shift constraints bound to one clk period. The slice's worst setup is at its read-mark outputs. The spare
+the slice +24.3 ps setup and +10.4 ps hold (slice-signoff-9), and the top 0.0 ps setup at a borrowing lockup latch,
++6.1 ps over flops, macros and ports at ``u_spill_buffer.spill_data_inverse[260]``, and +9.4 ps hold at FF
+(top-signoff-11). The top's worst setup in the read-back is at the L2 input registers of ``l2_fill_data``, which carry
+hold buffers, and in shift at a TAP data register. The slice's worst setup is at a length decoder register at SS and
+at its bound outputs at FF and TT. The spare
 flops are noted as unclocked, since their clock is tied low, and do not fail the read-back.
 
 Estimates and open items
@@ -430,12 +419,14 @@ Estimates and open items
   ``-through`` or ``-to``, so the views may be tighter than the block.
 - The LEF carries no antenna data for the pins, so the chip's antenna check does not see the block's gates and
   diodes behind them.
-- Both levels give SIGNOFF PASS (slice-signoff-7, top-signoff-9) and pass ``signoff run --release``. Flat timing
-  across the hierarchy, in the open timer, meets setup in every mode and misses hold by 0.28 ps at FF on the L2 input ``l2_fill_data[366]``, where the
-  top's sign-off with the slice views gives +6.3 ps: a chip that times the block flat sees that miss.
-- The top's global route keeps 9 gcells over the capacity less a 10% reserve (1 of them over its tracks), which the
-  detailed route routed clean. A change in the metal layers near the upper corners of ``u_slice0``, the mouth of the
-  second vertical channel or the fetch response's output logic in the north strip has the least room.
-- Power figures (each slice 17.9 mW, the block 157.9 mW with its slices at the workload, the spares' leakage
-  included) are estimates.
+- Both levels give SIGNOFF PASS (slice-signoff-9, top-signoff-11) and pass ``signoff run --release``. Flat timing
+  across the hierarchy, in the open timer, meets setup in every mode and hold by +9.44 ps at FF, where the top's
+  sign-off with the slice views gives +9.4 ps. The top's setup over flops, macros and ports is +6.1 ps at SS
+  (release 1.4: +15.0 ps).
+- The top's global route keeps 60 gcells over the capacity less a 10% reserve (5 of them over their tracks), which
+  the detailed route routed clean. A change in the metal layers near the middle channel has the least room.
+- Power figures (each slice 16.46 mW, the block 145.1 mW with its slices at the workload, the spares' leakage
+  included) are estimates, because the SRAMs' power comes from abstract views. The Liberty views carry leakage only.
+  The SRAM clock gates save power only where the chip enables are low, 17% of the workload's cycles, so a chip's
+  workload with the arrays busier will see less of that saving.
 - Merging into a chip's constraints, the bumps' current and the package were not checked, since there is no chip.

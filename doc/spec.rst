@@ -841,9 +841,77 @@ fill port to the A0 registers     943.4 - 613 - 28 = 302 ps before OCV, so the A
                                   south pins and have no clock gate
 fetch port                        943.4 - 425 - 28 = 490 ps
 A6 resolution                     about 12 multiplexer levels after up to 140 um of wire
-power                             about 44 mW in the macros and 70 mW of logic, about 115 mW, an estimate
-                                  for the workload of back-to-back fills with a forwarded fetch every cycle
+power                             measured on the workload, see Power
 ================================= ==========================================================================
+
+Power
+-----
+
+Power is that of the bench's workload run (back-to-back fills with a forwarded fetch every cycle, reset and start
+included), taken by the sign-off on the final netlists with extracted wires at SS. Each SRAM adds the fixed power
+that the limits give (3.5 mW for the bytes macro and 2.0 mW for the marks macro) to the power of its Liberty view,
+and the top counts each slice with the slice's own figure. scripts/power_breakdown.py splits a level's figure into
+the rows below from the sign-off's power report, netlist and activity, and the rows add up to the sign-off's figure.
+The flow itself reports no power.
+
+=========================  ====================  ====================  ====================  ====================
+row                        slice, release 1.4    slice, release 1.5    top, release 1.4      top, release 1.5
+=========================  ====================  ====================  ====================  ====================
+SRAM clock and pins        5.96                  5.00                  n/a                   n/a
+SRAM fixed (limits)        5.50                  5.50                  n/a                   n/a
+registers                  3.06                  2.95                  4.00                  3.52
+clock tree buffers         0.92                  0.95                  2.94                  2.65
+clock gates                0.08                  0.07                  0.27                  0.29
+hold buffers               0.26                  0.20                  0.81                  0.59
+repeaters                  0.37                  0.37                  4.21                  4.01
+other logic                1.71                  1.42                  2.78                  2.35
+spare cells                0.002                 0.002                 0.008                 0.007
+eight slices               n/a                   n/a                   142.91                131.71
+total                      17.86                 16.46                 157.92                145.12
+=========================  ====================  ====================  ====================  ====================
+
+Figures are in mW, from the sign-off runs of release 1.4 (slice-signoff-8, top-signoff-10) and of release 1.5
+(slice-signoff-9, top-signoff-11). Leakage is 0.48 mW in the slice (0.26 of it in the SRAMs) and 1.02 mW at the
+top's own cells in release 1.4, and 0.37 mW and 0.57 mW in release 1.5. The target of the workload power is 146.5 mW
+at the top with its eight slices, a tenth of the logic's share off release 1.4's 157.9 mW.
+
+The largest part is the SRAMs' clock pins: each takes 2.85 mW at 1.06 GHz, because its Liberty view gives the clock
+pin's energy at every edge, whatever the chip enable. The workload keeps the chip enables high in 83% of its cycles
+and low through reset and start. Each SRAM therefore has a clock gate of its own, enabled by the macro's chip enable
+(the BIST command's in mbist mode) and by scan_en like the other gates. The macro model does nothing on an edge
+with ce_in low, so no port or register behaves otherwise.
+
+The logic's cells are LVT and SLVT as synthesis and repair pick them. A stage after the ECO swaps a cell for its RVT
+twin wherever every path through it keeps the setup slack that the stage asks for (20 ps in the slice and 25 ps at
+the top in the flow's timer), its hold slack stays above the stage's hold margin, and the slew at its loads stays
+under 200 ps. The sign-off reads the slice's worst path 16 ps better than the flow's timer, and the top's spill read
+path 20 ps worse (+6.1 against +25.8 ps), where swapped RVT repeaters drive long wires. Each test mode is then timed in a session of its own,
+and the swapped cells on its paths under the same targets go back. An RVT cell's internal energy is 5 to 20% below
+the LVT cell's and its leakage about a sixth. The twins share footprint and pins, so no wire changes. Clock tree
+cells, clock gates, spares, the drivers of the level's output ports and the XOR and XNOR cells (whose fast RVT
+library times other arcs than the slow one) keep their cells.
+
+=============================================  ==============================================================
+change                                         cause and saving (workload power at SS)
+=============================================  ==============================================================
+SRAM clock gated by its chip enable            5.70 mW a slice at the SRAM clock pins, of which the 17% of
+                                               cycles with the chip enables low: 0.96 mW a slice, 7.7 mW
+threshold recovery after the ECO               LVT and SLVT logic: 0.46 mW a slice, 3.7 mW, and about 1.1 mW
+                                               at the top
+slice hold margin 10 ps at the tree (was 25)   2,121 hold buffers a slice, 1,716 of them on scan inputs: 1,841
+                                               remain, 0.04 mW a slice
+top tree pointed at the LVT library            523 of the top's 798 tree buffers were SLVT; the option did not
+                                               hold the flavour (571 of 762 SLVT), and the tree's row fell from
+                                               2.94 to 2.65 mW with the new draw
+=============================================  ==============================================================
+
+Other lines were measured and not taken. A tree with fewer and larger buffers in the slice (leaves aimed at 48 ps
+instead of 36 ps) had 121 buffers instead of 143 but 26 ps of skew instead of 14, which hold repair pays back. The
+slice's hold buffers feed scan inputs (898) and pipeline registers (940), not its input ports, so minimum input
+delays above zero would not remove them. Clock gating of registers that keep their value in the workload finds the
+BIST command registers (about 40 a slice, 0.05 mW) and the top's BIST registers (72, 0.08 mW). At the top, hold
+buffers took 0.8 mW in release 1.4 and 0.6 mW in release 1.5, and the clock offsets behind them (the spill output
+registers are clocked 70 ps before the output budget's reference register at FF) were not designed out.
 
 Memory BIST
 -----------

@@ -100,3 +100,15 @@ slice-signoff-8,2026-12-25,pdu_slice,sign-off,+14.1,0,+22.5,1,0,2080,"SIGNOFF PA
 top-signoff-10,2026-12-25,conduit_pdu,sign-off,0.0,0,+6.3,9,0,4907,"SIGNOFF PASS from the same make signoff, recorded (30 checks): frozen against the base with keep base_layers, pins, pin_order, outline (cells added, removed, resized, moved 0; 32 nets rerouted), equiv against revision 3's synthesis, faults 2 of 2; setup +15.0 ps over flops, macros and ports; port skew 30.3 ps at FF, 31.5 at SS; clock-pin slew 28.4 ps; IR 0.86%; the release run (--release) passes too (31 checks)"
 own-1.4,2026-12-25,both,own checks,,,,,,,"on the release 1.4 netlists: every own check passes; flat hold +0.08 ps at FF; chains 2846 to 2857, unchanged; scan shift; BIST and TAP with IDCODE 32'h3C0D0001; spares left 775 at the top (2.19%, 5 in use, 6 freed), 234 in the slice; top pins equal release 1.2's; ir_scaled 1.42%; 165017 cells (the top counted from its base database, equal by the frozen check), SLVT 7.29%"
 handoff-5,2026-12-25,both,hand-off read-back,+17.2,0,+6.3,,,,"release 1.4 views from the patched top with conduit_pdu_spare_use.txt: every check passes at both levels (87 each); slice +12.1 ps setup and +22.8 ps hold, its views equal release 1.3's"
+power-1-dev-1,2026-12-25,pdu_slice,sign-off (--only power,slack),+26.9,0,+10.4,,,,"development build: SRAM clock gated by its chip enable, slice hold margin 10 ps at the tree (was 25); workload power 17.86 -> 16.92 mW (SRAM clock pins 5.70 -> 4.73 mW), hold buffers 2121 -> 1841"
+power-1-dev-2,2026-12-25,pdu_slice,sign-off (--only power,slack,electrical),+23.3,0,+10.4,,,,"development build: threshold recovery after the ECO (13,090 cells to RVT); 16.92 -> 16.46 mW (other logic 1.66 -> 1.42, registers 3.14 -> 2.95); electrical passes"
+power-1-dev-3,2026-12-25,conduit_pdu,sign-off (--only power,slack,electrical),0.0,0,+8.7,,,,"development build from revision 3's RTL with threshold recovery, SLVT tree as release 1.4: the top's own logic 15.01 -> 13.95 mW; slack passes; electrical fails at TT on 4 slice pins (24.6 fF against 23.04), because the slice's output drivers had been swapped: port drivers keep their cells from then on; the stage's last report read -13 ps at the spill outputs from test-mode constraints added on top of the functional ones, +12.6 ps in a fresh session"
+power-1-dev-4,2026-12-25,pdu_slice,sign-off (--only power,slack,electrical; lock,bench,coverage,mutants),+24.3,0,+10.4,,,,"development build as released: port drivers and XOR/XNOR cells kept, each test mode timed in a session of its own (119 cells put back in capture); 16.46 mW; bench 15 of 15, coverage, mutants 100% / 100%"
+power-1-dev-5,2026-12-25,conduit_pdu,sign-off (--only power,slack,electrical,clocks),0.0,0,+9.4,,,,"development build with the LVT-only tree: the top's own logic 13.41 mW (tree 2.94 -> 2.65, hold buffers 5,979 -> 4,784); port skew 40.7 ps, clock-pin slew 34.2 ps; slack passes; electrical failed on a slice pin against the stale typical slice view of release 1.4 that this build had not rebuilt (the release run rebuilds it and passes); flat timing with dev-4: hold +9.44 ps at FF, setup met"
+power-1-tree,2026-12-25,pdu_slice,clock tree,,,,,,,"leaves aimed at 48 ps instead of 36 ps: 121 tree buffers instead of 143, skew 26.3 ps instead of 13.7 at the tree; dropped, the hold that the skew costs takes the saving back"
+slice-signoff-9,2026-12-25,pdu_slice,sign-off,+24.3,0,+10.4,,0,4777,"release 1.5: SIGNOFF PASS from make signoff --record on a clean clone of 9bb5bb3 beside the lock (28 checks, lock among them); workload power 16.46 mW (17.86); clock-pin slew 24.6 ps; IR 0.26%; mutants 100% / 100%; the release run (--release) passes too (29 checks)"
+top-signoff-11,2026-12-25,conduit_pdu,sign-off,0.0,0,+9.4,60,0,61246,"release 1.5: SIGNOFF PASS from the same make signoff, recorded (30 checks, lock and the two planted faults among them); workload power 145.12 mW with the eight slices (157.92); setup 0.0 ps at a borrowing lockup latch, +6.1 ps over flops, macros and ports at u_spill_buffer.spill_data_inverse[260] (SS); port skew 40.7 ps; clock-pin slew 34.2 ps; IR 0.79%; global route 60 gcells over the reduced capacity, 5 over their tracks, 0 detailed-route violations; the release run (--release) passes too (31 checks)"
+own-1.5,2026-12-25,both,own checks,,,,,,,"on the release 1.5 netlists: every own check passes; flat timing setup met, hold +9.44 ps at FF; chains 2846 to 2856 (0.35% apart), chains 0 and 1 inverted; scan shift; BIST good run and 36 fault runs; TAP 9 checks with IDCODE 32'h3C0D0001; spares slice 234 (1.46%, 15.0 um), top 774 (2.26%, 35.3 um), none in use; top pins equal release 1.2's; ir_scaled 1.31%; 162591 cells; SLVT 3.26%; make signoff took 89 min"
+handoff-6,2026-12-25,both,hand-off read-back,+11.1,0,+9.5,,,,"release 1.5 views with each level's leakage in its Liberty views (slice 0.369 mW SS, 0.267 FF, 0.272 TT; top 3.489, 2.182, 2.255 mW with the slices): every check passes at both levels (87 each); slice +20.2 ps setup and +10.9 ps hold"
+ci-1.5,2026-12-25,both,landing checks,,,,,,,".ci/run on a clean clone of 9bb5bb3 with an empty HOME, beside the release run: passes in 28 min 22 s"
+power-1-top45,2026-12-25,conduit_pdu,sign-off (--only slack,power),0.0,0,,,,,"development build with the top's threshold target at 45 ps instead of 25 (23,224 cells swapped instead of 24,368): +9.8 ps over flops, macros and ports at u_fill_stage.fill_data[291], a path with no swapped cell, against +6.1 ps; the top's own cells 13.49 mW against 13.42; not in the release, which was already running"
