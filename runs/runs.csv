@@ -112,3 +112,4 @@ own-1.5,2026-12-25,both,own checks,,,,,,,"on the release 1.5 netlists: every own
 handoff-6,2026-12-25,both,hand-off read-back,+11.1,0,+9.5,,,,"release 1.5 views with each level's leakage in its Liberty views (slice 0.369 mW SS, 0.267 FF, 0.272 TT; top 3.489, 2.182, 2.255 mW with the slices): every check passes at both levels (87 each); slice +20.2 ps setup and +10.9 ps hold"
 ci-1.5,2026-12-25,both,landing checks,,,,,,,".ci/run on a clean clone of 9bb5bb3 with an empty HOME, beside the release run: passes in 28 min 22 s"
 power-1-top45,2026-12-25,conduit_pdu,sign-off (--only slack,power),0.0,0,,,,,"development build with the top's threshold target at 45 ps instead of 25 (23,224 cells swapped instead of 24,368): +9.8 ps over flops, macros and ports at u_fill_stage.fill_data[291], a path with no swapped cell, against +6.1 ps; the top's own cells 13.49 mW against 13.42; not in the release, which was already running"
+ci-1.5b,2026-12-25,both,landing checks,,,,,,,".ci/run on a clean clone of 56d2822 (the records and docs of release 1.5) with an empty HOME: passes in 22 min 19 s"

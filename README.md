@@ -62,7 +62,7 @@ typical-only timing views and abstract power and are estimates. The release 1.4 
 | placed cells | about 188,000 planned | 162,591: slices 8 x 16,049 (12,694 synthesized, 234 spares, 3,121 added by the layout), top 34,199 (18,756, 774, 14,669) | 165,017: slices 8 x 16,199 (12,553, 234, 3,412), top 35,425 (18,731, 774, 15,920) | below plan; see runs/synth-2.rst |
 | hold buffers | | slice 1,841 each (898 on scan inputs), top 4,784 | slice 2,121 (1,716), top 5,979 | recorded |
 | mutants caught | 85% all, 70% control | slice 100% / 100%, top 100% / 100%; the top's sign-off also plants revision 2's counter and window in copies, and the bench fails on each | slice 96.7% / 100%, top 100% / 100% | met |
-| landing checks (CI) | about 20 minutes | 28 min 22 s in a dry run of .ci/run on a clean clone of commit 9bb5bb3, beside the release run | 34 min 27 s | above the 20 minutes, within CI's limit |
+| landing checks (CI) | about 20 minutes | 28 min 22 s in a dry run of .ci/run on a clean clone of commit 9bb5bb3, beside the release run, and 22 min 19 s on a clean clone of 56d2822 (the records) | 34 min 27 s | above the 20 minutes, within CI's limit |
 
 Release 1.4 is built from its own commit: `git checkout 0254a9d` (its layout and flow are those of b0be838) and
 `make signoff` on a clean build folder; its top is release 1.3's layout with revision 3 in the metal layers. Release
