@@ -295,3 +295,36 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/conduit_pdu --slice-dir $(SIGNOFF_OUT)/pdu_slice \
 	  --json $(OWN_BUILD)/power_conduit_pdu.json > $(OWN_BUILD)/power_conduit_pdu.txt
 	@cat $(OWN_BUILD)/power_pdu_slice.txt $(OWN_BUILD)/power_conduit_pdu.txt
+
+# The flow's timer against the sign-off on the final layouts: the 200 worst setup endpoints at SS and hold endpoints
+# at FF of each mode, timed in a flow session on the flow's own parasitics and again on the sign-off's
+# (scripts/timing_correlation.py). Fails where fewer than 95% of a mode's endpoints agree within 5 ps.
+CORRELATION_BUILD ?= $(BUILD)/correlation
+CORRELATION_COUNT ?= 200
+correlation_sdc = $(if $(filter func,$(2)),$(FLOW_SDC.$(1)),constraints/$(1)/$(2).sdc)
+
+define correlation_rule
+$(CORRELATION_BUILD)/$(1)/$(2).endpoints: $(SIGNOFF_OUT)/$(1)/timing/$(2)/SS/sta.tsv $(SIGNOFF_OUT)/$(1)/timing/$(2)/FF/sta.tsv \
+    scripts/timing_correlation.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/timing_correlation.py endpoints --signoff $(SIGNOFF_OUT)/$(1) --mode $(2) \
+	  --count $(CORRELATION_COUNT) --out $$@
+
+$(CORRELATION_BUILD)/$(1)/$(2).%.tsv: $(CORRELATION_BUILD)/$(1)/$(2).endpoints scripts/timing_correlation.tcl \
+    $(call final_db,$(1))
+	CORR_BLOCK=$(1) CORR_DB=$(call final_db,$(1)) CORR_SDC=$(call correlation_sdc,$(1),$(2)) \
+	CORR_SPEF="$$(if $$(filter flow,$$*),slow $(call final_wires,$(1)) fast $(call final_wires,$(1)),slow $(call final_spef,$(1),SS) fast $(call final_spef,$(1),FF))" \
+	CORR_ENDPOINTS=$$< CORR_OUT=$$@ BLOCK_BUILD=$(BUILD)/$(1) FLOW_SDC=$(FLOW_SDC.$(1)) SLICE_VIEWS=$(SLICE_VIEWS) \
+	SCAN=$(FLOW_SCAN) timeout 1800 $(PNR) -exit scripts/timing_correlation.tcl > $$@.log 2>&1 \
+	  || { tail -n 5 $$@.log; exit 1; }
+endef
+$(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(eval $(call correlation_rule,$(level),$(mode)))))
+
+.PHONY: timing-correlation
+timing-correlation: $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach side,flow reference,\
+    $(CORRELATION_BUILD)/$(level)/$(mode).$(side).tsv)))
+	@status=0; for level in $(OWN_LEVELS); do \
+	  $(PYTHON) scripts/timing_correlation.py compare --level $$level --work $(CORRELATION_BUILD)/$$level \
+	    --modes $(OWN_MODES) --table $(CORRELATION_BUILD)/$$level.tsv > $(CORRELATION_BUILD)/$$level.rpt || status=1; \
+	  cat $(CORRELATION_BUILD)/$$level.rpt; \
+	done; exit $$status
