@@ -11,12 +11,26 @@ proc set_parasitics {} {
   set_extraction_rules_file $rc_rules
 }
 
-# extracted wires reach the timer through a SPEF file, read for each corner
+# The router's own extraction gave the long top-level nets about a tenth less coupling capacitance than OpenROAD's
+# extractor, which the sign-off runs, and the spill read path then read 20 ps faster in every stage that repairs on
+# extracted wires. The wires are extracted by OpenROAD from a DEF of the database instead (extract_wires.tcl), and
+# the SPEF is read for each corner.
 proc extract_wires {spef} {
-  global rc_rules corner_process
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
+  global corner_process macro_lefs
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set extractor [auto_execok [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]]
+  if {$extractor eq ""} {
+    error "extract_wires: no OpenROAD to extract with"
+  }
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [cell_lef_files $macro_lefs]
+  set ::env(EXTRACT_THREADS) 4
+  exec {*}$extractor -no_init -exit flow/common/extract_wires.tcl > [file rootname $spef]_extract.log 2>@1
+  file delete $def
   foreach corner [dict keys $corner_process] {
     read_spef -corner $corner $spef
   }
+  align_port_budgets
 }

@@ -3,12 +3,13 @@ source flow/$::env(VT_BLOCK)/setup.tcl
 
 read_db $::env(VT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(VT_SDC)
+read_constraints $::env(VT_SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 foreach corner [dict keys $corner_process] {
   read_spef -corner $corner $::env(VT_SPEF)
 }
+align_port_budgets
 
 set swapped [dict create]
 set in [open $::env(VT_SWAPPED)]

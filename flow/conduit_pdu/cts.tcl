@@ -122,17 +122,18 @@ estimate_parasitics -placement
 repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
-# every load of the core clock joins the tap of its column; the west end joins column 0
+# Every register load of the core clock joins the tap of its column, the west end column 0. The two slices of a
+# column hang on a slice tap beside it, outside the tree builder's nets: with the slices among its sinks it clocked
+# the west column's slices 85 ps after the others and the top's registers later to wait for them.
 set clock_net [get_nets -of_objects [get_ports clk]]
 foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if {[info exists slice_column([$inst getName])]} {
-    set column $slice_column([$inst getName])
-  } else {
-    lassign [$inst getLocation] x y
-    set column [nearest_column [expr {$x / double($dbu)}]]
+    lappend slice_loads($slice_column([$inst getName])) [get_full_name $pin]
+    continue
   }
-  lappend column_loads($column) [get_full_name $pin]
+  lassign [$inst getLocation] x y
+  lappend column_loads([nearest_column [expr {$x / double($dbu)}]]) [get_full_name $pin]
 }
 
 # the trunk runs along the middle channel as a balanced tree: a root beside the clock pin, one
@@ -148,19 +149,24 @@ set tap_nets {}
 for {set c 0} {$c < 4} {incr c} {
   set tap($c) [trunk_buffer clock_tap$c $column_loads($c) $column_x($c) $trunk_y]
   lappend tap_nets [get_full_name [get_nets -of_objects [get_pins $tap($c)/Y]]]
+  set slice_tap($c) [trunk_buffer clock_slice_tap$c $slice_loads($c) $column_x($c) $trunk_y]
 }
 set west_x [expr {($column_x(0) + $column_x(1)) / 2}]
 set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
-set west [trunk_buffer clock_trunk_west [list $tap(0)/A $tap(1)/A] $west_x $trunk_y]
-set east [trunk_buffer clock_trunk_east [list $tap(2)/A $tap(3)/A] $east_x $trunk_y]
+set west [trunk_buffer clock_trunk_west [list $tap(0)/A $tap(1)/A $slice_tap(0)/A $slice_tap(1)/A] $west_x $trunk_y]
+set east [trunk_buffer clock_trunk_east [list $tap(2)/A $tap(3)/A $slice_tap(2)/A $slice_tap(3)/A] $east_x $trunk_y]
 set centre [trunk_buffer clock_trunk_centre [list $west/A $east/A] [expr {($west_x + $east_x) / 2}] $trunk_y]
 set root [trunk_buffer clock_trunk_root [list $centre/A] [expr {$core_margin + 2.0}] $trunk_y]
-set trunk [get_cells [list $root $centre $west $east $tap(0) $tap(1) $tap(2) $tap(3)]]
+set trunk [get_cells [list $root $centre $west $east $tap(0) $tap(1) $tap(2) $tap(3) \
+  $slice_tap(0) $slice_tap(1) $slice_tap(2) $slice_tap(3)]]
 detailed_placement
 set_dont_touch $trunk
 
 # trees below the clock gates first, then below the taps and of the APB and TAP clocks: the
 # tree builder then counts the time behind each gate when it balances the tap trees.
+# The tree builder swaps its buffers for their SLVT twins where it is allowed to, 571 of 762 in release 1.5, so the
+# SLVT cells are barred while it runs.
+set_dont_use {*_ASAP7_75t_SL}
 set gated_nets {}
 foreach gate [get_cells -filter "is_clock_gate"] {
   foreach output [get_pins -of_objects $gate -filter "direction == output"] {
@@ -174,13 +180,66 @@ foreach clock {apb_pclk jtag_tck} {
 }
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}$clock_tree_options
+unset_dont_use {*_ASAP7_75t_SL}
+set_cell_limits
 
 # port budgets count from the clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+
+# Each slice's registers are clocked at the mean arrival of the top's registers: its clock pin at that arrival less
+# the slice's insertion delay, midway between the view's early and late figure, at the slow corner. The slice tap
+# gets clock buffers in series until its pins come within half a buffer of that.
+proc clock_insertion {view} {
+  set in [open $view]
+  set text [read $in]
+  close $in
+  set figures {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(\w+\)\s*.\s*values\("([^"]+)"} $text -> values]} {
+      error "clock_insertion: no ${kind}_clock_tree_path in $view"
+    }
+    # the fourth entry is taken at a 20 ps edge, as the tree gives its pins
+    lappend figures [lindex [split $values ,] 3]
+  }
+  return [expr {([lindex $figures 0] + [lindex $figures 1]) / 2.0}]
+}
+
+proc midway_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+      error "midway_arrival: no arrival of clk at $pin"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set slice_target [expr {[mean_clock_arrival clk slow] - [clock_insertion $slice_views/pdu_slice_slow.lib]}]
+for {set c 0} {$c < 4} {incr c} {
+  set arrival [midway_arrival $slice_loads($c) slow]
+  set step 0.0
+  for {set k 0} {$k < 8 && $slice_target - $arrival > $step / 2} {incr k} {
+    set delay [insert_buffer -buffer_cell $clock_slice_buffer -load_pins [get_pins $slice_loads($c)] \
+      -location [list $column_x($c) $trunk_y] -buffer_name clock_slice_delay_${c}_$k -net_name clock_slice_delay_net_${c}_$k]
+    set_dont_touch $delay
+    estimate_parasitics -placement
+    set later [midway_arrival $slice_loads($c) slow]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+  }
+  puts [format "column %d: slices clocked at %.1f ps at the slow corner with %d delay buffers, target %.1f ps" \
+    $c $arrival $k $slice_target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+align_port_budgets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

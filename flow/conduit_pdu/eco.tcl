@@ -3,7 +3,7 @@ source flow/conduit_pdu/setup.tcl
 read_db $build_dir/7_finish.odb
 router_settings
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_cell_limits
@@ -27,10 +27,16 @@ proc open_round {} {
   global_route -start_incremental
 }
 
-proc close_round {round} {
+proc close_round {round {nets {}}} {
   global design masters fill_cells build_dir
   detailed_placement
   set changed {}
+  foreach name $nets {
+    set net [$design findNet $name]
+    if {$net ne "NULL"} {
+      dict set changed $name $net
+    }
+  }
   foreach inst [$design getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -152,11 +158,32 @@ proc size_drivers {report round {repeaters 1}} {
   return [expr {$sized + [slew_repeaters $others $round]}]
 }
 
+# Round 0: hold delay that no mode needs is given back on extracted wires, and round 1 mends what that leaves short.
+extract_wires $build_dir/8_eco_before.spef
+source flow/common/hold_surplus.tcl
+set surplus [hold_surplus_cells $hold_surplus_margin $vt_mode_sdcs $build_dir/8_eco_hold.odb \
+  $build_dir/8_eco_before.spef $build_dir/reports/8_eco_hold.rpt]
+if {[llength $surplus] > 0} {
+  open_round
+  close_round 0 [remove_hold_buffers $surplus]
+  extract_wires $build_dir/8_eco_surplus.spef
+}
+
 # Round 1: timing on extracted wires, and the loads over the slew limit. A round routes its nets again and the
 # router then moves some neighbours too, so a layout that meets both is left as routed.
-extract_wires $build_dir/8_eco_before.spef
+# Setup under the margin counts as a miss here, at flops, macros and ports: a lockup latch that borrows always reads
+# 0 ps.
+proc setup_short {margin} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 1e-3}]] {
+    if {![string match scan_lockup_* [get_full_name [get_property $path endpoint]]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set slew_report [slew_report]
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string match *VIOLATED* $slew_report]} {
+if {[setup_short $setup_margin] || [worst_slack -min] < 0 || [string match *VIOLATED* $slew_report]} {
   open_round
   repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
   slew_repeaters $slew_report 1

@@ -6,7 +6,7 @@ source flow/conduit_pdu/setup.tcl
 read_db $build_dir/8_eco.odb
 router_settings
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set design [ord::get_db_block]

@@ -3,7 +3,7 @@ source flow/conduit_pdu/setup.tcl
 read_db $build_dir/5_cts.odb
 router_settings
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_cell_limits
@@ -15,6 +15,7 @@ file mkdir $build_dir/reports
 file delete -force $build_dir/reports/6_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+align_port_budgets
 global_route -start_incremental
 repair_design_in_every_mode $test_ports {*}$design_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

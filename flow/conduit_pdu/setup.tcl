@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
+source flow/common/port_budgets.tcl
 source flow/common/outputs.tcl
 source flow/common/settings.tcl
 
@@ -79,15 +80,19 @@ set spare_arbiter_clusters 2
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_slice_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 0
 set eco_hold_margin 0
+# hold slack over every mode that a chain of hold buffers keeps when the ECO gives its surplus back
+set hold_surplus_margin 10
 set slew_repeater BUFx6f_ASAP7_75t_L
 # The ECO mends every pin over 230 ps on the flow's extracted wires. Routed nets of a few long paths reached 290 ps
 # against the 320 ps limit, and the sign-off's extraction reads up to 27 ps more than the flow's on them.
 set eco_slew_target 230
-# setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route
-set setup_margin 15
+# Setup slack kept in hand for the detailed route, which moved some paths by 40 ps from the global route. With the
+# extraction and port budgets as the sign-off reads them, 15 ps gave the sign-off too little over the flops.
+set setup_margin 25
 
 # threshold recovery after the ECO: setup and hold slack (ps) that every path through a swapped cell keeps in
 # every mode, and the slew (ps) at its loads

@@ -85,10 +85,11 @@ detailed_placement
 
 # port budgets count from the clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+align_port_budgets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -2,15 +2,48 @@ source flow/pdu_slice/setup.tcl
 
 read_db $build_dir/7_finish.odb
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_cell_limits
 extract_wires $build_dir/8_eco_before.spef
+set design [ord::get_db_block]
+
+# hold delay that no mode needs is given back first, in a round of its own, and the repair round mends what that
+# leaves short
+source flow/common/hold_surplus.tcl
+set surplus [hold_surplus_cells $hold_surplus_margin $vt_mode_sdcs $build_dir/8_eco_hold.odb \
+  $build_dir/8_eco_before.spef $build_dir/reports/8_eco_hold.rpt]
+if {[llength $surplus] > 0} {
+  remove_fillers
+  foreach inst [$design getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set surplus_nets [remove_hold_buffers $surplus]
+  detailed_placement
+  foreach inst [$design getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach name $surplus_nets {
+    set net [$design findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/reports/8_eco_hold_drc.rpt
+  extract_wires $build_dir/8_eco_surplus.spef
+}
 
 # A repair round on extracted wires. The cells that stand stay locked while the new ones are
 # legalized, and every net whose pins changed is routed again.
-set design [ord::get_db_block]
 set before [dict create]
 foreach inst [$design getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]

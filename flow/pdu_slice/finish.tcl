@@ -2,7 +2,7 @@ source flow/pdu_slice/setup.tcl
 
 read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 

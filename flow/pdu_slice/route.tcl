@@ -2,7 +2,7 @@ source flow/pdu_slice/setup.tcl
 
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_cell_limits
@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file delete -force $build_dir/reports/6_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+align_port_budgets
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

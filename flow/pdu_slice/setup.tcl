@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
+source flow/common/port_budgets.tcl
 source flow/common/outputs.tcl
 source flow/common/settings.tcl
 
@@ -51,6 +52,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 10
 set eco_hold_margin 10
+# hold slack over every mode that a chain of hold buffers keeps when the ECO gives its surplus back: the repair
+# margin and the 5 ps by which hold inside a slice reads worse in flat timing
+set hold_surplus_margin 15
 # threshold recovery after the ECO: setup and hold slack (ps) that every path through a swapped cell keeps in
 # every mode, and the slew (ps) at its loads
 set vt_setup_target 20
