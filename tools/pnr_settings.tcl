@@ -8,9 +8,3 @@ set ::design_repair_options {-case_ports}
 if {$::block eq "conduit_pdu"} {
   set_signoff_parts -noise_cures 0
 }
-
-# The top's tree took SLVT copies of over half its buffers, at a sixth more power. It is pointed at the LVT library
-# that the slice's tree uses, which in release 1.5 did not hold the flavour (571 of 762 buffers SLVT).
-if {$::block eq "conduit_pdu"} {
-  lappend ::clock_tree_options -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
-}
