@@ -1083,9 +1083,11 @@ Scan and test
 The design has full scan with clock gating behind pdu_clock_gate (ICGx1_ASAP7_75t_R), whose test enable is scan_en.
 There are eight chains. Chain k starts at scan_in[k], passes a top segment, then segment k of every slice in slice
 order, then a second top segment, and ends at scan_out[k]. Each slice has eight segments balanced by placement, and each
-segment ends in a lockup latch at its scan output. The top adds a lockup latch at the end of every segment that feeds a
-slice and at every change of clock domain. The eight chain lengths agree within 5%. In the RTL the slice's scan_out is
-tied to 0 and scan_in is unused. The flow inserts and stitches the chains.
+segment ends in a lockup latch at its scan output. Once the slice's clock tree is built, its segments are ordered again
+by clock leaf: each segment takes whole leaves of one stretch of the slice, from the latest clock arrival to the
+earliest, so that a scan input follows a register clocked no earlier than its own. The top adds a lockup latch at the
+end of every segment that feeds a slice and at every change of clock domain. The eight chain lengths agree within 5%.
+In the RTL the slice's scan_out is tied to 0 and scan_in is unused. The flow inserts and stitches the chains.
 
 The 6 reset synchronizer flops (two per domain) are the only flops off the chains. The library has no scan flop with an
 asynchronous reset, so each of the 10 asynchronously reset TAP flops keeps its cell and takes its scan input through a

@@ -1,4 +1,4 @@
-# scan chains by placement, after the first global placement
+# scan chains by placement, and again by clock arrival after the tree
 namespace eval scan_stitch {
   variable block [ord::get_db_block]
   variable db [ord::get_db]
@@ -152,7 +152,7 @@ namespace eval scan_stitch {
       lassign [center $inst] x y
       lappend found [dict create inst $inst name [$inst getName] si $si so [$inst findITerm QN] \
         domain $root falling $falling latch_clock $upright x $x y $y latch 0 \
-        clock_net [[[$inst findITerm CLK] getNet] getName]]
+        clock_net [[[$inst findITerm CLK] getNet] getName] clock_edge [expr {$edge eq "L" ? "fall" : "rise"}]]
     }
     return $found
   }
@@ -428,107 +428,361 @@ namespace eval scan_stitch {
     return $level
   }
 
-  set all [elements]
-  set lengths {}
+  # the first stitch, after the first global placement
+  proc by_location {} {
+    variable block
+    variable chains
+    variable latches
 
-  if {[$block findInst u_slice0] eq "NULL"} {
-    # slice: eight strips west to east, one segment each
-    set pin_y 0
-    for {set k 0} {$k < $chains} {incr k} {
-      set pin_y [expr {$pin_y + [lindex [bterm_center [$block findBTerm scan_in\[$k\]]] 1]}]
-    }
-    set pin_y [expr {$pin_y / $chains}]
-    set keyed [lmap element $all {list [dict get $element x] $element}]
-    set by_x [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-    set k 0
-    foreach strip [cut $by_x $chains] {
-      set segment [rising_first [u_turn $strip $pin_y]]
-      set first [lindex $segment 0]
-      [dict get $first si] connect [port_net scan_in\[$k\]]
-      set last [stitch $first [lrange $segment 1 end]]
-      finish [lockup $last [bterm_center [$block findBTerm scan_out\[$k\]]]] scan_out\[$k\] $k
-      lappend lengths [llength $segment]
-      incr k
-    }
-  } else {
-    # Top: chain k runs from scan_in[k] through a share of the south half and of the APB and TAP domains, a lockup
-    # latch, segment k of every slice in slice order, and a share of the north half to scan_out[k].
-    set die [$block getDieArea]
-    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-    set south {}
-    set north {}
-    set apb {}
-    set tap {}
-    # a synchronizer's second stage joins the half of its first stage, behind which the chain takes it
-    set first_stage_y [dict create]
-    foreach element $all {
-      set name [dict get $element name]
-      if {[string match *sync_first* $name]} {
-        dict set first_stage_y [string map {sync_first sync_second} [lindex [split $name $] 0]] [dict get $element y]
+    set all [elements]
+    set lengths {}
+
+    if {[$block findInst u_slice0] eq "NULL"} {
+      # slice: eight strips west to east, one segment each
+      set pin_y 0
+      for {set k 0} {$k < $chains} {incr k} {
+        set pin_y [expr {$pin_y + [lindex [bterm_center [$block findBTerm scan_in\[$k\]]] 1]}]
       }
-    }
-    foreach element $all {
-      set y [dict get $element y]
-      set base [lindex [split [dict get $element name] $] 0]
-      if {[dict exists $first_stage_y $base]} {
-        set y [dict get $first_stage_y $base]
+      set pin_y [expr {$pin_y / $chains}]
+      set keyed [lmap element $all {list [dict get $element x] $element}]
+      set by_x [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+      set k 0
+      foreach strip [cut $by_x $chains] {
+        set segment [rising_first [u_turn $strip $pin_y]]
+        set first [lindex $segment 0]
+        [dict get $first si] connect [port_net scan_in\[$k\]]
+        set last [stitch $first [lrange $segment 1 end]]
+        finish [lockup $last [bterm_center [$block findBTerm scan_out\[$k\]]]] scan_out\[$k\] $k
+        lappend lengths [llength $segment]
+        incr k
       }
-      switch -- [dict get $element domain] {
-        clk {
-          if {$y < $middle} {
-            lappend south $element
-          } else {
-            lappend north $element
+    } else {
+      # Top: chain k runs from scan_in[k] through a share of the south half and of the APB and TAP domains, a lockup
+      # latch, segment k of every slice in slice order, and a share of the north half to scan_out[k].
+      set die [$block getDieArea]
+      set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+      set south {}
+      set north {}
+      set apb {}
+      set tap {}
+      # a synchronizer's second stage joins the half of its first stage, behind which the chain takes it
+      set first_stage_y [dict create]
+      foreach element $all {
+        set name [dict get $element name]
+        if {[string match *sync_first* $name]} {
+          dict set first_stage_y [string map {sync_first sync_second} [lindex [split $name $] 0]] [dict get $element y]
+        }
+      }
+      foreach element $all {
+        set y [dict get $element y]
+        set base [lindex [split [dict get $element name] $] 0]
+        if {[dict exists $first_stage_y $base]} {
+          set y [dict get $first_stage_y $base]
+        }
+        switch -- [dict get $element domain] {
+          clk {
+            if {$y < $middle} {
+              lappend south $element
+            } else {
+              lappend north $element
+            }
+          }
+          apb_pclk {
+            lappend apb $element
+          }
+          jtag_tck {
+            lappend tap $element
+          }
+          default {
+            error "scan: [dict get $element name] is clocked by [dict get $element domain]"
           }
         }
-        apb_pclk {
-          lappend apb $element
-        }
-        jtag_tck {
-          lappend tap $element
-        }
-        default {
-          error "scan: [dict get $element name] is clocked by [dict get $element domain]"
-        }
       }
-    }
-    set before [pair_synchronizers [concat [serpentine $apb] [serpentine_by_clock $south] \
-      [rising_first [serpentine $tap]]]]
-    set after [pair_synchronizers [serpentine_by_clock $north]]
-    set before_pieces [lmap piece [cut $before $chains] {unpair $piece}]
-    set after_pieces [lmap piece [cut $after $chains] {unpair $piece}]
-    set slices {}
-    for {set s 0} {$s < 8} {incr s} {
-      lappend slices [$block findInst u_slice$s]
-    }
-
-    for {set k 0} {$k < $chains} {incr k} {
-      set head [lindex $before_pieces $k]
-      set first [lindex $head 0]
-      [dict get $first si] connect [port_net scan_in\[$k\]]
-      set last [stitch $first [lrange $head 1 end]]
-
-      # every segment that feeds a slice ends in a lockup latch
-      set latch_needed 1
-      foreach slice $slices {
-        set pin [$slice findITerm scan_in\[$k\]]
-        connect_scan $last $pin clk $latch_needed
-        set latch_needed 0
-        set out [$slice findITerm scan_out\[$k\]]
-        if {[$out getNet] ne "NULL"} {
-          $out disconnect
-        }
-        set last [dict create so $out domain clk latch 0]
+      set before [pair_synchronizers [concat [serpentine $apb] [serpentine_by_clock $south] \
+        [rising_first [serpentine $tap]]]]
+      set after [pair_synchronizers [serpentine_by_clock $north]]
+      set before_pieces [lmap piece [cut $before $chains] {unpair $piece}]
+      set after_pieces [lmap piece [cut $after $chains] {unpair $piece}]
+      set slices {}
+      for {set s 0} {$s < 8} {incr s} {
+        lappend slices [$block findInst u_slice$s]
       }
 
-      set tail [lindex $after_pieces $k]
-      set last [stitch $last $tail]
-      finish $last scan_out\[$k\] $k
-      lappend lengths [list [llength $head] [llength $tail]]
+      for {set k 0} {$k < $chains} {incr k} {
+        set head [lindex $before_pieces $k]
+        set first [lindex $head 0]
+        [dict get $first si] connect [port_net scan_in\[$k\]]
+        set last [stitch $first [lrange $head 1 end]]
+
+        # every segment that feeds a slice ends in a lockup latch
+        set latch_needed 1
+        foreach slice $slices {
+          set pin [$slice findITerm scan_in\[$k\]]
+          connect_scan $last $pin clk $latch_needed
+          set latch_needed 0
+          set out [$slice findITerm scan_out\[$k\]]
+          if {[$out getNet] ne "NULL"} {
+            $out disconnect
+          }
+          set last [dict create so $out domain clk latch 0]
+        }
+
+        set tail [lindex $after_pieces $k]
+        set last [stitch $last $tail]
+        finish $last scan_out\[$k\] $k
+        lappend lengths [list [llength $head] [llength $tail]]
+      }
+    }
+
+    drop_unloaded_ties
+    set levels [enable_tree]
+    puts "scan: [llength $all] elements in $chains chains, segment lengths $lengths, $latches lockup latches, scan_en tree of $levels levels"
+  }
+  # the net from scan_in[k], through the port's buffers, to the first scan input of the chain
+  proc chain_head {k scan_inputs} {
+    set net [port_net scan_in\[$k\]]
+    while 1 {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[dict exists $scan_inputs [$iterm getId]]} {
+          return $net
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$next eq "NULL"} {
+        error "scan: scan_in\[$k\] reaches no scan input"
+      }
+      set net $next
     }
   }
 
-  drop_unloaded_ties
-  set levels [enable_tree]
-  puts "scan: [llength $all] elements in $chains chains, segment lengths $lengths, $latches lockup latches, scan_en tree of $levels levels"
+  # the lockup latch behind scan_out[k] and its buffers
+  proc chain_tail {k} {
+    set net [port_net scan_out\[$k\]]
+    while 1 {
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        error "scan: scan_out\[$k\] has no driver"
+      }
+      set inst [$source getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match DLL* $master]} {
+        return $inst
+      }
+      if {![regexp {^(BUF|HB)} $master]} {
+        error "scan: scan_out\[$k\] is driven by [$inst getName] ($master)"
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+
+  # A short path through the elements of one leaf from a point: the nearest element next, then sections reversed
+  # for as long as a reversal shortens the path.
+  proc leaf_path {members x y} {
+    set start [list $x $y]
+    set path {}
+    while {[llength $members]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach element $members {
+        set distance [expr {abs([dict get $element x] - $x) + abs([dict get $element y] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set element [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend path $element
+      set x [dict get $element x]
+      set y [dict get $element y]
+    }
+
+    # point 0 is the start and point i the element i - 1 of the path
+    set points [linsert [lmap element $path {list [dict get $element x] [dict get $element y]}] 0 $start]
+    set count [llength $path]
+    set improved 1
+    while {$improved} {
+      set improved 0
+      for {set i 1} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+          lassign [lindex $points [expr {$i - 1}]] ax ay
+          lassign [lindex $points $i] bx by
+          lassign [lindex $points $j] cx cy
+          set old [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set new [expr {abs($ax - $cx) + abs($ay - $cy)}]
+          if {$j < $count} {
+            lassign [lindex $points [expr {$j + 1}]] dx dy
+            set old [expr {$old + abs($cx - $dx) + abs($cy - $dy)}]
+            set new [expr {$new + abs($bx - $dx) + abs($by - $dy)}]
+          }
+          if {$new < $old} {
+            set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+            set section [lrange $path [expr {$i - 1}] [expr {$j - 1}]]
+            set path [lreplace $path [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse $section]]
+            set improved 1
+          }
+        }
+      }
+    }
+    return $path
+  }
+
+  # Chains again once the clock tree stands. Each chain takes whole leaves, from the latest clock arrival to the
+  # earliest, so that a scan input follows a register on its own leaf or on a later one and the shift path needs
+  # no hold buffer for the skew. The chains keep their ports, their end latches and their share of the flops.
+  proc by_clock_arrival {} {
+    variable block
+    variable chains
+    variable latches
+    variable nets
+
+    # new cells and nets are numbered on from those of the first stitch
+    foreach inst [$block getInsts] {
+      if {[regexp {^scan_lockup_(\d+)$} [$inst getName] -> index]} {
+        set latches [expr {max($latches, $index + 1)}]
+      }
+    }
+    foreach net [$block getNets] {
+      if {[regexp {^scan_(out_net|lockup_q)_(\d+)$} [$net getName] -> kind index]} {
+        set nets [expr {max($nets, $index + 1)}]
+      }
+    }
+    set first_latch $latches
+
+    # the earliest arrival of each register's active edge, which is at the fast corner, where hold binds
+    set all {}
+    set scan_inputs [dict create]
+    foreach element [elements] {
+      # the two stages of a synchronizer must stay together, which this order does not keep
+      if {[string match *sync_* [dict get $element name]]} {
+        error "scan: [dict get $element name] is a synchronizer stage, which the order by clock arrival cannot take"
+      }
+      set pin [sta::db_to_sta_pin [[dict get $element inst] findITerm CLK]]
+      dict set element arrival [get_property $pin arrival_min_[dict get $element clock_edge]]
+      dict set scan_inputs [[dict get $element si] getId] 1
+      lappend all $element
+    }
+
+    # Leaves by their mean place in three columns, up the first, down the second and up the third, cut into
+    # chains of equal length; a leaf at a cut is split along its column. Each chain then keeps to a stretch of
+    # about a third of the width, and the jumps between its leaves stay short.
+    set core [$block getCoreArea]
+    set column_span [expr {([$core xMax] - [$core xMin]) / 3.0}]
+    set leaves [dict create]
+    foreach element $all {
+      dict lappend leaves [list [dict get $element clock_net] [dict get $element clock_edge]] $element
+    }
+    set keyed {}
+    set arrival [dict create]
+    dict for {leaf members} $leaves {
+      set x 0.0
+      set y 0.0
+      set time 0.0
+      foreach element $members {
+        set x [expr {$x + [dict get $element x]}]
+        set y [expr {$y + [dict get $element y]}]
+        set time [expr {$time + [dict get $element arrival]}]
+      }
+      set count [llength $members]
+      dict set arrival $leaf [expr {$time / $count}]
+      set column [expr {min(2, int(($x / $count - [$core xMin]) / $column_span))}]
+      set sense [expr {$column % 2 ? -1 : 1}]
+      set along [lmap element $members {list [expr {$sense * [dict get $element y]}] $element}]
+      lappend keyed [list $column [expr {$sense * $y / $count}] $leaf \
+        [lmap entry [lsort -integer -index 0 $along] {lindex $entry 1}]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+      lappend ordered {*}[lindex $entry 3]
+    }
+
+    set heads {}
+    set tails {}
+    for {set k 0} {$k < $chains} {incr k} {
+      lappend heads [chain_head $k $scan_inputs]
+      lappend tails [chain_tail $k]
+    }
+    foreach element $all {
+      [dict get $element si] disconnect
+    }
+    foreach latch $tails {
+      [$latch findITerm D] disconnect
+    }
+
+    set lengths {}
+    set k 0
+    foreach piece [cut $ordered $chains] {
+      # leaves by domain, rising edge first, then latest arrival first
+      set groups [dict create]
+      foreach element $piece {
+        dict lappend groups [list [dict get $element clock_net] [dict get $element clock_edge]] $element
+      }
+      set keyed {}
+      dict for {leaf members} $groups {
+        set element [lindex $members 0]
+        lappend keyed [list [dict get $element domain] [dict get $element falling] [dict get $arrival $leaf] $leaf \
+          $members]
+      }
+      set sorted [lsort -index 0 [lsort -integer -index 1 [lsort -real -decreasing -index 2 [lsort -index 3 $keyed]]]]
+
+      # inside a leaf by place, from where the chain stands
+      lassign [bterm_center [$block findBTerm scan_in\[$k\]]] x y
+      set segment {}
+      foreach entry $sorted {
+        set path [leaf_path [lindex $entry 4] $x $y]
+        lappend segment {*}$path
+        set x [dict get [lindex $path end] x]
+        set y [dict get [lindex $path end] y]
+      }
+
+      # a lockup latch wherever the clock or its edge changes
+      set last [lindex $segment 0]
+      [dict get $last si] connect [lindex $heads $k]
+      foreach element [lrange $segment 1 end] {
+        set edge_change [expr {[dict get $element falling] != [dict get $last falling]}]
+        connect_scan $last [dict get $element si] [dict get $element domain] $edge_change
+        set last $element
+      }
+
+      # the end latch takes the new last element, and its clock where the domain changed
+      set latch [lindex $tails $k]
+      [$latch findITerm D] connect [output_net $last]
+      set clock [$latch findITerm CLK]
+      lassign [clock_of [$clock getNet]] root inverted
+      if {$root ne [dict get $last domain] || $inverted} {
+        $clock disconnect
+        $clock connect [dict get $last latch_clock]
+      }
+      lappend lengths [llength $segment]
+      incr k
+    }
+
+    # buffers that fed scan inputs alone
+    set removed 0
+    set found 1
+    while {$found} {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          incr removed
+          set found 1
+        }
+      }
+    }
+    puts "scan: [llength $all] elements on [dict size $leaves] leaves ordered by clock arrival, chain lengths $lengths,\
+      [expr {$latches - $first_latch}] lockup latches added, $removed buffers removed"
+  }
 }

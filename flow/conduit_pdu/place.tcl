@@ -97,6 +97,7 @@ unset_dont_touch $enable_nets
 # chains are ordered by where the first placement put the flops
 if {$::env(SCAN) == 1} {
   source flow/common/scan_stitch.tcl
+  scan_stitch::by_location
   global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 }
 

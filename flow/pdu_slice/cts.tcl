@@ -89,6 +89,14 @@ read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# chains again by the leaves' clock arrival
+if {$::env(SCAN) == 1} {
+  source flow/common/scan_stitch.tcl
+  scan_stitch::by_clock_arrival
+  detailed_placement
+  estimate_parasitics -placement
+}
 align_port_budgets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -15,6 +15,7 @@ global_placement -timing_driven -density $place_density
 # chains are ordered by where the first placement put the flops
 if {$::env(SCAN) == 1} {
   source flow/common/scan_stitch.tcl
+  scan_stitch::by_location
   global_placement -timing_driven -incremental -density $place_density
 }
 
