@@ -8,3 +8,7 @@ set ::design_repair_options {-case_ports}
 if {$::block eq "conduit_pdu"} {
   set_signoff_parts -noise_cures 0
 }
+
+# The router's hold repair also pads ends that meet the hold margin narrowly. In the ECO, after the surplus of the
+# earlier repairs has been given back, that padding put 1,915 hold buffers back at the top for 5 ends that missed.
+set ::eco_repair_options {-hold_missed_only}
