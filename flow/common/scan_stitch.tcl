@@ -498,7 +498,10 @@ namespace eval scan_stitch {
           }
         }
       }
-      set before [pair_synchronizers [concat [serpentine $apb] [serpentine_by_clock $south] \
+      # The scan inputs are timed against the core clock, so every chain starts on a core-clock register. With the
+      # APB registers first, scan_in[0] reached an APB register under the crossing bound, which counts the core
+      # clock's whole insertion delay into the input's budget.
+      set before [pair_synchronizers [concat [serpentine_by_clock $south] [serpentine $apb] \
         [rising_first [serpentine $tap]]]]
       set after [pair_synchronizers [serpentine_by_clock $north]]
       set before_pieces [lmap piece [cut $before $chains] {unpair $piece}]
@@ -511,6 +514,9 @@ namespace eval scan_stitch {
       for {set k 0} {$k < $chains} {incr k} {
         set head [lindex $before_pieces $k]
         set first [lindex $head 0]
+        if {[dict get $first domain] ne "clk"} {
+          error "scan: chain $k would start on [dict get $first name], clocked by [dict get $first domain]"
+        }
         [dict get $first si] connect [port_net scan_in\[$k\]]
         set last [stitch $first [lrange $head 1 end]]
 

@@ -185,7 +185,7 @@ proc setup_short {margin} {
 set slew_report [slew_report]
 if {[setup_short $setup_margin] || [worst_slack -min] < 0 || [string match *VIOLATED* $slew_report]} {
   open_round
-  repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
+  repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
   slew_repeaters $slew_report 1
   close_round 1
 } else {

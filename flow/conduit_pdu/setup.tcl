@@ -83,7 +83,9 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_slice_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 0
-set eco_hold_margin 0
+# The ECO's repair pads only the ends under its margin. Flat timing reads the top's hold paths as the top does, and
+# release 1.5 signed off flat hold at +9.4 ps.
+set eco_hold_margin 10
 # hold slack over every mode that a chain of hold buffers keeps when the ECO gives its surplus back
 set hold_surplus_margin 10
 set slew_repeater BUFx6f_ASAP7_75t_L

@@ -1,6 +1,7 @@
 source flow/pdu_slice/setup.tcl
 
 read_db $build_dir/7_finish.odb
+router_settings
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
@@ -55,7 +56,7 @@ foreach inst [$design getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
 
 # The functional constraints hold scan_en at 0, so no repair sees the slew of its tree, whose BUFx4f leaves reached
 # 0.387 ns against the 0.32 ns limit on routed wires. Each buffer of the tree that drives a pin over the limit on

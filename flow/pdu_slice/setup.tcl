@@ -57,11 +57,13 @@ set eco_hold_margin 10
 set hold_surplus_margin 15
 # threshold recovery after the ECO: setup and hold slack (ps) that every path through a swapped cell keeps in
 # every mode, and the slew (ps) at its loads
-set vt_setup_target 20
+set vt_setup_target 26
 set vt_hold_target $eco_hold_margin
 set vt_max_slew 200
 set vt_mode_sdcs [lmap mode {capture mbist shift} {file join [file dirname $flow_sdc] $mode.sdc}]
-set setup_margin 5
+# Setup slack the repairs keep in hand. At 5 ps the slice signed off at +24 ps only while the flow read its outputs
+# 20 ps slow; timed as the sign-off times them, the outputs came out at +16 ps.
+set setup_margin 26
 
 # finish
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
