@@ -239,6 +239,57 @@ for {set c 0} {$c < 4} {incr c} {
 detailed_placement
 estimate_parasitics -placement
 
+# The port skew limit bounds how far each L2 and fetch port register is clocked from the mean arrival. The tree
+# builder clocked some fetch-response registers 51 ps before the mean at SS on the routed layout, against the 47.2 ps
+# limit, so every leaf that drives port registers clocked more than the margin below early gets a clock buffer in
+# front of those registers, and the step repeats once on the new estimate.
+set port_pins {}
+foreach path [find_timing_paths -from [get_ports {l2_* fetch_*} -filter "direction == input"] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+    lappend port_pins [get_full_name $clock_pin]
+  }
+}
+foreach path [find_timing_paths -to [get_ports {l2_* fetch_*} -filter "direction == output"] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+    lappend port_pins [get_full_name $clock_pin]
+  }
+}
+set port_pins [lsort -unique [lsearch -all -inline -not -glob $port_pins u_slice*]]
+set port_target [expr {[mean_clock_arrival clk slow] - $port_skew_margin}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set early [dict create]
+  foreach name $port_pins {
+    set arrival [midway_arrival [list $name] slow]
+    if {$arrival < $port_target} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+  }
+  set count 0
+  dict for {net names} $early {
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      lassign [[$block findITerm $name] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $names] / double($dbu)}]
+    set y [expr {$sum_y / [llength $names] / double($dbu)}]
+    set delay [insert_buffer -buffer_cell $clock_port_buffer -load_pins [get_pins $names] -location [list $x $y] \
+      -buffer_name clock_port_delay_${pass}_$count -net_name clock_port_delay_net_${pass}_$count]
+    set_dont_touch $delay
+    incr count
+  }
+  puts [format "port registers: %d of %d clocked before %.1f ps at the slow corner, %d leaves delayed" \
+    [tcl::mathop::+ 0 {*}[lmap {net names} $early {llength $names}]] [llength $port_pins] $port_target $count]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 align_port_budgets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

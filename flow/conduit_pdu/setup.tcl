@@ -81,6 +81,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_slice_buffer BUFx12f_ASAP7_75t_L
+# L2 and fetch port registers clocked more than this before the mean arrival at the slow corner, on placement
+# estimates, get a clock buffer in front: the limit of 47.2 ps less the 17 ps by which routing moved them
+set clock_port_buffer BUFx8_ASAP7_75t_L
+set port_skew_margin 30
 set clock_max_skew 30
 set hold_margin 0
 # The ECO's repair pads only the ends under its margin. Flat timing reads the top's hold paths as the top does, and
