@@ -445,3 +445,107 @@ this table are its own. The status column gives the result on release 1.5's layo
      - The notes are written again from release 1.5's runs, with the RVT libraries that the netlists need and the differences against release 1.4.
      - own checks chains, scan_shift, top_pins; hand-off read-back
      - fixed
+
+Review of the margin plan
+-------------------------
+
+Release 1.6 lays both levels out again from revision 3's RTL to correlate the flow's timer with the sign-off and to
+design the top's clock offsets out of its tree (floorplan document, sections Clock and Routing). The plan was
+checked by an independent review made from the specification, the records of release 1.5 and the plan alone, without
+the flow, the constraints or the RTL. The review worked its cases by hand from those records and ran nothing. The ids
+of this table are its own. The status column gives the result on release 1.6's layouts (runs/margin-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - high
+     - scan_in[0] is budgeted against the core clock and fed an APB synchronizer first, under the crossing bound that ignores clock latency; the reference's arrival stays in the input delay, so a later tree takes the margin (17.1 ps short on the first development layout).
+     - Every chain of the top starts on a core-clock register, and the APB and TAP registers follow behind a lockup latch; the stitch stops with an error if a chain would start elsewhere. The bound and the budget stay.
+     - sign-off slack (setup, every mode, SS)
+     - closed: the scan inputs are no longer among the worst paths; setup over flops +22.9 ps
+   * - R2
+     - high
+     - Aligning the slices' registers to the top's mean takes away the time that the slice-to-top paths had from slices clocked early.
+     - The slices are aimed at the mean, which is the reference of every port budget and balances both directions; the repair margin of 25 ps at the top mends the paths that lose, and the result is measured on both sides.
+     - sign-off setup over flops, macros and ports (scripts/setup_margin.py), own check flat_timing
+     - closed: top setup over flops +22.9 ps, slice +26.2 ps
+   * - R3
+     - medium
+     - The slice taps are tuned at SS only, on placement estimates and in whole buffers, so columns and corners can end apart, and later steps could resize the tap buffers.
+     - The tap buffers are dont_touch, which the threshold stage and the hold-surplus step respect, and take the tree's LVT BUFx12f. The per-corner offsets are reported by scripts/clock_arrivals.tcl on the final layout (3 ps between columns, 8 ps early at SS and 13 ps at FF); tuning after extraction is not done.
+     - sign-off hold at FF, own check flat_timing, scripts/clock_arrivals.tcl
+     - open: offsets within 13 ps, reported, not bounded by a check
+   * - R4
+     - medium
+     - After the slice's chains are ordered again, a lockup latch may stand on a later leaf than its new last flop, the entry wire to the first flop lengthens the scan hop between slices, and the landing checks never see the new order.
+     - The lockup latches stay at the segment ends; hold in every mode at FF and the scan hops are judged by the sign-off on the final layouts. The landing checks run the flow to global placement only, before the order is made.
+     - sign-off slack at both levels, own checks chains and scan_shift
+     - closed for hold and shift (slice hold +10.0 ps, chains and shift pass); the landing checks do not cover the order (listed)
+   * - R5
+     - high
+     - The hold-surplus step could give back delay on paths that a session leaves untimed (gated registers in shift, BIST paths into the slices, gating and removal checks, TT).
+     - A chain that no session times keeps its buffers, and its room is the worst slack through it over all four modes at both corners, where the functional session times the gated registers. TT, gating and removal are judged by the sign-off.
+     - sign-off hold at SS, TT and FF in every mode, own check flat_timing
+     - closed: hold met at every corner and mode at both levels
+   * - R6
+     - medium
+     - Two chains on one path each give back the same surplus, so the path can end short; the step could take buffers that are not hold buffers.
+     - Only cells that hold repair named take part. A path that ends short is mended by the ECO's repair round, which pads only the ends under the margin.
+     - sign-off hold and electrical, the ECO's own report
+     - closed: 1,645 buffers given back at the top, 120 put back
+   * - R7
+     - medium
+     - Correcting each output by the credit of its worst path leaves other paths to the same port with more credit, where the flow reads optimistic.
+     - Measured by the correlation on every mode: the largest optimistic difference at the top is +2.5 ps for setup and +2.1 ps for hold. Paths with more credit than the worst one are not corrected.
+     - make timing-correlation, sign-off output checks
+     - open as a residual, measured
+   * - R8
+     - low
+     - The budget correction is applied only after parasitics, splits the corners, and could be applied twice.
+     - The correction is applied wherever parasitics are loaded behind the tree, the tree stage included, and always from the constraints' own value; late budgets take the slow corner's offset, early ones the fast corner's. TT is not loaded in the flow.
+     - make timing-correlation
+     - closed
+   * - R9
+     - medium
+     - A target of 95% within 5 ps lets a single damaging path through.
+     - The record gives the largest optimistic difference of each level beside the share (+2.5 ps top, +1.9 ps slice), and that figure is the guard band of the repair and recovery stages. The check's bar stays as specified.
+     - make timing-correlation
+     - closed in the record; the bar is unchanged
+   * - R10
+     - medium
+     - The extractor in the flow adds runtime and risk to byte-for-byte rebuilds, and a missing OpenROAD could fall back silently.
+     - A missing OpenROAD stops the stage. The release build equals the development build byte for byte at both levels (DEF and SPEF), and make signoff is timed.
+     - make slice-same, make eco-base-def, the release record
+     - closed
+   * - R11
+     - medium
+     - A metal-only patch on release 1.6's top must keep its cells and read the same extraction.
+     - The patch stage extracts with OpenROAD and reads the budgets as the other stages do; it gives back no hold delay and swaps no threshold. A patch run on release 1.6's base was not made.
+     - the patch stage's own sign-off ([frozen]), make eco-base-def
+     - open: no patch run on this base
+   * - R12
+     - medium
+     - The later insertion changes what the chip integrates against, and port skew is close to its limit.
+     - The integration notes are written again from release 1.6's hand-off check. The views and constraint files are written in sessions of one corner, where the budget correction does nothing. The first release candidate failed port skew (51.0 ps, a fetch-response register early); early L2 and fetch port registers now get a clock buffer on their leaf.
+     - sign-off clocks (port skew), hand-off read-back
+     - closed: port skew 46.2 ps against 47.2 ps, above release 1.4's 31.5 ps
+   * - R13
+     - medium
+     - The higher setup margins may cost what the hold-surplus step saves.
+     - Measured with the sign-off's power on the development builds and the release: the hold buffers given back and the LVT tree outweigh the margins.
+     - sign-off power at both levels, make power-breakdown
+     - closed: 143.8 mW against release 1.5's 145.1 mW
+   * - R14
+     - low
+     - The ECO's trigger ignores every lockup latch, so a latch that borrows past its window would not start a repair round.
+     - Not changed in this release: the sign-off fails such a latch, and none is near its window (the borrowing latch reads 0.0 ps).
+     - sign-off slack (setup, capture and shift, SS)
+     - open, listed

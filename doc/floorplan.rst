@@ -282,13 +282,52 @@ slice alone. The surplus was about 280 hold buffers, most of them on scan inputs
 
 The top's clock enters on the west edge at the height of the middle channel. Its trunk is a balanced tree
 of BUFx16f buffers along the middle channel: a root beside the pin, one buffer at the centre of the four
-columns, one at the centre of each half and a tap at each column. Each tap drives the clock pins of the two
-slices of its column and the top's registers nearest to it; the west end joins column 0. The tree builder
-grows the trees below the clock gates first and then those below the taps, so that it counts the time
-behind each gate, and it balances the top's registers against the insertion delay that the slice views
-give. The tree builder is given the LVT buffer library, since it took SLVT copies for 523 of its 798 buffers in
-release 1.4, at about a sixth more internal power. The option does not hold the flavour: release 1.5's tree still
-has 571 of its 762 buffers in SLVT.
+columns, one at the centre of each half, and at each column a register tap and a slice tap side by side. The
+register tap drives the top's registers nearest to it; the west end joins column 0. The tree builder grows the
+trees below the clock gates first and then those below the register taps, so that it counts the time behind each
+gate. SLVT cells are barred while it runs: pointed at the LVT library alone, it still took SLVT twins for 571 of its
+762 buffers in release 1.5, at about a sixth more internal power.
+
+The slice tap drives the clock pins of the column's two slices through a chain of BUFx12f delay buffers, outside the
+tree builder's nets. With the slices among its sinks, the tree builder clocked the west column's slices 85 ps after
+the others and the top's registers later, to wait for the slices' insertion delay. The slices' registers are
+clocked at the mean arrival of the top's registers, which is also the reference of every port budget: each slice
+pin is aimed at that mean less the slice's insertion delay, midway between the early and late clock-tree figure
+of its timing view at a 20 ps edge (139.3 ps at SS, 85.1 ps at FF). After the tree, delay buffers go in at the slice
+tap until its pins are within half a buffer of that target at SS, on placement estimates.
+
+The L2 and fetch port registers count their budgets from the same mean, and the port skew limit of 47.2 ps bounds
+how far each may stand from it. After the slice taps, every leaf that clocks port registers more than 30 ps before the
+mean at SS on placement estimates gets a clock buffer in front of those registers (a BUFx8 at their centre); routing
+moved such registers by up to 17 ps, which the 30 ps leaves room for. In release 1.6 that took 489 of the 2,043 port
+registers on 28 leaves.
+
+The arrival targets and what the release reaches, midway between early and late arrival, on the final layout with
+its extracted wires (``scripts/clock_arrivals.tcl``, on the layout of development run margin-1-dev-4, which the
+release repeats byte for byte):
+
+===============================  ==========================  ==========================  ==============================
+group                            target                      SS: mean (min, max)         FF: mean (min, max)
+===============================  ==========================  ==========================  ==============================
+top registers, all               the budgets' reference      395.8                       255.2
+L2 fill registers (A0)           the reference, port         389.6 (344.4, 417.8)        249.4 (218.8, 277.6)
+                                 registers within 47.2 ps
+spill output registers           as the A0 registers         393.4 (372.6, 421.4)        250.3 (236.4, 275.9)
+fetch response registers         as the A0 registers         396.2 (368.2, 419.4)        254.6 (234.7, 271.2)
+arbiter                          as the A0 registers         410.2 (397.9, 444.4)        265.6 (254.6, 292.1)
+spill entries                    the reference, within the   395.6 (338.9, 447.8)        256.9 (215.0, 302.1)
+                                 tree's 30 ps bound
+slice clock pins                 reference less insertion:   247.9 (246.0, 250.3)        157.7 (156.4, 159.4)
+                                 256.5 at SS, 170.1 at FF
+===============================  ==========================  ==========================  ==============================
+
+The slice pins came out within 4 ps of each other and 9 ps (SS) and 12 ps (FF) before their target: the target is
+met on placement estimates, and routing took more off the slice taps than off the registers' trees. The sign-off
+reads a port skew of 46.2 ps (release 1.5: 40.7 ps, release 1.4: 31.5 ps). Inside the tree builder's trees the
+register groups still spread over about 100 ps, because the gated trees behind the clock gates and their clones are
+balanced against the tap trees only coarsely; the spill entries, which no port budget binds, spread the most. The
+hold that each group then needs is repaired to 10 ps at the top in the ECO (section Routing), where the surplus of
+the earlier repairs is given back first.
 
 A clock gate whose registers stand in more than one column is cloned before the trunk is built, one gate for
 each column, on the same clock, enable and test-enable nets. The spill buffer's entry gates each drove about 512
@@ -325,13 +364,44 @@ channel, and at a quarter the channel's gcells went over the route's reserve (ru
 reserve moves by ten and more between placement draws of the same settings, and the flow takes draw 2. The route stage goes on to the detailed
 route only where every gcell has its tracks: a gcell over the reduced capacity still has the tracks of the
 reserve, and the stage reports how many there are. runs/top-22.rst gives the demand along the channel and the
-runs that led here. Hold repair aims at zero slack rather than at a margin, since the specification's hold
-uncertainty of 8 ps already stands in every check, and the margin of 10 ps had the repair pad thousands of
-endpoints that met. The router's own repair of nets that switching neighbours might disturb is turned off
+runs that led here. The router's own repair of nets that switching neighbours might disturb is turned off
 (tools/), because no limit of the specification asks for it and its buffers stood in the middle channel.
 
-The ECO on extracted wires opens a round only for a setup, hold or slew miss. A round routes its nets again, and
-the router then moves some of their neighbours as well.
+Hold repair behind the tree and on the global route aims at zero slack at the top and 10 ps in the slice. The ECO
+then times every mode on extracted wires, one session a mode, and gives back the delay of each chain of hold
+buffers that the worst hold slack through it, over all four modes at both corners, does not need beyond a margin of
+10 ps at the top and 15 ps in the slice (the slice's 10 ps and the 5 ps by which flat timing reads hold inside a
+slice worse). A chain that no mode times keeps its buffers. The ECO's repair round then mends every end under 10 ps
+and pads no end that meets it. In release 1.6 the top's ECO gave back 1,645 of 3,913 hold buffers and put 120 back.
+
+The ECO on extracted wires opens a round for a hold or slew miss, or for a flop, macro or port under the 25 ps setup
+margin; a lockup latch that borrows always reads 0 ps and does not count. A round routes its nets again, and the
+router then moves some of their neighbours as well.
+
+Timing correlation
+~~~~~~~~~~~~~~~~~~
+
+Every stage that repairs or recovers on extracted wires reads the same extraction as the sign-off: OpenROAD's
+extractor with the platform's rules and the cut resistances of its RC figures, from a DEF of the stage's database.
+On release 1.5's top the result equals the sign-off's SPEF past its header. The router's own extraction had given the
+long top-level nets about a tenth less coupling capacitance.
+
+A flow session holds the slow and the fast corner together, and the constraints' port budgets count from one
+register chosen nearest the mean arrival, which sits at the mean of neither corner. Once the parasitics are in,
+each budget is moved by that register's offset from the mean (the slow corner's for late budgets, the fast
+corner's for early ones). At an output the router also times the register's other edge and takes credit for the
+clock path that it shares with the launching register, where the sign-off does neither, so output budgets are moved
+by the register's early-to-late spread and each port by the credit of its worst path.
+
+``make timing-correlation`` compares the flow's figures with the sign-off's on the 200 worst setup endpoints at SS
+and hold endpoints at FF of each mode. On release 1.6's layouts (runs/margin-1.rst) the flow is within 5 ps of the
+sign-off for at least 98.5% of the endpoints of every mode and kind but one: the top's setup in scan shift (83.5%),
+where the flow reads the scan hops into the slices 5 to 10 ps slower than the sign-off, on paths with more than
+4.5 ns of slack. Every larger difference is on the flow's pessimistic side. The largest optimistic ones are +2.5 ps
+for setup and +2.1 ps for hold at the top, and +1.9 ps in the slice. That is the guard band of the stages that repair
+or recover on the flow's timing: the threshold stage keeps 25 ps (top) and 26 ps (slice) of setup on every path
+through a cell that it swaps, and the hold margins are 10 ps (top) and 15 ps (slice), so no stage acts on a figure
+within the band of its target.
 
 Spare cells
 -----------

@@ -11,6 +11,30 @@ The figures below come from the release 1.5 layouts, built by ``make signoff`` o
 were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-6).
 Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
 
+Release 1.6
+-----------
+
+Release 1.6 lays both levels out again from revision 3's RTL to restore the top's setup margin, to correlate the
+flow's timing with the sign-off and to design the top's clock offsets out of its tree (runs/margin-1.rst). No port,
+register or function changes. For the integrator, the differences against release 1.5 are:
+
+============================ ==========================================================================================
+item                         release 1.6
+============================ ==========================================================================================
+function                     revision 3, unchanged; PDU_ID 0x50445503 and IDCODE 32'h3C0D0001
+clock tree                   all LVT at the top; the slices hang on taps of their own; the top's registers have a
+                             mean arrival of 395.8 ps at SS and 255.2 ps at FF (release 1.5: 375.6 and 245.0 in
+                             the flow's figures), the port registers' arrivals are in the table below
+port budgets                 unchanged; port skew 46.2 ps against the limit of 47.2 ps (release 1.5: 40.7 ps)
+workload power               143.8 mW at SS with the eight slices (release 1.5: 145.1), each slice 16.42 mW
+LEF                          the top's pins, layers and order equal release 1.2's (own check ``top_pins``); the
+                             slice's pins are those of release 1.5 placed again
+GDS, netlist, SPEF, Liberty  every file is new
+scan                         the slice's chains are ordered again after its clock tree, and every chain of the top
+                             starts on a core-clock register; lengths and lockup latch rule as before (Test below)
+spare cells                  every spare is free; the hand-off has no ``conduit_pdu_spare_use.txt``
+============================ ==========================================================================================
+
 Release 1.5
 -----------
 

@@ -113,3 +113,13 @@ handoff-6,2026-12-25,both,hand-off read-back,+11.1,0,+9.5,,,,"release 1.5 views 
 ci-1.5,2026-12-25,both,landing checks,,,,,,,".ci/run on a clean clone of 9bb5bb3 with an empty HOME, beside the release run: passes in 28 min 22 s"
 power-1-top45,2026-12-25,conduit_pdu,sign-off (--only slack,power),0.0,0,,,,,"development build with the top's threshold target at 45 ps instead of 25 (23,224 cells swapped instead of 24,368): +9.8 ps over flops, macros and ports at u_fill_stage.fill_data[291], a path with no swapped cell, against +6.1 ps; the top's own cells 13.49 mW against 13.42; not in the release, which was already running"
 ci-1.5b,2026-12-25,both,landing checks,,,,,,,".ci/run on a clean clone of 56d2822 (the records and docs of release 1.5) with an empty HOME: passes in 22 min 19 s"
+margin-1-corr-15,2026-12-25,both,timing correlation,,,,,,,"make timing-correlation on release 1.5's layouts with release 1.5's flow session: top setup SS within 5 ps for 0.5% of 200 endpoints (func, capture, mbist) and 45% (shift), largest +24.7 ps at spill_data_inverse[348] (flow +38.4, sign-off +13.7); slice setup 1.5% (shift 0%), -20.5 ps at rd_marks[16]; hold FF 100% at both levels; FAIL"
+margin-1-dev-1,2026-12-25,conduit_pdu,sign-off (--only slack,electrical),-17.1,-45.3,+5.2,,,,"development build: OpenROAD extraction, port budgets moved in two-corner sessions, SLVT barred in the tree (all LVT, mean arrival +36 ps at SS), hold surplus given back in the ECO (2,716 of 5,402, most put back by the repair's padding); setup fails at scan_in[0] to u_apb_regs.u_status_sync.sync_first[0]/SI and at the scan hops slice 0 to slice 1 (-12.7 ps), the west slices clocked 85 ps after the others; electrical passes"
+margin-1-dev-1s,2026-12-25,pdu_slice,sign-off (--only slack,electrical),+16.4,0,+11.7,,,,"development build with the flow's timing as the sign-off's: the outputs came out at +16.4 ps with the slice's 5 ps setup margin (release 1.5: +24.3 while the flow read them 20 ps slow)"
+margin-1-dev-2,2026-12-25,conduit_pdu,sign-off (--only slack,electrical),0.0,0,+6.9,,,,"development build: slices on taps of their own aimed at the top's mean less their insertion (pins 248 to 252 ps at SS), slice chains ordered after the tree, slice setup margin and threshold target 26 ps: setup over flops +1.9 ps at u_apb_regs.scratch[13]/SI from scan_in[0], +23.1 ps without it; top hold buffers 4,420 (1,878 given back, 1,915 put back by the repair's padding); correlation 100% within 5 ps but shift setup (75%)"
+margin-1-dev-2s,2026-12-25,pdu_slice,sign-off (--only slack,electrical,power),+26.3,0,+10.8,,,,"development build: 16.45 mW; hold buffers 1,841 -> 1,300 (898 -> 227 on scan inputs); correlation within 5 ps for 97.5% or more in every mode"
+margin-1-dev-3,2026-12-25,conduit_pdu,sign-off (--only slack,electrical,power),0.0,0,+5.6,68,,,"development build as released: top chains start on core-clock registers, the ECO's repair pads no end that meets its 10 ps margin; setup over flops +24.6 ps at u_fill_stage.fill_data[29] (capture, SS); hold +5.6 ps at u_arbiter.evict_ready_inverse from l2_evict_valid; the top's own cells 12.49 mW; hold buffers 2,620 (2,034 given back, 124 put back; 568 on scan inputs); tree 768 buffers, all LVT; global route 68 gcells over the reserve, 5 over their tracks"
+margin-1-dev-3s,2026-12-25,pdu_slice,sign-off (--only slack,electrical,power),+26.2,0,+10.0,,,,"development build as released: 16.42 mW; hold buffers 983 (166 on scan inputs); correlation PASS (98.5% or more within 5 ps in every mode)"
+margin-1-cand-1,2026-12-25,both,sign-off,0.0,0,+5.6,68,0,61246,"make signoff --record on a clean clone of 80f41f6 (74 min): slice SIGNOFF PASS (28, lock included), signoff run --release on the slice PASS (29); top SIGNOFF FAIL on clocks alone: port skew 51.0 ps against 47.2 (u_fetch_response.g_lane[3].bytes_inverse[9] 51 ps before the mean at SS, 92 of 2,051 port registers over); workload power 143.83 mW; own flat_timing on the same netlists: hold -3.98 ps at FF at u_arbiter.evict_ready_inverse/D from l2_evict_valid; not released"
+margin-1-dev-4,2026-12-26,conduit_pdu,sign-off (--only slack,electrical,clocks,power),0.0,0,+8.4,75,0,,"development build as released: early L2 and fetch port registers get a clock buffer on their leaf (489 of 2,043 on 28 leaves); port skew 46.2 ps; setup over flops +22.9 ps at u_fill_stage.fill_index[3] (capture, SS); the top's own cells 12.51 mW; hold buffers 2,388 (1,645 given back, 120 put back; 575 on scan inputs); global route 75 gcells over the reserve, 7 over their tracks; own flat_timing hold -0.66 ps at FF at u_arbiter.evict_ready_inverse/D (the flat reference 27 ps before the top's at FF; the register 43 ps after the top's mean, its setup at +29.8 ps under the repair's 25 ps margin), every other flat item met"
+margin-1-corr-16,2026-12-26,both,timing correlation,,,,,,,"make timing-correlation on the release layouts (margin-1-dev-4's top, byte for byte the release's, and the slice of margin-1-dev-3): the flow's SPEF equals the sign-off's; within 5 ps for 100% of the top's endpoints in every mode and kind but setup in shift (83.5%), the slice's 98.5% or more; largest optimistic +2.5 ps setup, +2.1 ps hold (top), +1.9 ps (slice); top FAIL on shift setup, slice PASS"

@@ -70,6 +70,15 @@ Release 1.4 is built from its own commit: `git checkout 0254a9d` (its layout and
 
 ## Status
 
+Release 1.6 is under way on this branch: its flow (commit 796a4cd) correlates the flow's timing with the sign-off
+and designs the top's clock offsets out of its tree (runs/margin-1.rst, doc/floorplan.rst sections Clock and
+Routing, doc/design_review.rst section Review of the margin plan). Its development runs and the first release
+candidate are in runs/runs.csv (margin-1-*); the release run of 796a4cd had not finished when this text was written,
+so the table above and the list below still give release 1.5's figures and status. The first candidate (80f41f6)
+failed the top's port skew (51.0 ps against 47.2), which 796a4cd mends (46.2 ps in margin-1-dev-4), and its flat
+timing missed hold by 3.98 ps at one L2 input register; margin-1-dev-4 misses it by 0.66 ps at the same register
+(runs/runs.csv).
+
 The block is signed off. Both levels give SIGNOFF PASS in the one `make signoff` run above, the lock of the
 testbench and its cases among the checks, `signoff run --release` passes at both levels on the same build, every own
 check passes, and signoff/pending is empty. The hand-off views were rebuilt from the release layouts and read back
