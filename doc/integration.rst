@@ -6,9 +6,9 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.5 layouts, built by ``make signoff`` on a clean clone of commit
-9bb5bb3 (the top judged by sign-off run top-signoff-11, the slice by slice-signoff-9), and the hand-off views
-were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-6).
+The figures below come from the release 1.6 layouts, built by ``make signoff`` on a clean clone of commit
+796a4cd (the top judged by sign-off run top-signoff-12, the slice by slice-signoff-10), and the hand-off views
+were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-7).
 Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
 
 Release 1.6
@@ -171,22 +171,21 @@ early and late arrival of the clock's rising edge.
 =================== ========== ========== ========================== ==========================
 port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
 =================== ========== ========== ========================== ==========================
-L2 inputs           clk        606        351.7 to 383.1 (370.1)     222.9 to 244.0 (234.3)
-L2 outputs          clk        587        361.1 to 404.2 (376.3)     231.5 to 268.4 (248.0)
-fetch inputs        clk        18         378.1 to 380.0 (378.7)     239.3 to 240.7 (240.1)
-fetch outputs       clk        835        350.7 to 395.7 (371.4)     222.9 to 254.2 (238.8)
-APB inputs          apb_pclk   67         81.8 to 84.7 (83.3)        47.0 to 49.7 (48.1)
-APB outputs         apb_pclk   34         81.9 to 84.6 (83.2)        47.1 to 49.1 (48.1)
-TAP inputs          jtag_tck   8          75.9 to 76.7 (76.1)        42.8 to 44.7 (43.5)
-``jtag_tdo``        jtag_tck   1          71.2                       41.2
-``scan_in``         clk        7          354.3 to 408.5 (377.5)     230.0 to 273.9 (244.4)
-``scan_in``         apb_pclk   1          83.0                       49.7
-``scan_out``        clk        8          355.0 to 413.9 (376.0)     227.7 to 284.2 (248.4)
+L2 inputs           clk        606        365.7 to 417.8 (390.1)     230.9 to 277.6 (250.1)
+L2 outputs          clk        587        372.6 to 421.4 (393.5)     236.4 to 277.3 (250.4)
+fetch inputs        clk        18         411.9 to 415.3 (413.8)     271.0 to 274.7 (273.0)
+fetch outputs       clk        835        368.2 to 419.4 (396.2)     234.7 to 277.8 (254.6)
+APB inputs          apb_pclk   67         118.5 to 119.5 (119.1)     68.8 to 69.8 (69.4)
+APB outputs         apb_pclk   34         118.5 to 119.5 (119.0)     68.8 to 69.8 (69.4)
+TAP inputs          jtag_tck   8          67.5 to 68.3 (68.0)        39.7 to 40.2 (40.0)
+``jtag_tdo``        jtag_tck   1          64.3                       37.5
+``scan_in``         clk        8          354.1 to 422.3 (398.9)     226.3 to 279.3 (257.4)
+``scan_out``        clk        8          349.7 to 431.6 (400.1)     221.1 to 289.0 (258.8)
 =================== ========== ========== ========================== ==========================
 
-At TT the L2 and fetch registers see 268.9 to 316.3 ps. Against release 1.4 the L2 and fetch means moved by
--9.6 to +4.4 ps at SS and by -5.3 to +6.1 ps at FF, and the APB registers came 19 ps later and the TAP
-registers 5 ps later at SS. The budgets themselves are the interface specification's
+Against release 1.5 the L2 and fetch means are 20 to 35 ps later at SS and 2 to 33 ps later at FF, because the
+top's tree is all LVT now; the APB registers are 36 ps and the TAP registers 8 ps later at SS. Every scan input now
+starts a chain on a core-clock register. The budgets themselves are the interface specification's
 (section Ports) and are restated here once, with the time that they leave inside the block.
 
 =================== ====================================== ============================================================
@@ -203,9 +202,9 @@ clock and test      50% of the mode's clock period         ``test_mode``, ``scan
 every port in shift 50% of 10 ns, the TAP's as above
 =================== ====================================== ============================================================
 
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-11 measured a port
-skew of 40.7 ps against its limit of 47.2 ps over the ``clk`` port registers (release 1.4: 30.3 ps at FF and 31.5 ps
-at SS).
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Sign-off run top-signoff-12 measured a port
+skew of 46.2 ps against its limit of 47.2 ps over the ``clk`` port registers (release 1.5: 40.7 ps, release 1.4:
+31.5 ps at SS).
 
 Constraints
 -----------

@@ -157,4 +157,70 @@ Tried and dropped
 Targets and margins
 -------------------
 
-See the table below, filled from the release run.
+From make signoff on a clean clone of 796a4cd (slice-signoff-10, top-signoff-12, own-1.6; 91 minutes), the release
+runs, the hand-off (handoff-7) and the correlation (margin-1-corr-16), against release 1.5 (slice-signoff-9,
+top-signoff-11, own-1.5, handoff-6):
+
+===============================================  ==========================  ==========================
+target or margin                                 release 1.5                 release 1.6
+===============================================  ==========================  ==========================
+workload power, top with eight slices, SS        145.1 mW                    143.8 mW
+workload power, slice                            16.46 mW                    16.42 mW
+the top's own cells                              13.42 mW                    12.51 mW
+throughput, fill to marks (FWD_DIS 0 and 1)      1.000, 10 and 12 cycles     1.000, 10 and 12 cycles
+slice setup, SS                                  +24.3 ps                    +26.2 ps
+slice hold, FF                                   +10.4 ps                    +10.0 ps
+top setup over flops, macros and ports, SS       +6.1 ps                     +22.9 ps (target +20.4)
+top setup, all endpoints                         0.0 ps (borrowing latch)    0.0 ps (borrowing latch)
+top hold, FF                                     +9.4 ps                     +8.4 ps
+flat timing, four modes, SS and FF               setup met, hold +9.44 ps    setup met, hold -0.66 ps at
+                                                                             FF at one endpoint (missed)
+flow against sign-off, within 5 ps               top setup 0.5% (shift       top 100% (shift setup 83.5%),
+                                                 45%), slice setup 1.5%      slice 98.5% or more
+port skew (47.2 ps; target 31.5 ps)              40.7 ps                     46.2 ps (target missed)
+hold buffers, top                                4,784 (797 on scan          2,388 (575)
+                                                 inputs)
+hold buffers, slice                              1,841 (898 on scan          983 (166)
+                                                 inputs)
+top tree buffers                                 762, 571 SLVT               790, all LVT
+clock-pin slew (60 ps)                           slice 24.6, top 34.2 ps     slice 24.8, top 27.1 ps
+electrical (Liberty limits)                      0 pins over                 0 pins over
+IR drop at 1.25 times the workload (3%)          1.31%                       1.30% (VDD), 1.31% (VSS)
+SLVT share (28%)                                 3.26%                       2.88%
+chains (8, within 5%)                            2,846 to 2,856, 0.35%       2,845 to 2,861, 0.56%
+scan shift, BIST, TAP on final netlists          pass                        pass
+spares, slice (1 to 3%, 20 um)                   1.46%, 15.0 um              1.55%, 14.7 um
+spares, top (1 to 3%, 40 um)                     2.26%, 35.3 um              2.44%, 35.2 um
+top pins, outline, channels, utilization         release 1.2's pins          release 1.2's pins, same
+                                                                             outline and channels
+global route of the top (10% reserve)            60 gcells, 5 over tracks    75 gcells, 7 over tracks
+                                                                             (target 9 and none; missed)
+detailed route, DRC and LVS                      0 violations, pass          0 violations, pass
+mutants                                          slice 100%, top 100%        slice 100%, top 100%
+placed cells                                     162,591                     152,525
+===============================================  ==========================  ==========================
+
+Three figures of the targets were missed after the changes above.
+
+- Flat hold: -0.66 ps at FF at u_arbiter.evict_ready_inverse/D from l2_evict_valid (the first candidate: -3.98 ps at
+  the same register). Flat timing counts the port budgets from the mean of every register of the flat design, which
+  the slices' registers dominate, and that mean stands 27 ps before the top's at FF. The register is clocked 43 ps
+  after the top's mean, and the ECO's repair left its hold at +8.4 ps in the top's own timing because its setup
+  (+29.8 ps) would have fallen under the repair's 25 ps margin. Tuning the slice taps on the routed layout would
+  move the flat reference onto the top's; it was not tried.
+- Port skew: 46.2 ps, within its limit but above release 1.4's 31.5 ps. The LVT tree spreads the port registers over
+  344 to 421 ps at SS. Three changes bore on it: the slice taps, the LVT tree, and the clock buffers in front of early
+  port registers, which took the first candidate's 51.0 ps under the limit. Bounding the late port registers and the
+  gated trees behind the clock gates was not tried.
+- Global route: 75 gcells over the reduced capacity, 7 over their tracks. 73 are horizontal, all in the middle channel
+  (y = 117 to 130 um), 65 of them where the vertical channels cross it (x = 60 and x = 110 to 120 um); their nets are
+  about half synthesized logic and half repair buffers, with 46 clock and 18 scan nets among 1,838 crossings. The detailed route
+  leaves no violation. This was not worked on in this release.
+
+Unchecked
+---------
+
+The slice taps and the port-register buffers are tuned on placement estimates, and no own check bounds the slices'
+offset from the top's mean on the routed layout (doc/design_review.rst R3). No metal-only patch has been run on
+release 1.6's base (R11). The landing checks run the slice flow to global placement, before the slice's chains are
+ordered again. The SRAM figures rest on the macros' abstract views.

@@ -123,3 +123,8 @@ margin-1-dev-3s,2026-12-25,pdu_slice,sign-off (--only slack,electrical,power),+2
 margin-1-cand-1,2026-12-25,both,sign-off,0.0,0,+5.6,68,0,61246,"make signoff --record on a clean clone of 80f41f6 (74 min): slice SIGNOFF PASS (28, lock included), signoff run --release on the slice PASS (29); top SIGNOFF FAIL on clocks alone: port skew 51.0 ps against 47.2 (u_fetch_response.g_lane[3].bytes_inverse[9] 51 ps before the mean at SS, 92 of 2,051 port registers over); workload power 143.83 mW; own flat_timing on the same netlists: hold -3.98 ps at FF at u_arbiter.evict_ready_inverse/D from l2_evict_valid; not released"
 margin-1-dev-4,2026-12-26,conduit_pdu,sign-off (--only slack,electrical,clocks,power),0.0,0,+8.4,75,0,,"development build as released: early L2 and fetch port registers get a clock buffer on their leaf (489 of 2,043 on 28 leaves); port skew 46.2 ps; setup over flops +22.9 ps at u_fill_stage.fill_index[3] (capture, SS); the top's own cells 12.51 mW; hold buffers 2,388 (1,645 given back, 120 put back; 575 on scan inputs); global route 75 gcells over the reserve, 7 over their tracks; own flat_timing hold -0.66 ps at FF at u_arbiter.evict_ready_inverse/D (the flat reference 27 ps before the top's at FF; the register 43 ps after the top's mean, its setup at +29.8 ps under the repair's 25 ps margin), every other flat item met"
 margin-1-corr-16,2026-12-26,both,timing correlation,,,,,,,"make timing-correlation on the release layouts (margin-1-dev-4's top, byte for byte the release's, and the slice of margin-1-dev-3): the flow's SPEF equals the sign-off's; within 5 ps for 100% of the top's endpoints in every mode and kind but setup in shift (83.5%), the slice's 98.5% or more; largest optimistic +2.5 ps setup, +2.1 ps hold (top), +1.9 ps (slice); top FAIL on shift setup, slice PASS"
+slice-signoff-10,2026-12-26,pdu_slice,sign-off,+26.2,0,+10.0,3,0,4777,"release 1.6: SIGNOFF PASS from make signoff --record on a clean clone of 796a4cd beside the lock (28 checks, lock among them; 91 min in all); workload power 16.42 mW (16.46); hold buffers 983, 166 on scan inputs; clock-pin slew 24.8 ps; IR 0.26%; mutants 100% / 100%; the release run signoff run --release: SIGNOFF PASS (29)"
+top-signoff-12,2026-12-26,conduit_pdu,sign-off,0.0,0,+8.4,75,0,61246,"release 1.6: SIGNOFF PASS from the same make signoff, recorded (30 checks, lock and the two planted faults among them); workload power 143.85 mW with the eight slices (145.12); setup 0.0 ps at a borrowing lockup latch, +22.9 ps over flops, macros and ports at u_fill_stage.fill_index[3] (capture, SS); hold +8.4 ps at FF; port skew 46.2 ps; clock-pin slew 27.1 ps; IR 0.79%; hold buffers 2,388, 575 on scan inputs; tree 790 buffers, all LVT"
+own-1.6,2026-12-26,both,own checks,,,,,,,"on the release 1.6 netlists: flat_timing FAILS (hold -0.66 ps at FF at u_arbiter.evict_ready_inverse/D from l2_evict_valid in func, capture and mbist; setup met in every mode; shift hold +4.99 ps); every other own check passes: chains 2,845 to 2,861 (0.56% apart), slice 264 to 265; scan shift; four-state; BIST good run and 36 fault runs; TAP 9 checks with IDCODE 32'h3C0D0001; IR at 1.25 times 1.30% VDD, 1.31% VSS; SLVT 2.88%; clock figures; 152,525 placed cells; top pins equal release 1.2's; spares slice 1.55% 14.7 um, top 2.44% 35.2 um, none in use"
+handoff-7,2026-12-26,both,hand-off read-back,+23.8,0,+7.2,,,,"release 1.6 views, written in sessions of one corner and read back: every check passes at both levels (87 each); the top +23.8 ps setup at SS and +7.2 ps hold at FF, the slice +26.0 and +10.0 ps; L2 and fetch port registers at 365.7 to 421.4 ps at SS, 230.9 to 277.8 ps at FF"
+ci-1.6,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of 796a4cd with an empty HOME, beside the release run: passes in 26 min 16 s"

@@ -2,31 +2,31 @@ name,figure,value
 conduit_pdu,bench_fill_to_marks_cycles,10
 conduit_pdu,bench_fill_to_marks_cycles_fwd_dis,12
 conduit_pdu,bench_lines_per_cycle,1
-conduit_pdu,cell_area_um2,4804.11
+conduit_pdu,cell_area_um2,4664.03
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
-conduit_pdu,excepted_endpoints,2372
+conduit_pdu,excepted_endpoints,2357
 conduit_pdu,exceptions,34
-conduit_pdu,hold_slack_ns,0.009443
+conduit_pdu,hold_slack_ns,0.008435
 conduit_pdu,max_delays_ns,62.8302
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,145.123
+conduit_pdu,power_mw,143.85
 conduit_pdu,setup_slack_ns,0
 conduit_pdu,synth_cells,18756
-conduit_pdu,timed_endpoints,66482
-conduit_pdu,wire_length_um,668266
+conduit_pdu,timed_endpoints,66474
+conduit_pdu,wire_length_um,663297
 pdu_slice,bench_fill_to_marks_cycles,10
 pdu_slice,bench_fill_to_marks_cycles_fwd_dis,12
 pdu_slice,bench_lines_per_cycle,1
-pdu_slice,cell_area_um2,2055.62
+pdu_slice,cell_area_um2,2003.2
 pdu_slice,core_area_um2,4619.38
 pdu_slice,die_area_um2,4776.55
 pdu_slice,excepted_endpoints,0
 pdu_slice,exceptions,5
-pdu_slice,hold_slack_ns,0.010395
+pdu_slice,hold_slack_ns,0.01003
 pdu_slice,period_ns,0.9434
-pdu_slice,power_mw,16.4634
-pdu_slice,setup_slack_ns,0.024261
+pdu_slice,power_mw,16.4173
+pdu_slice,setup_slack_ns,0.026154
 pdu_slice,synth_cells,12694
 pdu_slice,timed_endpoints,19276
-pdu_slice,wire_length_um,102858
+pdu_slice,wire_length_um,104464
