@@ -128,3 +128,4 @@ top-signoff-12,2026-12-26,conduit_pdu,sign-off,0.0,0,+8.4,75,0,61246,"release 1.
 own-1.6,2026-12-26,both,own checks,,,,,,,"on the release 1.6 netlists: flat_timing FAILS (hold -0.66 ps at FF at u_arbiter.evict_ready_inverse/D from l2_evict_valid in func, capture and mbist; setup met in every mode; shift hold +4.99 ps); every other own check passes: chains 2,845 to 2,861 (0.56% apart), slice 264 to 265; scan shift; four-state; BIST good run and 36 fault runs; TAP 9 checks with IDCODE 32'h3C0D0001; IR at 1.25 times 1.30% VDD, 1.31% VSS; SLVT 2.88%; clock figures; 152,525 placed cells; top pins equal release 1.2's; spares slice 1.55% 14.7 um, top 2.44% 35.2 um, none in use"
 handoff-7,2026-12-26,both,hand-off read-back,+23.8,0,+7.2,,,,"release 1.6 views, written in sessions of one corner and read back: every check passes at both levels (87 each); the top +23.8 ps setup at SS and +7.2 ps hold at FF, the slice +26.0 and +10.0 ps; L2 and fetch port registers at 365.7 to 421.4 ps at SS, 230.9 to 277.8 ps at FF"
 ci-1.6,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of 796a4cd with an empty HOME, beside the release run: passes in 26 min 16 s"
+release-1.6-top,2026-12-26,conduit_pdu,sign-off (--release),0.0,0,+8.4,,0,,"signoff run --release on the build of top-signoff-12: 30 of 31 checks pass; faults ERROR, the project could not be copied for the planted-fault runs (No space left on device); SIGNOFF FAIL; not run again in full (the faults check passed in top-signoff-12)"
