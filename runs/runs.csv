@@ -129,3 +129,4 @@ own-1.6,2026-12-26,both,own checks,,,,,,,"on the release 1.6 netlists: flat_timi
 handoff-7,2026-12-26,both,hand-off read-back,+23.8,0,+7.2,,,,"release 1.6 views, written in sessions of one corner and read back: every check passes at both levels (87 each); the top +23.8 ps setup at SS and +7.2 ps hold at FF, the slice +26.0 and +10.0 ps; L2 and fetch port registers at 365.7 to 421.4 ps at SS, 230.9 to 277.8 ps at FF"
 ci-1.6,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of 796a4cd with an empty HOME, beside the release run: passes in 26 min 16 s"
 release-1.6-top,2026-12-26,conduit_pdu,sign-off (--release),0.0,0,+8.4,,0,,"signoff run --release on the build of top-signoff-12: 30 of 31 checks pass; faults ERROR, the project could not be copied for the planted-fault runs (No space left on device); SIGNOFF FAIL; not run again in full (the faults check passed in top-signoff-12)"
+release-1.6-faults,2026-12-26,conduit_pdu,sign-off (--only faults),,,,,,,"the top's faults check alone on the same build after disk space was freed: PASS (2 of 2 planted faults caught by the bench); SIGNOFF PARTIAL, not a release verdict"

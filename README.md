@@ -75,9 +75,9 @@ from 2c5dbf6, release 1.2 from 15f79de and release 1.1 from 74bb674 in the same 
 Both levels give SIGNOFF PASS in the one `make signoff` run above, the lock of the testbench and its cases among
 the checks. `signoff run --release` passes on the slice (29 checks). On the top it passed 30 of its 31 checks and
 ended SIGNOFF FAIL because its faults check could not copy the project when the build machine's disk was full (No
-space left on device); the same check passed in the `make signoff` run of the same build, and a run of that check
-alone (`--only faults`) was started after space was freed but had not finished when this text was written. The top's
-release run is therefore not passed, and is listed as open below. signoff/pending is empty. One own check fails: flat timing misses hold at FF by 0.66 ps at one register (below). The hand-off views were
+space left on device); the same check passed in the `make signoff` run of the same build and again, alone
+(`--only faults`, 2 of 2 items), once space was freed. A whole release run of the top that passes has not been made,
+so it is listed as open below. signoff/pending is empty. One own check fails: flat timing misses hold at FF by 0.66 ps at one register (below). The hand-off views were
 rebuilt from the release layouts and read back (handoff-7: 87 checks pass at each level; the top reads back +23.8 ps
 setup at SS and +7.2 ps hold at FF, the slice +26.0 and +10.0 ps).
 
