@@ -176,7 +176,7 @@ module conduit_pdu (
     );
 
     // fill port, a0 and a1
-    wire fill_ready_copy;
+    wire fill_ready_open;
     wire fill_accepted;
     wire [511:0] fill_data;
     wire [7:0] fill_index;
@@ -189,7 +189,7 @@ module conduit_pdu (
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .l2_fill_valid(l2_fill_valid),
-        .fill_ready(fill_ready_copy),
+        .fill_ready(fill_ready_open),
         .l2_fill_data(l2_fill_data),
         .l2_fill_check(l2_fill_check),
         .l2_fill_index(l2_fill_index),
@@ -251,7 +251,7 @@ module conduit_pdu (
         .l2_fill_ready(l2_fill_ready),
         .l2_evict_ready(l2_evict_ready),
         .fetch_ready(fetch_ready),
-        .fill_ready_copy(fill_ready_copy),
+        .fill_ready_open(fill_ready_open),
         .array_ce(array_ce),
         .array_we(array_we),
         .array_addr(array_addr),

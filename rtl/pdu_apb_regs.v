@@ -35,7 +35,8 @@ module pdu_apb_regs (
     wire write_access;
     wire [3:0] status_sync;
 
-    // core status
+    // core status; the core changes BIST_FAIL only while BIST_DONE is 0 and at least two clk edges from a change of
+    // BIST_DONE, so that a fail bit read with done at 1 is that run's
     pdu_sync #(
         .WIDTH(4),
         .RESET_VALUE(0)
@@ -54,7 +55,7 @@ module pdu_apb_regs (
         case (register_index)
             PDU_ID: read_data = PDU_ID_VALUE;
             CTRL: read_data = {30'd0, fwd_disable_q, pack_enable_q};
-            STATUS: read_data = {28'd0, status_sync};
+            STATUS: read_data = {28'd0, status_sync[3], status_sync[2] & status_sync[1], status_sync[1:0]};
             SCRATCH: read_data = scratch;
             default: begin
                 read_data = 32'd0;
@@ -76,12 +77,16 @@ module pdu_apb_regs (
         end
     end
 
+    // pready falls with the synchronized reset, which asserts as soon as apb_presetn falls, so that an access phase
+    // that reaches the first edge of the reset waits for the release instead of completing with its write lost
+    wire pready_open = pready_q & apb_rst_n;
+
     assign apb_prdata = prdata_q;
-    assign apb_pready = pready_q;
+    assign apb_pready = pready_open;
     assign apb_pslverr = pslverr_q;
 
     // writes
-    assign write_access = apb_psel && apb_penable && apb_pwrite && pready_q;
+    assign write_access = apb_psel && apb_penable && apb_pwrite && pready_open;
 
     always @(posedge apb_pclk) begin
         if (!apb_rst_n) begin

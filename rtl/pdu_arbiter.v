@@ -16,7 +16,7 @@ module pdu_arbiter (
     output l2_fill_ready,
     output l2_evict_ready,
     output fetch_ready,
-    output reg fill_ready_copy,
+    output fill_ready_open,
     output reg array_ce,
     output reg array_we,
     output reg [7:0] array_addr,
@@ -34,10 +34,14 @@ module pdu_arbiter (
     integer n;
 
     // eviction port registers
+    reg fill_ready_copy;
     reg evict_ready_copy;
     reg fetch_ready_copy;
     reg evict_accepted;
     reg [7:0] evict_index;
+
+    wire evict_ready_open = evict_ready_copy & rst_n;
+    wire fetch_ready_open = fetch_ready_copy & rst_n;
 
     always @(posedge clk) begin
         evict_index <= l2_evict_index;
@@ -47,7 +51,7 @@ module pdu_arbiter (
         if (!rst_n)
             evict_accepted <= 1'b0;
         else
-            evict_accepted <= l2_evict_valid & evict_ready_copy;
+            evict_accepted <= l2_evict_valid & evict_ready_open;
     end
 
     // valid table, set one edge after fill acceptance, in 16 gated groups;
@@ -114,7 +118,7 @@ module pdu_arbiter (
     // the write register must not read, as the read would take the
     // read register
     wire slot_owned = owner_fill[6] | owner_evict[6];
-    wire fetch_accepted = fetch_valid & fetch_ready_copy;
+    wire fetch_accepted = fetch_valid & fetch_ready_open;
     wire age6_hit = owner_fill[5] & (owner_index[5] == fetch_index);
     wire fetch_read = fetch_accepted & ~slot_owned & ~age6_hit;
 
@@ -242,15 +246,18 @@ module pdu_arbiter (
 
     // readies from registered state and the valid pins; the port
     // registers store the complement, so the inverted output of the
-    // library's flops drives each pin with no inverter after it, and a
-    // copy of each takes the loads inside the block
+    // library's flops reaches each pin's reset gate with no inverter,
+    // and a copy of each takes the loads inside the block
     reg fill_ready_inverse;
     reg evict_ready_inverse;
     reg fetch_ready_inverse;
 
-    assign l2_fill_ready = ~fill_ready_inverse;
-    assign l2_evict_ready = ~evict_ready_inverse;
-    assign fetch_ready = ~fetch_ready_inverse;
+    // The readies and the copies that accept fall with the synchronized reset, which asserts as soon as the reset port
+    // falls, because the registers would clear only at the first edge of the reset and accept a transfer there.
+    assign l2_fill_ready = ~fill_ready_inverse & rst_n;
+    assign l2_evict_ready = ~evict_ready_inverse & rst_n;
+    assign fetch_ready = ~fetch_ready_inverse & rst_n;
+    assign fill_ready_open = fill_ready_copy & rst_n;
 
     // the window keeps the L2 out too, so no fill of the fetched index is in flight at the kept slot
     wire ports_open = ~bist_active & ~starve;

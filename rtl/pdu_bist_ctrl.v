@@ -50,7 +50,8 @@ module pdu_bist_ctrl (
     reg [2:0] command_element;
 
     reg [2:0] delay_cmp;
-    reg [3:0] delay_last;
+    reg [5:0] delay_last;
+    reg [1:0] record_clear;
     reg [55:0] delay_tag;
     reg [15:0] fail_capture;
 
@@ -221,10 +222,16 @@ module pdu_bist_ctrl (
     always @(posedge clk) begin
         if (!rst_n) begin
             delay_cmp <= 3'd0;
-            delay_last <= 4'd0;
         end else begin
             delay_cmp <= {delay_cmp[1:0], command_cmp};
-            delay_last <= {delay_last[2:0], command_last};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || (phase == IDLE && start_edge)) begin
+            delay_last <= 6'd0;
+        end else begin
+            delay_last <= {delay_last[4:0], command_last};
         end
     end
 
@@ -252,8 +259,19 @@ module pdu_bist_ctrl (
         end
     end
 
+    // The record changes only while done is 0 and never within two edges of a change of done, so that the TAP and the
+    // APB registers, which take it with done from other clocks, never see done with another run's record. A start
+    // clears it two edges after done falls, done rises two edges after its last update, and a core reset keeps it.
     always @(posedge clk) begin
-        if (!rst_n || (phase == IDLE && start_edge)) begin
+        if (!rst_n) begin
+            record_clear <= 2'd0;
+        end else begin
+            record_clear <= {record_clear[0], phase == IDLE && start_edge};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (record_clear[1]) begin
             fail_q <= 1'b0;
             fail_macro_q <= 4'd0;
             fail_addr_q <= 8'd0;
@@ -271,7 +289,7 @@ module pdu_bist_ctrl (
     always @(posedge clk) begin
         if (!rst_n || (phase == IDLE && start_edge)) begin
             done_q <= 1'b0;
-        end else if (stage4_last) begin
+        end else if (delay_last[5]) begin
             done_q <= 1'b1;
         end
     end

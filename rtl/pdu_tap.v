@@ -93,7 +93,9 @@ module pdu_tap (
         end
     end
 
-    always @(posedge jtag_tck or negedge jtag_rst_n) begin
+    // the update stages load on the falling edge in Update-IR and Update-DR, as IEEE 1149.1 requires, so that a TCK
+    // stopped at 0 there has already made the update
+    always @(negedge jtag_tck or negedge jtag_rst_n) begin
         if (!jtag_rst_n) begin
             instruction <= IDCODE;
         end else if (state == TEST_LOGIC_RESET) begin
@@ -152,7 +154,7 @@ module pdu_tap (
 
     // bist start level
     // reset asynchronously so that the core sees 0 with the test clock stopped
-    always @(posedge jtag_tck or negedge jtag_rst_n) begin
+    always @(negedge jtag_tck or negedge jtag_rst_n) begin
         if (!jtag_rst_n) begin
             start_level_q <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin

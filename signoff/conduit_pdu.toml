@@ -89,13 +89,13 @@ reason = "a level that the TAP holds until the next update, two flops of pdu_syn
 scheme = "qualified"
 from = ["u_bist_ctrl.fail_q", "u_bist_ctrl.fail_macro_q", "u_bist_ctrl.fail_addr_q", "u_bist_ctrl.fail_element_q", "u_bist_ctrl.fail_background_q"]
 to = ["u_tap.data_shift"]
-reason = "the record is held from done to the next start, and the TAP captures it only while the synchronized done is high"
+reason = "the core changes the record only while done is low and never within two clk edges of a change of done, and the TAP captures it only while its synchronized done is high; a start comes only from an Update-DR of MBIST_CTRL, so the TAP captures MBIST_STATUS an instruction scan later at the earliest, when its synchronized done is low"
 
 # BIST and fill status into the APB and TAP clocks
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.active", "u_bist_ctrl.done_q", "u_bist_ctrl.fail_q", "u_fill_stage.fill_check_error"]
-reason = "status levels that change at most once a BIST run or once after reset, two flops of pdu_sync each"
+reason = "status levels that change at most once a BIST run or once after reset, two flops of pdu_sync each; STATUS reads fail only with done, and fail changes only while done is low and never within two clk edges of a change of done"
 
 # the TAP's scan segment into slice 0
 [[crossing]]

@@ -3,6 +3,9 @@ create_clock -name clk -period 943.4 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
 
+# The TAP's instruction register, start level and jtag_tdo load on the falling edge of jtag_tck, so the paths from
+# the controller state and the shift registers into them, and from them into the capture, take half a period.
+
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
