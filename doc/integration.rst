@@ -234,6 +234,9 @@ Every mode keeps these exceptions, each with its reason in the source files.
   bounded by ``set_max_delay -ignore_clock_latency 943.4`` with no hold check.
 - Each reset port is bounded by two periods of its domain clock (in func 1,886.8 ps, 20 ns and 40 ns) with no hold
   check.
+- ``rst_n`` to ``l2_fill_ready``, ``l2_evict_ready`` and ``fetch_ready``, and ``apb_presetn`` to ``apb_pready``, are
+  bounded to 943.4 ps from the mean clock arrival at the registers, on top of the ports' own delays, because each ready
+  falls with its reset port.
 - The relayed halves of the slice buses that tie to zero (``u_slice0/carry_out[207:104]``,
   ``u_slice7/la_out[111:64]``) are held at 0 by case analysis.
 
@@ -248,8 +251,9 @@ Resets
 ------
 
 Each domain has its own active-low asynchronous reset. Assertion acts at once, and the release is synchronized by two
-rising edges of the domain clock, so ``clk`` and ``apb_pclk`` must run while their resets are asserted. The minimum
-lengths are the specification's (section Clocks, resets and modes).
+rising edges of the domain clock, so ``clk`` and ``apb_pclk`` must run while their resets are asserted. Outside reset,
+``apb_pclk`` may stop between APB transfers, and ``clk`` while the core is idle. The minimum lengths are the
+specification's (section Clocks, resets and modes).
 
 =============== ===================== =========================================================================
 reset           minimum length        after the release
@@ -266,7 +270,8 @@ reset           minimum length        after the release
 At power-up all three resets are asserted together, ``jtag_trst_n`` among them, because its reset holds the BIST start
 level at 0 and so no power-up state of the TAP can start a run. They may be released in any order. What a reset of one
 domain alone does to traffic in flight is given in the interface specification (section Requests on one index or
-slot, and resets).
+slot, and resets). No port tells the L2 that its lines are gone, so an L2 that runs on through a core reset or a BIST
+run must fill a line again before it evicts it.
 
 Test
 ----

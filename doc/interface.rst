@@ -2,9 +2,11 @@ Conduit-PDU interface
 =====================
 
 conduit_pdu connects to the L2 on the south edge, to instruction fetch on the north edge, and to the APB bus and the
-test access port on the west edge. Every output port is driven straight from a register. A transfer on a valid and
-ready pair happens at a rising edge of its clock at which both are high. The core clock edges are numbered as in the
-specification, and "at edge t" means the value that edge t samples.
+test access port on the west edge. Every output port is driven straight from a register, except that l2_fill_ready,
+l2_evict_ready, fetch_ready and apb_pready pass through a gate with their domain's synchronized reset, so that they
+fall with the reset port within the bound that the specification gives (section Clocks, resets and modes). A transfer
+on a valid and ready pair happens at a rising edge of its clock at which both are high. The core clock edges are
+numbered as in the specification, and "at edge t" means the value that edge t samples.
 
 Ports
 -----
@@ -59,7 +61,7 @@ apb_pwrite         in    1      apb_pclk          write
 apb_paddr          in    12     apb_pclk          byte address, bits 1:0 ignored
 apb_pwdata         in    32     apb_pclk          write data
 apb_prdata         out   32     apb_pclk  0       read data
-apb_pready         out   1      apb_pclk  0       ready, a register that is low only in the APB reset
+apb_pready         out   1      apb_pclk  0       ready, low only in the APB reset
 apb_pslverr        out   1      apb_pclk  0       error, for an unmapped address
 ================== ===== ====== ========= ======= ==================================================================
 
@@ -115,10 +117,10 @@ APB. There are no wait states. At the setup phase (psel high, penable low) the b
 for the addressed register. On a write to a mapped register apb_prdata is 0. At the access phase (psel and penable
 high) with apb_pready high the transfer completes, and a write takes effect at that edge.
 
-APB reset. apb_pready is a register, so it falls at the first apb_pclk edge after apb_presetn falls and not at the
-fall itself. An access phase that ends at that edge still sees apb_pready high and completes, and a read returns the
-data loaded at its setup phase, but a write is lost, because CTRL and SCRATCH take their reset values at the same edge.
-No later transfer completes until apb_pready rises after the release.
+APB reset. apb_pready is low from the fall of apb_presetn, so no transfer completes in the reset. With P0 the first
+apb_pclk edge after the fall and P1 the first after the release, a transfer left pending by the reset, an access phase
+that reaches P0 among them, completes at P4. A write takes effect there, and a read returns the register as loaded at
+P3.
 
 TAP. Standard IEEE 1149.1 state machine, TMS and TDI sampled on the rising edge of TCK, TDO driven from a register on
 the falling edge. Data and instruction registers shift LSB first.
@@ -138,15 +140,18 @@ address   name     access  reset         bits
 0x00C     SCRATCH  RW      0x00000000    [31:0] read and write, no effect
 ========= ======== ======= ============= ============================================================================
 
-Every other address, 0x010 to 0xFFC, completes with apb_pslverr = 1 and apb_prdata = 0, and a write to it is ignored.
-A write to PDU_ID or STATUS is ignored and completes with apb_pslverr = 0. STATUS bits are synchronized from clk, each
-through its own two-flop synchronizer, so they follow the core by up to three apb_pclk edges. PACK_EN reaches the core
-through a two-flop synchronizer and is sampled at pack stage 2 of each eviction. FWD_DIS reaches the core through a
-two-flop synchronizer of its own, and a fetch accepted at clk edge Q takes the value that its second flop loaded at Q.
-A fetch accepted at the second clk edge after the write (or after the APB reset edge P0) may take either value, one
-accepted at the third or later the new value. With FWD_DIS at 1 the first fetch served after a fill of its index is at
-the earliest one accepted 8 edges after the fill, and the core sees the new marks 12 cycles after the fill instead of
-10. The 10-cycle latency of the requirements is that of FWD_DIS = 0; the bit is a fallback that gives it up.
+Every other address, 0x010 to 0xFFC, completes with apb_pslverr = 1 and apb_prdata = 0, and a write to it is ignored. A
+write to PDU_ID or STATUS is ignored and completes with apb_pslverr = 0. The core's busy, done, fail and
+FILL_CHECK_ERROR bits are synchronized from clk, each through its own two-flop synchronizer, so STATUS follows the core
+by up to three apb_pclk edges. BIST_FAIL reads the synchronized fail ANDed with the synchronized done, so it reads 1
+only with BIST_DONE. Busy and done cross separately, so one read at the end of a run can show both at 0, and software
+waits for BIST_DONE. PACK_EN reaches the core through a two-flop synchronizer and is sampled at pack stage 2 of each
+eviction. FWD_DIS reaches the core through a two-flop synchronizer of its own, and a fetch accepted at clk edge Q takes
+the value that its second flop loaded at Q. A fetch accepted at the second clk edge after the write (or after the APB
+reset edge P0) may take either value, one accepted at the third or later the new value. With FWD_DIS at 1 the first
+fetch served after a fill of its index is at the earliest one accepted 8 edges after the fill, and the core sees the new
+marks 12 cycles after the fill instead of 10. The 10-cycle latency of the requirements is that of FWD_DIS = 0; the bit
+is a fallback that gives it up.
 
 Revision. PDU_ID[7:0] and the version field of IDCODE ([31:28]) give the block's revision, 3 for this one.
 
@@ -161,13 +166,14 @@ revision  PDU_ID      IDCODE       change
 TAP instructions and data registers
 -----------------------------------
 
-The instruction register has 4 bits, captures 4'b0001 and is set to IDCODE in Test-Logic-Reset.
+The instruction register has 4 bits and captures 4'b0001. It loads on the falling edge of TCK in Update-IR, and it is
+set to IDCODE on the falling edge in Test-Logic-Reset and at once by jtag_trst_n.
 
 ============= ======== ===========================================================================================
 instruction   code     data register
 ============= ======== ===========================================================================================
 IDCODE        4'b0001  32 bits, captures 32'h3C0D0001 (version 3, part 16'hC0D0, manufacturer field 0, bit 0 = 1)
-MBIST_CTRL    4'b0100  1 bit, captures the start level, Update-DR sets the start level to the shifted bit
+MBIST_CTRL    4'b0100  1 bit, captures the start level, set to the shifted bit on the falling edge of TCK in Update-DR
 MBIST_STATUS  4'b0101  21 bits, captured as below, Update-DR has no effect
 BYPASS        4'b1111  1 bit, captures 0, also selected by every other code
 ============= ======== ===========================================================================================
@@ -187,7 +193,9 @@ bits     field        value
 ======== ============ ============================================================================================
 
 Bits [20:2] are captured from the core's status registers only when the synchronized done is 1, and as 0 otherwise.
-They are stable from done until the next start or core reset. A run is started by a rising edge of the start level, so
+They are stable from done until the next start. A start clears fail and the record, so after a run with no failing
+compare bits [20:2] read 0. As in STATUS, busy and done cross separately, so one capture at the end of a run can show
+both at 0, and bits [20:2] with them. Software waits for done. A run is started by a rising edge of the start level, so
 MBIST_CTRL is written 0 and then 1. jtag_trst_n and Test-Logic-Reset set the start level to 0.
 
 Requests on one index or slot, and resets
@@ -259,22 +267,23 @@ BIST started in traffic                          bist_active rises at edge B, tw
                                                  index is valid, and fetches get zero lines until refilled
 BIST start while l2_spill_ready is held low      the drain waits until the spills are taken, the readies stay low
 second rising start level during a run           ignored, and it starts nothing after the run ends
-rst_n alone in mid-traffic                       with D1 the first clk edge after rst_n falls, every flop with a
-                                                 reset clears at D1 and every ready and valid output is low from
-                                                 D2. A handshake that the port shows at D1 is dropped with the
-                                                 fills, evictions and fetch responses in flight, and no index is
-                                                 valid afterwards. APB registers and the TAP are unaffected
-rst_n during a BIST run                          the run is abandoned, the BIST status is cleared, and a start level
-                                                 that is still high starts nothing
-apb_presetn alone in mid-traffic                 with P0 the first apb_pclk edge after apb_presetn falls, an
-                                                 access phase that ends at P0 completes with apb_pready high but
-                                                 loses its write, and apb_pready is low from the next edge until
-                                                 the release. CTRL returns to 1 and SCRATCH to 0 at P0. The core
-                                                 runs on. An eviction whose pack stage 2 falls within three clk
-                                                 edges of the PACK_EN change may take either value (the order is
-                                                 free), and either code is a correct spill. If FWD_DIS was 1,
-                                                 forwarding resumes: a fetch accepted at the third clk edge after
-                                                 P0 or later is forwarded as in the reset configuration
+rst_n alone in mid-traffic                       with D1 the first clk edge after rst_n falls, every ready is low
+                                                 from the fall, so a fill, eviction or fetch offered at D1 is not
+                                                 accepted. Every flop with a reset clears at D1, and l2_spill_valid
+                                                 and fetch_rsp_valid are low from D2. The fills, evictions and fetch
+                                                 responses in flight are dropped, and no index is valid afterwards.
+                                                 APB registers and the TAP are unaffected
+rst_n during a BIST run                          the run is abandoned, busy and done are cleared, fail and the
+                                                 record are kept, and a start level that is still high starts
+                                                 nothing
+apb_presetn alone in mid-traffic                 with P0 the first apb_pclk edge after apb_presetn falls, apb_pready
+                                                 is low from the fall, so an access phase that reaches P0 waits and
+                                                 completes at P4 (see APB reset). CTRL returns to 1 and SCRATCH to 0
+                                                 at P0. The core runs on. An eviction whose pack stage 2 falls
+                                                 within three clk edges of the PACK_EN change may take either value
+                                                 (the order is free), and either code is a correct spill. If FWD_DIS
+                                                 was 1, forwarding resumes: a fetch accepted at the third clk edge
+                                                 after P0 or later is forwarded as in the reset configuration
 jtag_trst_n alone in mid-traffic                 the TAP goes to Test-Logic-Reset with no TCK edge and the start
                                                  level falls. A running BIST continues to its end, and the core and
                                                  APB run on

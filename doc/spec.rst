@@ -65,11 +65,15 @@ signal                          from        to         crossing
 PACK_EN                         apb_pclk    clk        pdu_sync, two flops, reset value 1
 FWD_DIS                         apb_pclk    clk        pdu_sync of its own, two flops, reset value 0. One bit, read once by
                                                        each fetch
-STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0
+STATUS bits 3:0                 clk         apb_pclk   pdu_sync per bit, two flops, reset value 0. BIST_FAIL is read ANDed
+                                                       with BIST_DONE
 start level                     jtag_tck    clk        pdu_sync in the BIST controller, then an edge detector
 busy, done                      clk         jtag_tck   pdu_sync per bit in the TAP
-fail and the failure record     clk         jtag_tck   held stable from done to the next start, captured only when the
-                                                       synchronized done is 1
+fail and the failure record     clk         jtag_tck   held stable from two clk edges before done rises until two clk
+                                                       edges after done falls, and changed only while done is 0.
+                                                       Captured by the TAP only when its synchronized done is 1, and by
+                                                       STATUS through its own synchronizer ANDed with the synchronized
+                                                       done
 =============================== =========== ========== =====================================================================
 
 Every domain has its own active-low asynchronous reset input and its own pdu_reset_sync, whose two flops assert its
@@ -79,40 +83,53 @@ only while all three reset ports are asserted, when both inputs of the select ar
 the TAP, which reset asynchronously from the TCK-domain output: the controller state (4), the instruction register
 (4), the start level and jtag_tdo. Data registers that need no reset have none.
 
+The readies (l2_fill_ready, l2_evict_ready, fetch_ready) and apb_pready, and the copies that decide acceptance inside
+the block, are also gated by their domain's synchronizer output, so no ready is high at an edge at which its domain's
+reset is asserted. The constraints bound the path from rst_n to l2_fill_ready, l2_evict_ready and fetch_ready, and
+from apb_presetn to apb_pready, to 943.4 ps. Like every port budget it counts from the mean clock arrival at the
+registers, so a reset port that falls at least 943.4 ps plus the receiver's own setup time before an edge keeps every
+ready of its domain low at that edge. The bound is timed in shift and capture, where test_mode takes the port to the
+gates through the select. In func and mbist the path also passes the synchronizer flops' asynchronous clear, which
+static timing does not propagate.
+
 One edge of a domain's clock with its synchronizer output low clears every flop of the domain that has a reset, because
 every valid bit and handshake register resets directly. The minimum lengths below add margin to that edge, and the
-bench applies the resets at exactly these lengths.
+bench applies the resets at exactly these lengths. In the table, D1 and P0 are the first edges of clk and apb_pclk
+after the reset port falls, and R1 and P1 the first after it rises.
 
 =========== ========= ======================= ==========================================================================
 reset       domain    minimum length          a reset of this domain alone
 =========== ========= ======================= ==========================================================================
 rst_n       clk       16 clk cycles           Clears the fill, fetch and eviction pipelines, the arbiter, the starvation
                                               counter and window, the spill FIFO and spill output register, the valid
-                                              table, the BIST controller with its status, and FILL_CHECK_ERROR. Every
-                                              ready and valid output of the L2 and fetch ports is low. Evictions
-                                              accepted before the reset and not yet transferred are dropped, and fetch
+                                              table, the BIST controller with busy and done, and FILL_CHECK_ERROR. The
+                                              BIST fail bit and failure record are kept. The readies are low from the
+                                              fall of rst_n, so no fill, eviction or fetch is accepted at D1, and
+                                              l2_spill_valid and fetch_rsp_valid are low from D2. Evictions accepted
+                                              before the reset and not yet transferred are dropped, and fetch
                                               responses not yet given are never given. The macros keep their contents,
                                               but no index is valid afterwards. APB registers and the TAP keep their
                                               state, and the core takes PACK_EN and FWD_DIS again through their
                                               synchronizers.
-apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 (PACK_EN 1, FWD_DIS 0) and SCRATCH to 0 and clears the
-                                              STATUS synchronizers. apb_pready falls at the first apb_pclk edge of the
-                                              reset, so a write ending at that edge is lost and no later transfer
-                                              completes until the release. The core keeps running, its starvation
-                                              counter and window included, and receives PACK_EN = 1 and FWD_DIS = 0
-                                              through their synchronizers, so forwarding resumes if it was off.
+apb_presetn apb_pclk  4 apb_pclk cycles       Sets CTRL to 1 (PACK_EN 1, FWD_DIS 0) and SCRATCH to 0 at P0 and clears
+                                              the STATUS synchronizers. apb_pready is low from the fall of apb_presetn,
+                                              so no transfer completes until P4, where a transfer left pending by the
+                                              reset completes. The core keeps running, its starvation counter and
+                                              window included, and receives PACK_EN = 1 and FWD_DIS = 0 through their
+                                              synchronizers, so forwarding resumes if it was off.
                                               FILL_CHECK_ERROR and the BIST status are kept and show again in STATUS
-                                              after the reset.
+                                              from a read with its setup phase at P5. A read with its setup phase at
+                                              P3 or P4 returns these bits as 0.
 jtag_trst_n jtag_tck  2 jtag_tck periods      Puts the TAP controller in Test-Logic-Reset and the instruction register
                       (40 ns), no TCK edge    at IDCODE asynchronously, with no TCK edge. The start level is low from
                       needed                  the assertion. A BIST run in progress runs to its end, and the core keeps
                                               running.
 =========== ========= ======================= ==========================================================================
 
-After a synchronizer releases, the ready outputs of its domain are high after the next edge. For the core, if R1 and
-R2 are the first two rising edges of clk after rst_n rises, the readies load 1 at R3 and the first transfer on the fill,
-eviction or fetch port can be accepted at R4. For APB, apb_pready is high from the first apb_pclk edge after the
-synchronizer releases.
+After a synchronizer releases, the ready outputs of its domain are high after the next edge. For the core, the
+synchronizer releases at R2, the readies load 1 at R3 and the first transfer on the fill, eviction or fetch port can be
+accepted at R4. For APB, it releases at P2, apb_pready loads 1 at P3 and a transfer with its setup phase at P3
+completes at P4.
 
 The start level and jtag_tdo are 0 from the assertion of jtag_trst_n, with no TCK edge, so a power-up state of the
 TAP can never start BIST and the TAP output is defined with TCK stopped.
@@ -778,12 +795,13 @@ window opens. The bench's workload run on revision 3, with FWD_DIS at 0 and ever
 measures 1.000 lines per cycle (FIGURE lines_per_cycle, target 1) and 10 cycles from fill to marks (FIGURE
 fill_to_marks_cycles, limit 10). The bench measures no fill rate with FWD_DIS at 1.
 
-Readies. All three readies are registers. At edge t+1, l2_evict_ready is high if l2_evict_valid was high and not
-accepted at edge t and a credit is free, and otherwise l2_fill_ready is high. An eviction is therefore never accepted on
-two consecutive edges. All three readies are low in core reset until they load 1 at R3, from B+2 while BIST is
-active, and in the starvation window (edges Q+2 to Q+8 after the 8th consecutive retry at Q), with either value of
-FWD_DIS. fetch_ready is high at every other edge. The readies never depend on the same cycle's valid inputs, because
-613 ps in and 613 ps out leave no time for a path from port to port.
+Readies. All three readies are registers, gated by the core's synchronized reset (see Clocks, resets and modes). At edge
+t+1, l2_evict_ready is high if l2_evict_valid was high and not accepted at edge t and a credit is free, and otherwise
+l2_fill_ready is high. An eviction is therefore never accepted on two consecutive edges. All three readies are low in
+core reset until they load 1 at R3, from B+2 until they load 1 at the edge after bist_active falls, and in the
+starvation window (edges Q+2 to Q+8 after the 8th consecutive retry at Q), with either value of FWD_DIS. fetch_ready is
+high at every other edge. The readies never depend on the same cycle's valid inputs, because 613 ps in and 613 ps out
+leave no time for a path from port to port.
 
 Evictions and spill. The block has 4 eviction credits and a 4-entry spill FIFO. A credit is taken when an eviction is
 accepted and returned when its line leaves the FIFO for the spill output register. The ready that loads at the return
@@ -956,33 +974,41 @@ Start and drain. A start is a rising edge of the TAP's start level, synchronized
 and the edge detector's previous-value flop reset to 1, so a level that is already high when the core leaves reset
 starts nothing. A rising edge during a run is ignored, and it starts nothing after the run either. At the start
 bist_active rises and the readies go low. The controller then waits for drain_idle (no fill in A0 to A8, no eviction in
-flight, the spill FIFO and spill output register empty, no fetch response pending). It ignores drain_idle for the first
-three edges, to cover a transfer accepted as the readies fall, and then samples it on every edge. The valid table is
-cleared once the drain is complete, so the transfers accepted as the readies fall still see their lines, and no index
-is valid after a run. The wait lasts as long as the L2 holds l2_spill_ready low with a spill pending.
+flight, the spill FIFO and spill output register empty, no fetch response pending). drain_idle is a register that loads
+1 no earlier than Q+4 for a fetch accepted at Q, when the core samples its response, and no earlier than the edge after
+the last spill's transfer. The controller ignores drain_idle for the first three edges, to cover a transfer accepted as
+the readies fall, and then samples it on every edge. The valid table is cleared once the drain is complete, so the
+transfers accepted as the readies fall still see their lines, and no index is valid after a run. The wait lasts as long
+as the L2 holds l2_spill_ready low with a spill pending.
 
-Edge c1 is the first clk edge at which the start synchronizer samples the start level high. With nothing left to
+Edge c1 is the first clk edge at which the start synchronizer samples the start level high, the first or second clk
+edge after the falling edge of TCK in Update-DR that sets the level (see Test access port). With nothing left to
 drain, a run takes these edges:
 
 ======== ==================================================================================================
 edge     event
 ======== ==================================================================================================
-c3       busy and bist_active rise, and the readies load low at c4
+c3       busy and bist_active rise, done falls (the start edge)
+c4       the readies load 0, so they are low from c5
+c5       fail and the failure record clear
 c7       drain_idle is first sampled and, when it is high, bist_mode rises
 c8       first March command in the controller's command register
 c17927   last of the 17,920 commands, one per edge
 c17931   the top captures the compare result of the last read
-c17932   done is set and the failure record is final, busy, bist_active and bist_mode fall
+c17932   busy, bist_active and bist_mode fall, the last edge at which fail and the failure record can change
+c17933   the readies load 1
+c17934   done rises
 ======== ==================================================================================================
 
-A run therefore ends at least 17,931 edges after c1. Every edge at which drain_idle is sampled low delays the later
-events by one edge.
+bist_active therefore falls at least 17,931 edges after c1. Every edge at which drain_idle is sampled low delays the
+later events by one edge.
 
-Result. A run completes whatever fails, and only a core reset abandons it. The first failing compare is recorded:
-macro (4 bits, the lowest failing macro if several fail on one compare), address (8), element (3) and background (3),
-all of the failing read command. Busy, done, fail and the record hold until the next start or a core reset. A read
-command never writes the macro, so a cell that reads wrong at the end of a run still holds that value when the next
-run starts.
+Result. A run completes whatever fails, and only a core reset abandons it. The first failing compare is recorded: macro
+(4 bits, the lowest failing macro if several fail on one compare), address (8), element (3) and background (3), all of
+the failing read command. Busy and done hold until the next start or a core reset. Fail and the record have no reset.
+Only a start (at c5) and the run itself change them, so they hold from done until the next start, through a core reset.
+A start edge at c17933 or c17934 begins the next run, and done does not rise for the run that ended. A read command
+never writes the macro, so a cell that reads wrong at the end of a run still holds that value when the next run starts.
 
 Fault list. The reference documents classify the faults that the March must cover. Fault diagnosis and reliability
 design of digital systems, section 1.2, defines the stuck-at faults and the bridging faults, including the feedback
@@ -1053,7 +1079,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures 4'b0001. Unused codes select BYPASS.
-Shifting is LSB first. jtag_tdo changes on the falling edge of jtag_tck and is 0 outside Shift-IR and Shift-DR.
+Shifting is LSB first. jtag_tdo changes on the falling edge of jtag_tck and is 0 outside Shift-IR and Shift-DR. The
+instruction register loads on the falling edge in Update-IR, and it is set to IDCODE on the falling edge in
+Test-Logic-Reset and at once by jtag_trst_n.
 
 ============= ======== ======== ==================================================================================
 instruction   code     DR bits  DR
@@ -1064,8 +1092,9 @@ MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the sta
 MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
 ============= ======== ======== ==================================================================================
 
-A run starts when the start level rises. The level is reset by jtag_trst_n and in Test-Logic-Reset, so a run is
-started by writing 1 to MBIST_CTRL after a 0 or after a TAP reset.
+A run starts when the start level rises. The level loads on the falling edge in Update-DR. It is set to 0 at once by
+jtag_trst_n and on the falling edge in Test-Logic-Reset, so a run is started by writing 1 to MBIST_CTRL after a 0 or
+after a TAP reset.
 
 APB registers
 -------------
@@ -1109,9 +1138,9 @@ Bench runs
 
 The self-checking testbench pdu_tb checks the ports against the case files of the reference model (1024 cases in
 tests/cases) and against the rules of this specification. A run is chosen with +test=NAME and ends with BENCH PASS or
-BENCH FAIL. A second test can follow in the same run with +then=NAME, because the sign-off takes at most twelve runs.
-The run list uses this to run test_mode before apb, and each FWD_DIS run and each run of the starvation window after
-the run named with it below.
+BENCH FAIL. Further tests can follow in the same run with +then=NAME,NAME, because the sign-off takes at most twelve
+runs. The run list uses this to run test_mode before apb, and each FWD_DIS run, each run of the starvation window and
+each reset-edge run after the run named with it below.
 
 ================= ======================================================================================================
 run               checks
@@ -1129,8 +1158,8 @@ lines             ordinary, packed and check-error lines, FILL_CHECK_ERROR, pack
 refill            a second fill to an index replaces the first (bytes and marks)
 backpressure      l2_spill_ready low for many cycles during evictions, credits and one spill per two cycles
 reset_core        rst_n alone at its minimum length in mid-traffic, and a transfer in the first cycle after it
-reset_apb_tap     apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset, and IDCODE read
-                  as 32'h3C0D0001 after the TAP reset
+reset_apb_tap     apb_presetn and jtag_trst_n alone in mid-traffic, with TCK stopped for one TAP reset, a write pending
+                  through the APB reset completing at P4, and IDCODE read as 32'h3C0D0001 after the TAP reset
 reset_all         all three resets together from a random start state, a core reset in each cycle of the PACK_EN,
                   FWD_DIS and BIST start transfers, and an APB reset in each cycle of the STATUS transfer. For FWD_DIS,
                   D1 falls at C0 to C6 for each value, and the fetches at R4 and at age 6 of a fill at R4 show CTRL's
@@ -1182,6 +1211,17 @@ reset_core_window after reset_core, rst_n alone in mid-count (three retries afte
 reset_apb_window  after reset_all, apb_presetn alone with FWD_DIS at 1 under the traffic of reset_core_window, with C1
                   at Q+12 and at Q+4 of a window: the counter and the window carry on, so the windows stay 17 edges
                   apart, and CTRL and PDU_ID (0x50445503) read in the first cycle after the reset
+reset_ready       after reset_core_window, a fill and a fetch offered at every edge with rst_n falling at 0.25, 0.5 and
+                  0.85 of a period after an edge: no ready high at D1, and the fill and fetch offered at D1 accepted at
+                  R4, the fetch served; then a read of SCRATCH and a write of 3 to CTRL, each with its access phase at
+                  P0, complete at P4 with the read as loaded at P3 and CTRL reading 3 afterwards
+tap_update        after fwd_dis_reset, a DR scan of MBIST_CTRL writing 1 with TCK stopped at 0 after its falling edge in
+                  Update-DR: the readies are low from c1+4, and MBIST_CTRL captures 1 once TCK runs again
+bist_reset        after bist, a run with a failing macro (13, address 165) and then rst_n, with a Capture-DR of
+                  MBIST_STATUS at the first TCK edge after D1: done with that run's fail bit and record, and 0 once the
+                  synchronizers follow the reset. Then a run whose first failing compare is its last read (macro 15,
+                  address 255), captured at the second TCK edge after D1. STATUS is read back to back throughout, and
+                  no read shows BIST_FAIL without BIST_DONE
 ================= ======================================================================================================
 
 With scan_en high the RTL loads each gated register from its functional input, while a netlist with stitched chains
