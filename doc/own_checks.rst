@@ -59,10 +59,13 @@ Checks
        (``+break=CHECK``)
      - A compare fails, a check makes no compare, or a check passes with its wrong expected value
    * - ``ir_scaled``
-     - The ``ir`` items of both levels' sign-off reports
-     - 3% per rail at 1.25 times the workload power, the two levels' drops added. Static drop follows current,
-       so each drop at the workload power is scaled by 1.25.
-     - A rail is over 3%, a level has no drop for a rail, or the top is not fed at the points of its bumps
+     - The ``power`` and ``ir`` checks of both levels' steady runs (`Steady runs`_)
+     - 3% per rail at 1.25 times the power of the workload's steady part, the two levels' drops added. Static
+       drop follows current, so each drop is scaled by 1.25. The steady power of the top with its slices and of
+       one slice is printed beside it.
+     - A rail is over 3%, a report, its power or a level's drop for a rail is missing, a run names no activity
+       window or the levels' windows differ, the top's macro power is not eight times the slice's steady power
+       (within 1%), or the top is not fed at the points of its bumps
    * - ``slvt_share``
      - Both final netlists, the top and eight slices
      - SLVT cells at most 28% of all standard cells
@@ -91,6 +94,17 @@ Checks
        40 um (top) from a spare (``SPARE_MAX_DISTANCE.LEVEL``, derived in the floorplan document)
      - A level has no spare, a cluster has no tie cell, a spare is misnamed, the share or the distance is out of
        its limit, or a component is unplaced or has no LEF size
+
+Steady runs
+-----------
+
+The workload's steady part, back-to-back fills with a fetch read every cycle, runs from the bench's
+``FIGURE steady_start_ns`` to ``FIGURE steady_end_ns``. After each level's sign-off run, ``make signoff`` runs the
+sign-off's ``power`` and ``ir`` checks again over that window alone, as ``LEVEL-steady`` in
+``build/signoff/LEVEL_steady``, from a configuration that make writes beside it and that includes the level's own.
+The sign-off takes a hardened block's power only from a run that read its GDS, which these runs do not, so the top's
+steady configuration gives each slice the slice's steady power in ``power.macro_mw``. ``make steady-LEVEL`` repeats
+one steady run.
 
 Bench checks of the landing run
 -------------------------------
@@ -277,6 +291,6 @@ periphery (address decoder, sense amplifier or write driver), which the list doe
 ``spares`` measures from cell centres to cell centres, not from the sites between cells, and it checks neither the
 placement of the spares nor how their inputs are tied.
 
-``ir_scaled`` takes the top's drop from the sign-off run. It checks that the top is fed at the points of
+``ir_scaled`` takes the top's drop from its steady run. It checks that the top is fed at the points of
 ``power.sources``, but whether those points model each bump as its pad over the straps beneath it rests on the
 top's configuration.

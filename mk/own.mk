@@ -203,11 +203,13 @@ own-four_state: $(OWN_BUILD)/cells/cells.v
 	@cat $(OWN_BUILD)/four_state.rpt
 	@grep -q ': PASS$$' $(OWN_BUILD)/four_state.rpt
 
-# static IR drop at 1.25 times the workload power, both levels added
+# static IR drop at 1.25 times the power of the workload's steady part, both levels added, from the steady runs
 own-ir_scaled:
 	@mkdir -p $(OWN_BUILD)
-	$(PYTHON) $(OWN)/ir_scaled.py --top $(SIGNOFF_OUT)/conduit_pdu/report.json --slice $(SIGNOFF_OUT)/pdu_slice/report.json \
-	  --scale 1.25 --limit-pct 3.0 --out $(OWN_BUILD)/ir_scaled.rpt
+	@rm -f $(OWN_BUILD)/ir_scaled.rpt
+	$(PYTHON) $(OWN)/ir_scaled.py --top $(SIGNOFF_OUT)/conduit_pdu_steady/report.json \
+	  --slice $(SIGNOFF_OUT)/pdu_slice_steady/report.json --slices $(OWN_SLICES) --scale 1.25 --limit-pct 3.0 \
+	  --out $(OWN_BUILD)/ir_scaled.rpt
 
 own-slvt_share:
 	@mkdir -p $(OWN_BUILD)
