@@ -235,8 +235,8 @@ Every mode keeps these exceptions, each with its reason in the source files.
 - Each reset port is bounded by two periods of its domain clock (in func 1,886.8 ps, 20 ns and 40 ns) with no hold
   check.
 - ``rst_n`` to ``l2_fill_ready``, ``l2_evict_ready`` and ``fetch_ready``, and ``apb_presetn`` to ``apb_pready``, are
-  bounded to 943.4 ps from the mean clock arrival at the registers, on top of the ports' own delays, because each ready
-  falls with its reset port.
+  bounded to two periods of the domain clock from the mean clock arrival at the registers, on top of the ports' own
+  delays, because each ready falls with its reset port.
 - The relayed halves of the slice buses that tie to zero (``u_slice0/carry_out[207:104]``,
   ``u_slice7/la_out[111:64]``) are held at 0 by case analysis.
 

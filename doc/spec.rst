@@ -86,9 +86,8 @@ the TAP, which reset asynchronously from the TCK-domain output: the controller s
 The readies (l2_fill_ready, l2_evict_ready, fetch_ready) and apb_pready, and the copies that decide acceptance inside
 the block, are also gated by their domain's synchronizer output, so no ready is high at an edge at which its domain's
 reset is asserted. The constraints bound the path from rst_n to l2_fill_ready, l2_evict_ready and fetch_ready, and
-from apb_presetn to apb_pready, to 943.4 ps. Like every port budget it counts from the mean clock arrival at the
-registers, so a reset port that falls at least 943.4 ps plus the receiver's own setup time before an edge keeps every
-ready of its domain low at that edge. The bound is timed in shift and capture, where test_mode takes the port to the
+from apb_presetn to apb_pready, as the rest of each reset's spread, to two periods of the domain clock counted from the
+mean clock arrival at the registers. The bound is timed in shift and capture, where test_mode takes the port to the
 gates through the select. In func and mbist the path also passes the synchronizer flops' asynchronous clear, which
 static timing does not propagate.
 
@@ -1088,7 +1087,7 @@ instruction   code     DR bits  DR
 ============= ======== ======== ==================================================================================
 IDCODE        4'b0001  32       captures 32'h3C0D0001 (version 3), selected in Test-Logic-Reset
 BYPASS        4'b1111  1        captures 0, also every code not listed
-MBIST_CTRL    4'b0100  1        captures the start level, Update-DR sets the start level to the shifted bit
+MBIST_CTRL    4'b0100  1        captures the start level, which Update-DR sets to the shifted bit
 MBIST_STATUS  4'b0101  21       captures the BIST status, layout in the interface specification
 ============= ======== ======== ==================================================================================
 

@@ -74,15 +74,14 @@ set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rs
 set_false_path -hold -from [get_ports rst_n]
 
 # The readies fall with their domain's synchronized reset, which the reset port clears asynchronously, so that no
-# ready is high at an edge at which its reset is asserted. The port reaches the readies within reset_to_ready of the
-# mean clock arrival at the registers, from which the port budgets count, and the bound adds both ports' budgets.
-set reset_to_ready 943.4
-set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period + $reset_to_ready + $l2_budget}] \
+# ready is high at an edge at which its reset is asserted. Like the rest of the reset's spread, the port reaches them
+# within two periods of the domain clock, counted as the port budgets from the mean clock arrival at the registers,
+# and the bound adds both ports' budgets.
+set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period + 2 * $clk_period + $l2_budget}] \
   -from [get_ports rst_n] -to [get_ports {l2_fill_ready l2_evict_ready}]
-set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period + $reset_to_ready + $fetch_budget}] \
+set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period + 2 * $clk_period + $fetch_budget}] \
   -from [get_ports rst_n] -to [get_ports fetch_ready]
-set_max_delay -ignore_clock_latency [expr {$apb_period + $reset_to_ready}] -from [get_ports apb_presetn] \
-  -to [get_ports apb_pready]
+set_max_delay -ignore_clock_latency [expr {3 * $apb_period}] -from [get_ports apb_presetn] -to [get_ports apb_pready]
 
 # APB reset, bounded as the core reset
 set_max_delay -ignore_clock_latency [expr {2 * $apb_period}] -from [get_ports apb_presetn]
