@@ -239,26 +239,85 @@ for {set c 0} {$c < 4} {incr c} {
 detailed_placement
 estimate_parasitics -placement
 
-# The port skew limit bounds how far each L2 and fetch port register is clocked from the mean arrival. The tree
-# builder clocked some fetch-response registers 51 ps before the mean at SS on the routed layout, against the 47.2 ps
-# limit, so every leaf that drives port registers clocked more than the margin below early gets a clock buffer in
-# front of those registers, and the step repeats once on the new estimate.
+# The port skew limit bounds how far each port register of the core clock (L2, fetch, and the ends of the scan
+# chains) is clocked from the mean arrival. The tree builder clocked some fetch-response registers 51 ps before the
+# mean at SS on the routed layout, against the 47.2 ps limit, so every leaf that drives port registers clocked more
+# than the margin below early gets a clock buffer in front of those registers, and the step repeats once on the new
+# estimate.
 set port_pins {}
-foreach path [find_timing_paths -from [get_ports {l2_* fetch_*} -filter "direction == input"] -path_delay max \
+foreach path [find_timing_paths -from [get_ports {l2_* fetch_* scan_in* scan_out*} -filter "direction == input"] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
   set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
   foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
     lappend port_pins [get_full_name $clock_pin]
   }
 }
-foreach path [find_timing_paths -to [get_ports {l2_* fetch_*} -filter "direction == output"] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1] {
+# every register that reaches an output, the readies' reset synchronizer too, and not only the latest of each
+foreach path [find_timing_paths -to [get_ports {l2_* fetch_* scan_in* scan_out*} -filter "direction == output"] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
   set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
   foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
     lappend port_pins [get_full_name $clock_pin]
   }
 }
 set port_pins [lsort -unique [lsearch -all -inline -not -glob $port_pins u_slice*]]
+
+# The tree builder chains leaf buffers toward the L2 port registers at the south edge and grows deep trees behind the
+# spill output gates, which put those registers up to 64 ps after the mean at SS, over the 47.2 ps limit. A port
+# register later than the margin, its clock gate where a gate is on its path, moves one level up the tree: onto the
+# net in front of the tree buffer that drives it. A buffer left with no load goes.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return $other }
+  }
+  return NULL
+}
+
+proc lift_target {name} {
+  global block
+  set pin [$block findITerm $name]
+  set driver [clock_driver $pin]
+  while {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set driver [clock_driver [[$driver getInst] findITerm A]]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $pin
+}
+
+set port_late [expr {[mean_clock_arrival clk slow] + $port_late_margin}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set targets [dict create]
+  foreach name $port_pins {
+    if {[midway_arrival [list $name] slow] > $port_late} {
+      set target [lift_target $name]
+      dict set targets [$target getName] $target
+    }
+  }
+  set lifted 0
+  dict for {label target} $targets {
+    set driver [clock_driver $target]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    $target disconnect
+    $target connect $upper
+    incr lifted
+    if {[llength [lsearch -all -inline -not [lmap load [[$driver getNet] getITerms] {$load isInputSignal}] 0]] == 0} {
+      set empty [$driver getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $empty
+    }
+  }
+  puts [format "port registers: %d clock pins or gates after %.1f ps at the slow corner, %d moved one level up" \
+    [dict size $targets] $port_late $lifted]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set port_target [expr {[mean_clock_arrival clk slow] - $port_skew_margin}]
 for {set pass 0} {$pass < 2} {incr pass} {
   set early [dict create]

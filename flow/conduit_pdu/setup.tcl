@@ -52,9 +52,9 @@ set clock_layers M4-M7
 # The top's cells fill about a third of the free area. A target of 0.45 rather than 0.55 spreads the clusters that
 # form at each slice's pin bands in the middle channel, whose horizontal tracks they used up.
 set place_density 0.45
-# The gcells over the route's reserve move from one placement draw to the next. Draws 1 and 3 left gcells at slice
-# corners over their tracks, draw 2 none (runs/top-37.rst).
-set place_seed 2
+# The gcells over the route's reserve and the port registers' clock arrivals move from one placement draw to the
+# next. Draw 5 left no gcell over its tracks and the port registers within the skew limit (runs/reset-1.rst).
+set place_seed 5
 # sites kept free either side of each spill-buffer entry register and read multiplexer
 set spill_padding 3
 # The placer's congestion estimate keeps 40% of the tracks in reserve, the global route a tenth. With the spare
@@ -85,6 +85,8 @@ set clock_slice_buffer BUFx12f_ASAP7_75t_L
 # estimates, get a clock buffer in front: the limit of 47.2 ps less the 17 ps by which routing moved them
 set clock_port_buffer BUFx8_ASAP7_75t_L
 set port_skew_margin 30
+# the placement estimate read a gated scan-end register 20 ps earlier than the routed layout did
+set port_late_margin 20
 set clock_max_skew 30
 set hold_margin 0
 # The ECO's repair pads only the ends under its margin. Flat timing reads the top's hold paths as the top does, and
