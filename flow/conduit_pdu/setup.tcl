@@ -53,8 +53,9 @@ set clock_layers M4-M7
 # form at each slice's pin bands in the middle channel, whose horizontal tracks they used up.
 set place_density 0.45
 # The gcells over the route's reserve and the port registers' clock arrivals move from one placement draw to the
-# next. Draw 5 left no gcell over its tracks and the port registers within the skew limit (runs/reset-1.rst).
-set place_seed 5
+# next. Draw 7 keeps the port registers within the skew limit and flat hold met, with 4 gcells over their tracks
+# (runs/reset-1.rst).
+set place_seed 7
 # sites kept free either side of each spill-buffer entry register and read multiplexer
 set spill_padding 3
 # The placer's congestion estimate keeps 40% of the tracks in reserve, the global route a tenth. With the spare
