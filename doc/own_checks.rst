@@ -34,8 +34,9 @@ Checks
      - Both final netlists in a netlist simulation (cell functions from Liberty, own clock gate and latch models),
        with ``test_mode`` and ``scan_en`` high and the three clocks from one 100 MHz edge, and the chain trace of
        ``chains``
-     - Every chain returns its input after its traced length less its falling-edge flops, inverted when that
-       length is odd, since every scan flop drives QN
+     - Every chain returns its input after its traced length less its runs of falling-edge flops (a falling-edge
+       flop behind a rising-edge element adds no shift cycle, one behind another falling-edge flop adds one),
+       inverted when that length is odd, since every scan flop drives QN
      - A chain's latency or inversion differs, or no single latency fits what comes out
    * - ``four_state``
      - The RTL, the synthesized and the final netlists in the four-state simulator, from unknown, with the test

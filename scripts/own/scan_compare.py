@@ -13,7 +13,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 def falling_flops(path):
     """Flops of a netlist that take the falling edge of their clock: a low-active master or an odd count of
-    inverters between the clock port and the clock pin, through buffers and clock gates."""
+    inverters between the clock port and the clock pin, through buffers and clock gates. Returns them and those
+    among them whose scan input comes from another of them, through buffers and inverters."""
     with open(path) as stream:
         text = stream.read()
     driver = {}
@@ -22,7 +23,7 @@ def falling_flops(path):
         pins = dict(PIN.findall(body))
         for pin, net in pins.items():
             if pin in OUTPUTS and net:
-                driver[net] = (master, pins)
+                driver[net] = (master, pins, name)
         # spare flops are on no chain, and their clock pin is tied low
         if re.match(r"^(SDF|DFF)", master) and "CLK" in pins and not name.lstrip("\\").startswith("spare_"):
             flops.append((master, name, pins["CLK"]))
@@ -32,7 +33,7 @@ def falling_flops(path):
         for _ in range(1000):
             if net not in driver:
                 return count % 2
-            master, pins = driver[net]
+            master, pins, _ = driver[net]
             if re.match(r"^(INV|CKINV)", master):
                 count += 1
                 net = pins.get("A")
@@ -44,7 +45,32 @@ def falling_flops(path):
                 raise ValueError(f"clock net {net} is driven by a {master}")
         raise ValueError(f"clock net {net} loops")
 
-    return [name for master, name, clock in flops if (re.match(r"^(SDFL|DFFL)", master) is not None) != bool(inverted(clock))]
+    falling = [name for master, name, clock in flops if (re.match(r"^(SDFL|DFFL)", master) is not None) != bool(inverted(clock))]
+
+    # the element that feeds a flop's scan input, past buffers, inverters and hold buffers; an asynchronous flop
+    # takes its scan input through the scan mux in front of D, on the mux's B1
+    scan_in = {}
+    for master, name, body in INSTANCE.findall(text):
+        if name in falling:
+            pins = dict(PIN.findall(body))
+            net = pins.get("SI")
+            if net is None and pins.get("D") in driver and driver[pins["D"]][2].startswith("scan_mux_"):
+                net = driver[pins["D"]][1].get("B1")
+            scan_in[name] = net
+
+    def source(net):
+        for _ in range(1000):
+            if net not in driver:
+                return None
+            master, pins, name = driver[net]
+            if re.match(r"^(INV|BUF|HB)", master):
+                net = pins.get("A")
+            else:
+                return name
+        raise ValueError(f"scan net {net} loops")
+
+    following = [name for name in falling if source(scan_in.get(name)) in falling]
+    return falling, following
 
 
 def main():
@@ -71,13 +97,19 @@ def main():
         problems.append("the simulation did not finish")
 
     try:
-        falling = falling_flops(args.top_netlist) + 8 * falling_flops(args.slice_netlist)
+        top_falling, top_following = falling_flops(args.top_netlist)
+        slice_falling, slice_following = falling_flops(args.slice_netlist)
+        falling = top_falling + 8 * slice_falling
+        following = top_following + 8 * slice_following
     except (OSError, ValueError) as error:
         problems.append(f"cannot find the falling-edge flops: {error}")
         falling = []
+        following = []
 
-    # a falling-edge element takes its value half a cycle after the one before it and adds no shift cycle, so a
-    # chain shifts in its length less its falling-edge flops. Every scan flop drives QN, so each one inverts.
+    # A falling-edge flop behind a rising-edge element takes its value half a cycle after it and adds no shift cycle;
+    # one behind another falling-edge flop takes a whole cycle. A chain therefore shifts in its length less the runs
+    # of falling-edge flops on it. Every scan flop drives QN, so each one inverts.
+    runs = len(falling) - len(following)
     lines = [f"{'chain':5} {'flops':>6} {'latency':>7} {'inverted':>8}"]
     for k in range(CHAINS):
         length = traced.get(k)
@@ -87,15 +119,15 @@ def main():
         if length is None or latency is None:
             problems.append(f"chain {k}: no traced length or no simulated latency")
             continue
-        if not length - len(falling) <= latency <= length:
-            problems.append(f"chain {k}: shifts in {latency} cycles, traced as {length} flops with {len(falling)} falling-edge flops in the block")
+        if not length - runs <= latency <= length:
+            problems.append(f"chain {k}: shifts in {latency} cycles, traced as {length} flops with {runs} runs of falling-edge flops in the block")
         if polarity != length % 2:
             problems.append(f"chain {k}: comes out {'inverted' if polarity else 'upright'} through {length} inverting flops")
     if len(traced) == CHAINS and len(simulated) == CHAINS:
-        total = sum(traced.values()) - len(falling)
+        total = sum(traced.values()) - runs
         if sum(latency for latency, _ in simulated.values()) != total:
             problems.append(f"the chains shift in {sum(d for d, _ in simulated.values())} cycles together, not {total}")
-    lines.append(f"falling-edge flops: {len(falling)} ({', '.join(sorted(set(falling))) or 'none'})")
+    lines.append(f"falling-edge flops: {len(falling)} in {runs} runs ({', '.join(sorted(set(falling))) or 'none'})")
 
     verdict = "FAIL" if problems else "PASS"
     lines += [f"scan_shift: {problem}" for problem in problems] + [f"scan_shift: {verdict}"]
