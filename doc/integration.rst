@@ -6,10 +6,31 @@ M9. It holds the eight byte slices ``u_slice0`` to ``u_slice7``, each an instanc
 the 16 SRAM macros inside them. A chip places ``conduit_pdu`` alone. The views of ``pdu_slice`` are delivered beside
 it for flat timing and for LVS of the top, and are not placed by the chip.
 
-The figures below come from the release 1.6 layouts, built by ``make signoff`` on a clean clone of commit
-796a4cd (the top judged by sign-off run top-signoff-12, the slice by slice-signoff-10), and the hand-off views
-were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-7).
+The figures below come from the release 1.7 layouts, built by ``make signoff`` on a clean clone of commit
+fe195a2 (the top judged by sign-off run top-signoff-13, the slice by slice-signoff-11), and the top's hand-off views
+were written and read back from those databases by ``make conduit_pdu-handoff`` on the same build (run handoff-8).
 Both levels are signed off, and the remaining estimates are listed under Estimates and open items.
+
+Release 1.7
+-----------
+
+Release 1.7 repairs the top's behaviour at resets and in the TAP's BIST path, and lays the top out again from that RTL
+(runs/reset-1.rst). For the integrator, the differences against release 1.6 are:
+
+============================ ==========================================================================================
+item                         release 1.7
+============================ ==========================================================================================
+function                     revision 3 with the repairs below; PDU_ID 0x50445503 and IDCODE 32'h3C0D0001 unchanged
+readies in reset             l2_fill_ready, l2_evict_ready, fetch_ready and apb_pready fall with their reset port, so
+                             nothing is accepted at the first edge of a reset, and an APB transfer pending through
+                             apb_presetn completes at P4 (interface specification, section APB reset)
+TAP update                   the instruction register and the BIST start level load on the falling edge of TCK in
+                             Update-IR and Update-DR
+BIST status                  done rises two clk edges after the record's last change; a core reset keeps fail and the
+                             record; STATUS reads BIST_FAIL only with BIST_DONE
+constraints                  the reset ports' paths to the readies are bounded (Constraints below)
+GDS, netlist, SPEF, Liberty  new for the top; the slice's are release 1.6's
+============================ ==========================================================================================
 
 Release 1.6
 -----------
@@ -143,9 +164,10 @@ VSS   (37.5 + 50i, 37.5 + 50j), i, j 0 to 4     25     41 straps 2.0 wide, x = 6
 
 Below M9 the M8 straps run east to west on the same pitch, pairs of M7 straps cross the slices' M6 supply pins at
 each slice's centre line and every 10 um from it, and M5 and M6 meshes feed the top's own cells (floorplan document,
-section Top, Power grid). The IR-drop limit of 3% per rail at 1.25 times the workload power is measured from the
-bumps, each modelled as a 16 um pad over the M9 straps of its rail. The release run gives 1.31% (VSS: top 0.79% plus
-slice 0.26%, times 1.25; VDD the same to 0.01%). The drop in the package, the bumps
+section Top, Power grid). The IR-drop limit of 3% per rail at 1.25 times the power of back-to-back fills with a fetch
+read every cycle is measured from the bumps, each modelled as a 16 um pad over the M9 straps of its rail. That power is
+the workload's steady part, 161.95 mW with the eight slices at SS (the whole workload averages 144.1 mW), and the
+release run gives VDD 1.81% (top 1.16% plus slice 0.29%, times 1.25) and VSS 1.46%. The drop in the package, the bumps
 and the chip's own grid lies outside that figure, so the chip must hold the supply at the bumps.
 
 Clocks
@@ -171,21 +193,19 @@ early and late arrival of the clock's rising edge.
 =================== ========== ========== ========================== ==========================
 port registers      clock      registers  SS: range (mean), ps       FF: range (mean), ps
 =================== ========== ========== ========================== ==========================
-L2 inputs           clk        606        365.7 to 417.8 (390.1)     230.9 to 277.6 (250.1)
-L2 outputs          clk        587        372.6 to 421.4 (393.5)     236.4 to 277.3 (250.4)
-fetch inputs        clk        18         411.9 to 415.3 (413.8)     271.0 to 274.7 (273.0)
-fetch outputs       clk        835        368.2 to 419.4 (396.2)     234.7 to 277.8 (254.6)
-APB inputs          apb_pclk   67         118.5 to 119.5 (119.1)     68.8 to 69.8 (69.4)
-APB outputs         apb_pclk   34         118.5 to 119.5 (119.0)     68.8 to 69.8 (69.4)
-TAP inputs          jtag_tck   8          67.5 to 68.3 (68.0)        39.7 to 40.2 (40.0)
-``jtag_tdo``        jtag_tck   1          64.3                       37.5
-``scan_in``         clk        8          354.1 to 422.3 (398.9)     226.3 to 279.3 (257.4)
-``scan_out``        clk        8          349.7 to 431.6 (400.1)     221.1 to 289.0 (258.8)
+L2 inputs           clk        606        370.0 to 422.7 (392.1)     232.6 to 275.0 (251.8)
+L2 outputs          clk        588        373.0 to 420.0 (389.7)     241.6 to 273.6 (252.6)
+fetch inputs        clk        18         386.7 to 431.7 (422.3)     254.7 to 276.0 (274.3)
+fetch outputs       clk        836        368.8 to 435.3 (385.9)     231.3 to 284.6 (248.0)
+APB inputs          apb_pclk   67         135.8 to 137.4 (136.7)     78.6 to 80.7 (79.7)
+APB outputs         apb_pclk   35         135.8 to 137.4 (136.6)     78.6 to 80.7 (79.6)
+TAP inputs          jtag_tck   8          64.3 to 64.9 (64.7)        37.1 to 37.6 (37.3)
+``jtag_tdo``        jtag_tck   1          64.5                       37.4
+``scan_in``         clk        8          367.5 to 423.3 (395.1)     231.3 to 284.3 (257.9)
+``scan_out``        clk        8          372.9 to 427.6 (391.3)     237.4 to 294.8 (256.4)
 =================== ========== ========== ========================== ==========================
 
-Against release 1.5 the L2 and fetch means are 20 to 35 ps later at SS and 2 to 33 ps later at FF, because the
-top's tree is all LVT now; the APB registers are 36 ps and the TAP registers 8 ps later at SS. Every scan input now
-starts a chain on a core-clock register. The budgets themselves are the interface specification's
+Every scan input starts a chain on a core-clock register. The budgets themselves are the interface specification's
 (section Ports) and are restated here once, with the time that they leave inside the block.
 
 =================== ====================================== ============================================================

@@ -33,4 +33,6 @@ record                                       runs                          subje
 `top-37.rst <top-37.rst>`_                   top-37 to handoff-4           spare cells, release 1.3
 `mutants-slice.rst <mutants-slice.rst>`_     mutants-slice-3 to -6         slice mutant 7 between releases
 `eco-2.rst <eco-2.rst>`_                     eco-2 to handoff-5            revision 3 in the metal, release 1.4
+`margin-1.rst <margin-1.rst>`_               margin-1-corr-15 to ci-1.6    timing margin and correlation, 1.6
+`reset-1.rst <reset-1.rst>`_                 reset-trial-4 to ci-1.7       reset and BIST status repairs, 1.7
 ============================================ ============================= ========================================

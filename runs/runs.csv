@@ -130,3 +130,12 @@ handoff-7,2026-12-26,both,hand-off read-back,+23.8,0,+7.2,,,,"release 1.6 views,
 ci-1.6,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of 796a4cd with an empty HOME, beside the release run: passes in 26 min 16 s"
 release-1.6-top,2026-12-26,conduit_pdu,sign-off (--release),0.0,0,+8.4,,0,,"signoff run --release on the build of top-signoff-12: 30 of 31 checks pass; faults ERROR, the project could not be copied for the planted-fault runs (No space left on device); SIGNOFF FAIL; not run again in full (the faults check passed in top-signoff-12)"
 release-1.6-faults,2026-12-26,conduit_pdu,sign-off (--only faults),,,,,,,"the top's faults check alone on the same build after disk space was freed: PASS (2 of 2 planted faults caught by the bench); SIGNOFF PARTIAL, not a release verdict"
+reset-trial-4,2026-12-26,conduit_pdu,sign-off (--only slack/electrical/clocks),0.0,0,+7.3,23,0,,"repaired RTL, placement draw 4, release 1.6's tree: port skew 72.0 ps at SS (280 of 2053 port registers over 47.2 ps, the L2 fill and spill output registers late); the first reset-to-ready bound (250 ps) failed output setup in shift and capture by 595 ps; flat hold -1.27 ps at u_fill_stage.fill_data[71]"
+reset-trial-7,2026-12-26,conduit_pdu,sign-off (--only slack/electrical/clocks),0.0,0,+10.1,13,0,,"draw 7, late port registers lifted at a 30 ps margin: port skew 49.1 ps (one spill entry register at the end of scan chain 1, which the flow's port list lacked); reset-to-ready bound of one period failed by 24 ps; flat hold -1.96 ps"
+reset-trial-5,2026-12-26,conduit_pdu,sign-off (--only slack/electrical),0.0,0,+4.3,5,0,,"draw 5, lift margin 20 and scan ends counted: slack and electrical pass, port skew 40.8 ps in the flow's reading, flat hold -10.43 ps at FF (TNS -723 ps) at the L2 fill registers' inputs; 15 ps more input hold in the ECO's session added 141 hold buffers and stopped at the setup margin"
+slice-signoff-11,2026-12-26,pdu_slice,sign-off,+26.2,0,+10.0,3,0,4777,"release 1.7: release 1.6's slice layout (DEF equal byte for byte), SIGNOFF PASS from make signoff --record on a clean clone of fe195a2 beside the lock (28 checks); workload power 16.42 mW; steady part 18.49 mW, drop 0.286% VDD / 0.279% VSS; hold buffers 983, 166 on scan inputs; mutants 100% / 100%"
+top-signoff-13,2026-12-26,conduit_pdu,sign-off,0.0,0,+10.1,41,0,61246,"release 1.7: SIGNOFF PASS from the same make signoff, recorded (30 checks, lock and the two planted faults among them; 95 min in all); workload power 144.06 mW with the eight slices; steady part 161.95 mW, top drop 1.159% VDD / 0.886% VSS; setup 0.0 ps at a borrowing lockup latch, +17.3 ps over flops, macros and ports at scan_out[7] (capture, SS); hold +10.1 ps at FF; port skew 36.2 ps; clock-pin slew 45.8 ps; 3,039 hold buffers (611 on scan inputs); route 41 gcells over the reserve, 4 over tracks, 0 violations; 19,239 cells from synthesis, 32,444 placed"
+own-1.7,2026-12-26,both,own checks,,,,,,,"on the release 1.7 netlists: every own check passes but scan_shift, which failed on its model of falling-edge flops (expected 22,790 cycles, 22,795 simulated with six falling-edge flops in one run on chain 7); with the check corrected (2750d2d) it passes on the same build; flat hold +0.73 ps at FF, shift +8.01 ps; chains 2,846 to 2,861 (0.53%); four-state; BIST good run and 36 fault runs; TAP 9 checks; IR at 1.25 times the steady power 1.81% VDD, 1.46% VSS; SLVT 2.62%; 153,300 placed cells; top pins equal release 1.2's; spares top 2.39% 35.3 um"
+corr-17,2026-12-26,both,timing correlation,,,,,,,"make timing-correlation on the release 1.7 layouts: top 97.5% setup and 98.5% hold within 5 ps in func, capture and mbist, scan shift setup 50.5% (FAIL); largest optimistic +10.33 ps at l2_spill_check[41]; slice 98.5% or more in every mode (PASS)"
+handoff-8,2026-12-26,conduit_pdu,hand-off read-back,+17.0,0,+10.1,,,,"release 1.7 top views written in sessions of one corner and read back: 87 checks pass; L2 and fetch port registers at 368.8 to 435.3 ps at SS, 231.3 to 284.6 ps at FF"
+ci-1.7,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of ff27e21 (landing checks equal to fe195a2's) with an empty HOME, beside the release run: passes in 26 min 17 s"

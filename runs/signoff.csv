@@ -2,22 +2,26 @@ name,figure,value
 conduit_pdu,bench_fill_to_marks_cycles,10
 conduit_pdu,bench_fill_to_marks_cycles_fwd_dis,12
 conduit_pdu,bench_lines_per_cycle,1
-conduit_pdu,cell_area_um2,4664.03
+conduit_pdu,bench_steady_end_ns,443.397
+conduit_pdu,bench_steady_start_ns,75.237
+conduit_pdu,cell_area_um2,4756.14
 conduit_pdu,core_area_um2,60129.9
 conduit_pdu,die_area_um2,61246.4
-conduit_pdu,excepted_endpoints,2357
-conduit_pdu,exceptions,34
-conduit_pdu,hold_slack_ns,0.008435
-conduit_pdu,max_delays_ns,62.8302
+conduit_pdu,excepted_endpoints,2321
+conduit_pdu,exceptions,37
+conduit_pdu,hold_slack_ns,0.01007
+conduit_pdu,max_delays_ns,98.5852
 conduit_pdu,period_ns,0.9434
-conduit_pdu,power_mw,143.85
+conduit_pdu,power_mw,144.063
 conduit_pdu,setup_slack_ns,0
-conduit_pdu,synth_cells,18756
-conduit_pdu,timed_endpoints,66474
-conduit_pdu,wire_length_um,663297
+conduit_pdu,synth_cells,19239
+conduit_pdu,timed_endpoints,66518
+conduit_pdu,wire_length_um,665575
 pdu_slice,bench_fill_to_marks_cycles,10
 pdu_slice,bench_fill_to_marks_cycles_fwd_dis,12
 pdu_slice,bench_lines_per_cycle,1
+pdu_slice,bench_steady_end_ns,443.397
+pdu_slice,bench_steady_start_ns,75.237
 pdu_slice,cell_area_um2,2003.2
 pdu_slice,core_area_um2,4619.38
 pdu_slice,die_area_um2,4776.55
