@@ -139,3 +139,4 @@ own-1.7,2026-12-26,both,own checks,,,,,,,"on the release 1.7 netlists: every own
 corr-17,2026-12-26,both,timing correlation,,,,,,,"make timing-correlation on the release 1.7 layouts: top 97.5% setup and 98.5% hold within 5 ps in func, capture and mbist, scan shift setup 50.5% (FAIL); largest optimistic +10.33 ps at l2_spill_check[41]; slice 98.5% or more in every mode (PASS)"
 handoff-8,2026-12-26,conduit_pdu,hand-off read-back,+17.0,0,+10.1,,,,"release 1.7 top views written in sessions of one corner and read back: 87 checks pass; L2 and fetch port registers at 368.8 to 435.3 ps at SS, 231.3 to 284.6 ps at FF"
 ci-1.7,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of ff27e21 (landing checks equal to fe195a2's) with an empty HOME, beside the release run: passes in 26 min 17 s"
+ci-1.7b,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of c7cd5f0, the release records, with an empty HOME: passes in 25 min 13 s"

@@ -69,7 +69,7 @@ column holds that release's figures (slice-signoff-10, top-signoff-12 and own-1.
 | clock-pin slew, both levels | 60 ps | slice 24.8 ps, top 45.8 ps at the core reset synchronizer's release flop (sign-off) | slice 24.8 ps, top 27.1 ps | met |
 | placed cells | about 188,000 planned | 153,300: slices 8 x 15,107, top 32,444 | 152,525 | below plan; see runs/synth-2.rst |
 | mutants caught | 85% all, 70% control | slice 100% / 100%, top 100% / 100% | slice 100% / 100%, top 100% / 100% | met |
-| landing checks (CI) | about 20 minutes | 26 min 17 s in a dry run of .ci/run on a clean clone of commit ff27e21 (whose landing checks equal fe195a2's), beside the release run | 26 min 16 s | above the 20 minutes, within CI's limit |
+| landing checks (CI) | about 20 minutes | 25 min 13 s in a dry run of .ci/run on a clean clone of commit c7cd5f0 with an empty HOME | 26 min 16 s | above the 20 minutes, within CI's limit |
 
 Release 1.6 is built from its own commit: `git checkout 092a8ba` (its layout and flow are those of 796a4cd) and
 `make signoff` on a clean build folder. Release 1.5 is built from 56da836 (layout and flow of 9bb5bb3), release 1.4 from 0254a9d (layout and flow of b0be838), release 1.3
