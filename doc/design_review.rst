@@ -326,7 +326,7 @@ RTL.
      - minor
      - The bound and the kept slot at Q+9 were stated with no exception for BIST or a core reset. With bist_active rising at B = Q+5 every ready is low from Q+7, so the kept slot is lost, and the specification did not say what the counter and window hold after a run. In the RTL they are cleared by core reset only, and the readies include ~bist_active, so the counter keeps its value through a run and the window runs out during it.
      - The bound and the Q+9 sentence are qualified for BIST and core reset, and a paragraph states the counter and window after each (section Array slots and ordering, Starvation, Bound on retries, and Core reset and BIST). The rst_n row names the window, and the apb_presetn row states that the counter and window carry on (section Clocks, resets and modes).
-     - reset_core_window (core reset alone in mid-count and at Q+5 of a window: fill and fetch accepted at R4, counter restarted, next window at R4+8), reset_apb_window (APB reset alone with FWD_DIS at 1, C1 at Q+12 and Q+4: counter and window carry on). No run starts BIST inside a window or with the counter nonzero
+     - reset_core_window (core reset alone in mid-count and at Q+5 of a window: fill and fetch accepted at R4, the fetch served, next window at R4+8), reset_count (core reset with the counter at 7 and at 3 and no fetch served after it: the 8th retry after the reset opens the window, so the reset itself restarts the counter), reset_apb_window (APB reset alone with FWD_DIS at 1, C1 at Q+12 and Q+4: counter and window carry on). No run starts BIST inside a window or with the counter nonzero
      - fixed in the specification; core reset run at two points of a window's count, not at each of Q+1 to Q+9; BIST open
    * - G4
      - minor

@@ -1205,8 +1205,8 @@ window_change     after backpressure, the traffic of window_fills with CTRL writ
                   falling in turn at Q+1 or Q+2, Q+3 or Q+4, Q+5 or Q+6, Q+7 or Q+8, and Q+9 of a window: the readies
                   and the kept slot as with the bit held
 reset_core_window after reset_core, rst_n alone in mid-count (three retries after a kept slot) and from Q+5 of a window,
-                  under fills and fetches of one index on every edge: a fill and a fetch accepted at R4, the counter
-                  restarted, and the next window opened by the 8th retry at R4+8
+                  under fills and fetches of one index on every edge: a fill and a fetch accepted at R4, the fetch
+                  served, which clears the counter by itself, and the next window opened by the 8th retry at R4+8
 reset_apb_window  after reset_all, apb_presetn alone with FWD_DIS at 1 under the traffic of reset_core_window, with C1
                   at Q+12 and at Q+4 of a window: the counter and the window carry on, so the windows stay 17 edges
                   apart, and CTRL and PDU_ID (0x50445503) read in the first cycle after the reset
@@ -1214,6 +1214,11 @@ reset_ready       after reset_core_window, a fill and a fetch offered at every e
                   0.85 of a period after an edge: no ready high at D1, and the fill and fetch offered at D1 accepted at
                   R4, the fetch served; then a read of SCRATCH and a write of 3 to CTRL, each with its access phase at
                   P0, complete at P4 with the read as loaded at P3 and CTRL reading 3 afterwards
+reset_count       after reset_ready, rst_n alone with the counter at 7 and then at 3 and no fetch served since: fills of
+                  one index on every edge from R4 and fetches of it on every edge from R4+1, each finding the index at
+                  age 1, so that no fetch is served before the window: the fetches at R4+1 to R4+8 retried, every
+                  ready high to R4+9 and the window opened by the 8th retry at R4+8, which shows that the reset itself
+                  restarts the counter
 tap_update        after fwd_dis_reset, a DR scan of MBIST_CTRL writing 1 with TCK stopped at 0 after its falling edge in
                   Update-DR: the readies are low from c1+4, and MBIST_CTRL captures 1 once TCK runs again
 bist_reset        after bist, a run with a failing macro (13, address 165) and then rst_n, with a Capture-DR of
