@@ -118,3 +118,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/window_leaves_l2_open.patch"
 fails = "bench"
+
+# the core reset must restart the starvation count: the bench must fail
+[[fault]]
+patch = "tests/faults/loss_count_kept_by_reset.patch"
+fails = "bench"
