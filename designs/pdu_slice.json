@@ -60,14 +60,14 @@
    "+test=workload",
    "+test=random +seed=1",
    "+test=ordering +then=fwd_dis",
-   "+test=starve",
-   "+test=lines",
+   "+test=starve +then=retry_fills",
+   "+test=lines +then=window_fills",
    "+test=refill +then=fwd_dis_change",
-   "+test=backpressure",
-   "+test=reset_core",
-   "+test=reset_apb_tap +then=fwd_dis_reset",
-   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=bist",
+   "+test=backpressure +then=window_change",
+   "+test=reset_core +then=reset_core_window,reset_ready,reset_count",
+   "+test=reset_apb_tap +then=fwd_dis_reset,tap_update",
+   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5 +then=reset_apb_window",
+   "+test=bist +then=bist_reset",
    "+test=test_mode +then=apb"
   ],
   "timescale": "1ns/1ps"

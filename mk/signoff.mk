@@ -17,7 +17,7 @@ SIGNOFF_BUILD := $(if $(filter $(abspath $(ROOT)/build),$(abspath $(BUILD))),bui
 # global placement, its equivalence and the early checks. The top's mutants take longest, so the top gets most jobs.
 CI_JOBS.pdu_slice ?= 4
 CI_JOBS.conduit_pdu ?= 8
-test: model-test sim-c2 sim-c2-opposite
+test: run-list model-test sim-c2 sim-c2-opposite
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-pdu_slice ci-function-conduit_pdu ci-layout
 
 ci-layout:

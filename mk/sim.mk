@@ -1,4 +1,4 @@
-.PHONY: sim sim-build sim-four-state sim-c2 sim-c2-opposite
+.PHONY: sim sim-build sim-four-state sim-c2 sim-c2-opposite run-list
 
 SIM_DIR ?= $(BUILD)/bench
 SIM_JOBS ?= 4
@@ -85,3 +85,7 @@ sim-c2: $(SIM_DIR)/verilator/Vpdu_tb $(SIM_CASES)
 	grep -m 1 'fetches at C2' $(SIM_DIR)/logs/c2.log; \
 	last=$$(grep -v '^- ' $(SIM_DIR)/logs/c2.log | tail -1); \
 	if [ "$$last" = "BENCH PASS" ]; then echo "c2: PASS"; else echo "c2: FAIL, the run ended with '$$last'"; exit 1; fi
+
+# the run list of make sim is the one that the sign-off's function checks run at both levels
+run-list:
+	python3 scripts/run_list_same.py $(SIM_RUNS_FILE) designs/conduit_pdu.json designs/pdu_slice.json
