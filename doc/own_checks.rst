@@ -116,6 +116,12 @@ take each value. ``make sim-c2-opposite`` runs it with the scoreboard told to as
 passes only when that run fails and its log names a fetch at C2 whose row differs from the assumed one. Both are part
 of ``make test``. The second was also seen to give FAIL when given the log of a passing run.
 
+``make run-list``, first in ``make test``, runs ``scripts/run_list_same.py``: the run list of ``tb/runs.txt``, which
+``make sim`` runs, must equal the ``bench.plusargs`` of both design descriptions, which the sign-off's bench,
+coverage, mutants and faults checks run. It fails on any difference, naming the lines found on one side only, and on
+a file or key that can't be read; it was seen to fail on the top's description as it stood before the runs of
+revision 3 were added to it, and on a missing file.
+
 Memory test faults
 ------------------
 

@@ -35,4 +35,5 @@ record                                       runs                          subje
 `eco-2.rst <eco-2.rst>`_                     eco-2 to handoff-5            revision 3 in the metal, release 1.4
 `margin-1.rst <margin-1.rst>`_               margin-1-corr-15 to ci-1.6    timing margin and correlation, 1.6
 `reset-1.rst <reset-1.rst>`_                 reset-trial-4 to ci-1.7       reset and BIST status repairs, 1.7
+`reset-2.rst <reset-2.rst>`_                 reset-count-1 to ci-1.7c      count through a core reset, run list
 ============================================ ============================= ========================================

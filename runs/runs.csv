@@ -140,3 +140,10 @@ corr-17,2026-12-26,both,timing correlation,,,,,,,"make timing-correlation on the
 handoff-8,2026-12-26,conduit_pdu,hand-off read-back,+17.0,0,+10.1,,,,"release 1.7 top views written in sessions of one corner and read back: 87 checks pass; L2 and fetch port registers at 368.8 to 435.3 ps at SS, 231.3 to 284.6 ps at FF"
 ci-1.7,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of ff27e21 (landing checks equal to fe195a2's) with an empty HOME, beside the release run: passes in 26 min 17 s"
 ci-1.7b,2026-12-26,both,landing checks,,,,,,,".ci/run on a clean clone of c7cd5f0, the release records, with an empty HOME: passes in 25 min 13 s"
+reset-count-1,2026-12-27,conduit_pdu,bench,,,,,,,"make sim and make sim-four-state on the development checkout, run reset_core then reset_core_window, reset_ready and reset_count: BENCH PASS in both simulators (window at R4+8 after the reset with the count at 7 and at 3); with the reset term of loss_count removed in a copy, BENCH FAIL in both, 26 errors, the first at R4+2 (readies 0 0 0, expected 1 0 1)"
+reset-faults-1,2026-12-27,conduit_pdu,sign-off (--only faults),,,,,,,"the top's faults check with the third planted fault on the development build: FAIL, the fault's bench passed 17 of 17, since the design description's run list still stopped reset_core at its first test; SIGNOFF FAIL"
+reset-fn-1,2026-12-27,both,sign-off (--only bench/coverage/mutants/faults),,,,,,,"with the whole run list in both design descriptions, on the development build: top bench 17 of 17, coverage, mutants 100% / 100% and faults 3 of 3 pass (the new fault fails the run of reset_core only); slice bench 15 of 15, coverage and mutants pass; SIGNOFF PARTIAL"
+slice-signoff-12,2026-12-27,pdu_slice,sign-off,+26.2,0,+10.0,3,0,4777,"release 1.7 with the bench and run list of 60d7f63: SIGNOFF PASS from make signoff --record on a clean clone of 60d7f63 beside the lock (28 checks); every recorded figure equal to slice-signoff-11's; mutants 100% / 100% with the whole run list"
+top-signoff-14,2026-12-27,conduit_pdu,sign-off,0.0,0,+10.1,41,0,61246,"release 1.7 with the bench and run list of 60d7f63: SIGNOFF PASS from the same make signoff, recorded (30 checks, lock and the three planted faults among them; 115 min in all); every recorded figure equal to top-signoff-13's (workload power 144.06 mW, steady 161.95 mW, +17.3 ps over flops, macros and ports, hold +10.1 ps, port skew 36.2 ps); mutants 100% / 100% with the whole run list"
+own-1.7b,2026-12-27,both,own checks,,,,,,,"on the netlists of the same run: every own check passes; figures equal own-1.7's (flat hold +0.73 ps at FF, shift +8.01 ps; IR at 1.25 times the steady power 1.81% VDD, 1.46% VSS; 153,300 placed cells; spares top 2.39% 35.3 um)"
+ci-1.7c,2026-12-27,both,landing checks,,,,,,,".ci/run on a clean clone of 60d7f63 with an empty HOME: passes in 27 min 45 s (run list check, model tests, both C2 runs, function checks of both levels with the whole run list, slice flow to global placement, equivalence, early sign-off)"

@@ -26,10 +26,15 @@ Release 1.7 is revision 3 of the block (PDU_ID 0x50445503, IDCODE 32'h3C0D0001) 
 the TAP's BIST path (runs/reset-1.rst): no ready is high at the first edge of its domain's reset, the TAP's update
 stages load on the falling edge of TCK, and BIST_DONE never reads with another run's fail bit or record. The top is
 laid out again from that RTL; the slice's RTL and layout are release 1.6's (its DEF equal byte for byte). It is the
-commit that adds this text, with the layout and flow of commit fe195a2. The figures come from one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of fe195a2 (95 minutes), which built both levels from RTL,
-ran the whole sign-off of both, the lock among its checks, the steady-part power and IR runs of both, and the own
-checks (slice-signoff-11, top-signoff-13 and own-1.7 in runs/runs.csv, recorded in runs/signoff.csv). Figures that
+commit that adds this text, with the RTL, constraints, layout and flow of commit fe195a2 and the bench, run list and
+planted faults of commit 60d7f63 (runs/reset-2.rst): the run reset_count shows that a core reset itself restarts the
+starvation count, the sign-off's function checks run the whole run list of `make sim`, and the top's faults check
+plants a count kept through a core reset. The figures come from one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 60d7f63 (115 minutes), which built both levels from RTL, ran the whole
+sign-off of both, the lock among its checks, the steady-part power and IR runs of both, and the own checks
+(slice-signoff-12, top-signoff-14 and own-1.7b in runs/runs.csv, recorded in runs/signoff.csv). Every figure that it
+recorded equals that of the same run on fe195a2 (slice-signoff-11, top-signoff-13), and the own checks' figures
+equal own-1.7's. Figures that
 involve the SRAMs rest on their typical-only timing views and abstract power and are estimates. The release 1.6
 column holds that release's figures (slice-signoff-10, top-signoff-12 and own-1.6).
 
@@ -50,7 +55,7 @@ column holds that release's figures (slice-signoff-10, top-signoff-12 and own-1.
 | throughput | 1 line per cycle | 1.000 (bench workload run, FWD_DIS = 0, no window) | 1.000 | met |
 | fill to marks on the fetch port, FWD_DIS = 0 | 10 cycles at most | 10 (bench) | 10 | met |
 | fill to marks on the fetch port, FWD_DIS = 1 | 12 cycles (specification, section Latency; a fallback) | 12 (bench) | 12 | met |
-| testbench, cases and macro models | cases and macro models release 1.4's, locked; the bench's sources free | cases and models equal (sign-off's lock check at both levels); bench sources with three new tests and the repaired reset rules, 12 runs | all release 1.4's | met |
+| testbench, cases and macro models | cases and macro models release 1.4's, locked; the bench's sources free | cases and models equal (sign-off's lock check at both levels); bench sources with four new tests (reset_ready, tap_update, bist_reset, reset_count) and the repaired reset rules; 12 runs, the sign-off's the same as `make sim`'s | all release 1.4's | met |
 | spare cells, slice | 1 to 3% of the cells, every logic cell within 20 um | 13 clusters, 234 cells, 1.55%; 14.7 um at most (release 1.6's layout) | the same | met |
 | spare cells, top | 1 to 3%, every logic cell within 40 um | 43 clusters, 774 cells, 2.39%; 35.3 um at most; none in use | 43 clusters, 774 cells, 2.44%; 35.2 um at most | met |
 | top pins | release 1.2's names, layers, shapes and order | equal (own check top_pins, 2,142 pins) | equal | met |
@@ -60,7 +65,7 @@ column holds that release's figures (slice-signoff-10, top-signoff-12 and own-1.
 | top outline | square, channels at most 12 um | 247.48 um square, channels 10 and 12 um | the same | met |
 | IR drop at 1.25 times the power of back-to-back fills with a fetch read every cycle, both levels | 3% per rail | VDD 1.81%, VSS 1.46% (top 1.16% + slice 0.29% at VDD, times 1.25) at the steady part's 161.95 mW (slice 18.49 mW) | VDD 1.30%, VSS 1.31%, judged at 1.25 times the whole workload's power (143.8 mW), which includes reset and the start | met |
 | scan chains | 8, lengths within 5%, lockup latches at every crossing | 8 chains of 2,846 to 2,861 flops, 0.53% apart; every chain starts on a core-clock register | 2,845 to 2,861 flops, 0.56% apart | met |
-| scan shift through every chain, final netlists | every chain returns its input | pass (own check, 8 chains; the check corrected for runs of falling-edge flops, Status) | pass | met |
+| scan shift through every chain, final netlists | every chain returns its input | pass (own check, 8 chains) | pass | met |
 | four-state simulation | no control output unknown after reset | pass (RTL, synthesized and final netlists) | pass | met |
 | BIST on the final netlists | good macros pass, a failing macro is reported | good run and 36 fault runs over all 16 macros pass | good run and 36 fault runs pass | met |
 | TAP on the final netlist | IEEE 1149.1, MBIST_CTRL and MBIST_STATUS, IDCODE 32'h3C0D0001 | 9 checks pass (IDCODE 32'h3C0D0001 among them), each seen to fail on a wrong expected value | 9 checks pass | met |
@@ -68,8 +73,8 @@ column holds that release's figures (slice-signoff-10, top-signoff-12 and own-1.
 | electrical (slew, capacitance), both levels | Liberty limits | 0 pins over in every mode and corner (sign-off electrical, both levels) | the same | met |
 | clock-pin slew, both levels | 60 ps | slice 24.8 ps, top 45.8 ps at the core reset synchronizer's release flop (sign-off) | slice 24.8 ps, top 27.1 ps | met |
 | placed cells | about 188,000 planned | 153,300: slices 8 x 15,107, top 32,444 | 152,525 | below plan; see runs/synth-2.rst |
-| mutants caught | 85% all, 70% control | slice 100% / 100%, top 100% / 100% | slice 100% / 100%, top 100% / 100% | met |
-| landing checks (CI) | about 20 minutes | 25 min 13 s in a dry run of .ci/run on a clean clone of commit c7cd5f0 with an empty HOME | 26 min 16 s | above the 20 minutes, within CI's limit |
+| mutants caught | 85% all, 70% control | slice 100% / 100%, top 100% / 100%, with the whole run list | slice 100% / 100%, top 100% / 100% | met |
+| landing checks (CI) | about 20 minutes | 27 min 45 s in a dry run of .ci/run on a clean clone of commit 60d7f63 with an empty HOME, the whole run list in the bench, coverage and mutants checks | 26 min 16 s | above the 20 minutes, within CI's limit |
 
 Release 1.6 is built from its own commit: `git checkout 092a8ba` (its layout and flow are those of 796a4cd) and
 `make signoff` on a clean build folder. Release 1.5 is built from 56da836 (layout and flow of 9bb5bb3), release 1.4 from 0254a9d (layout and flow of b0be838), release 1.3
@@ -78,11 +83,11 @@ from 2c5dbf6, release 1.2 from 15f79de and release 1.1 from 74bb674 in the same 
 ## Status
 
 Both levels give SIGNOFF PASS in the one `make signoff` run above (slice 28 checks, top 30), the lock of the bench's
-cases and models and the top's two planted faults among the checks. The steady-part power and IR runs pass at both
-levels. Every own check passes but scan_shift, which failed in that run on its own model of the shift: it counted
-each falling-edge flop as saving a cycle, and with the TAP's update stages on the falling edge chain 7 holds six of
-them in one run, which saves one. With the check corrected (commit 2750d2d), `make own-scan_shift` on the same build
-passes. signoff/pending lists the targets that the run missed. The release runs (`signoff run --release`) were not made
+cases and models and the top's three planted faults among the checks. The steady-part power and IR runs pass at both
+levels, and every own check passes. The sign-off's bench, coverage, mutants and faults checks run all twelve runs of
+`make sim` with every test chained in them; in the runs recorded for release 1.7 on fe195a2 and in earlier releases,
+seven of those runs stopped at their first test, so eight tests, reset_ready, tap_update and bist_reset among them, ran
+only in `make sim` (runs/reset-2.rst). signoff/pending lists the targets that the run missed. The release runs (`signoff run --release`) were not made
 for release 1.7; release 1.6's top release run did not pass either (its faults check errored on a full disk). The
 top's hand-off views were rebuilt from the release layout and read back (handoff-8: 87 checks pass; +17.0 ps setup at
 SS and +10.1 ps hold at FF).
@@ -147,7 +152,7 @@ GNU patch, and the installed sign-off command
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks (the test command): model tests, the two C2 runs below, bench, coverage and mutants on RTL, the slice flow to global placement with the floorplan and scan check, equivalence of that netlist with the RTL, early sign-off of both levels |
+| `make test` | the landing checks (the test command): the bench's run list against the sign-off's (`make run-list`), model tests, the two C2 runs below, bench, coverage and mutants on RTL, the slice flow to global placement with the floorplan and scan check, equivalence of that netlist with the RTL, early sign-off of both levels |
 | `make sim` | every bench run in the simulator |
 | `make sim-c2`, `make sim-c2-opposite` | fwd_dis_change with both values taken at C2 of a FWD_DIS change, and the same run failing as it must when the scoreboard assumes the other value |
 | `make model` | the two Murphi protocol models (outside CI) |
